@@ -244,13 +244,14 @@ Admission
   set unchanged. Admission never changes the pseudo-LRU state.
 
 Fill
-  A fill whose ``fill_id`` names an entry whose miss request was
-  transferred at the same edge as the fill or earlier is served: if the entry is admitted, its line becomes valid
-  with the fill's data; every requester of the entry is answered with the
-  fill's data and ``resp_hit`` low; the entry becomes free. A fill whose ID
-  names no such entry (free, not yet sent, or ``fill_id`` of
-  ``MISS_ENTRIES`` or more) is taken, discarded, counted in ``FILL_ERRORS``
-  and sets the sticky ``FILL_ERROR`` status bit.
+  A fill is served if its ``fill_id`` names an entry whose miss request
+  was transferred at the same edge as the fill or earlier. If the entry is
+  admitted, its line becomes valid with the fill's data. Every requester of
+  the entry is answered with the fill's data and ``resp_hit`` low, and the
+  entry becomes free. A fill whose ID names no such entry (free, not yet
+  sent, or ``fill_id`` of ``MISS_ENTRIES`` or more) is taken, discarded and
+  counted in ``FILL_ERRORS``, and it sets the sticky ``FILL_ERROR`` status
+  bit.
 
 Pseudo-LRU
   Each set keeps three bits ``p``. The pseudo-LRU way is
@@ -268,7 +269,9 @@ Halving
   ``HALVE_PERIOD``, then after that lookup's admission decision every counter
   of the sketch is halved (shifted right by one) and the count returns to
   zero, before the next lookup counts. Lowering ``HALVE_PERIOD`` below the
-  current count therefore halves at the next lookup.
+  current count therefore halves at the next lookup. The count is 16 bits
+  wide and stops at 65,535, which it can reach only while ``HALVE_PERIOD``
+  is zero.
 
 Responses
 ---------
@@ -379,7 +382,9 @@ ignored without an error. Fields not listed read as zero.
 
 The statistics registers from 0x020 to 0x03C count events in operation order
 and wrap at 2^32. A write of any value clears the counter. An event and a
-clearing write in the same cycle leave the counter at zero.
+clearing write in the same cycle leave the counter at zero, and a discarded
+fill and a write that clears ``FILL_ERROR`` in the same cycle leave the bit
+clear.
 
 A write to ``HALVE_PERIOD`` applies to every lookup transferred after the
 write's APB transfer has ended. For a lookup transferred while the write is in
@@ -423,9 +428,14 @@ While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low.
 
 A reset shorter than its minimum is outside this specification.
 
-An APB transfer that is in progress at any time while ``rst_n`` is low ends
-with ``apb_pslverr`` and has no effect after the reset. A transfer that starts
-after ``rst_n`` has been high for four ``pclk`` cycles is performed normally.
+An APB transfer that starts while ``rst_n`` is low, or that is still in
+progress at the fourth rising edge of ``pclk`` after ``rst_n`` falls, ends with
+``apb_pslverr`` and has no effect after the reset. A transfer that ends at one
+of the first three ``pclk`` edges after the fall may end normally, because
+the ``pclk`` side sees the core reset through a synchronizer. A read then
+returns the value from before the reset, and the reset clears whatever a write
+changed. A transfer that starts after ``rst_n`` has been high for four
+``pclk`` cycles is performed normally.
 A transfer that starts in the four ``pclk`` cycles after the release either
 ends with ``apb_pslverr`` and has no effect, or is performed normally.
 
