@@ -1,0 +1,44 @@
+DESIGN ?= erc_slice
+FLOW_BUILD ?= build/$(DESIGN)
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_PARAMETERS ?=
+FLOW_THREADS ?= 8
+FLOW_CLOCK_PS ?= 1250
+FLOW_QUICK ?= 0
+
+export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_CLOCK_PS FLOW_QUICK
+
+FLOW_LOGS = $(FLOW_BUILD)/logs
+FLOW_SETUP = flow/setup.tcl constraints/func.sdc
+OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+.PHONY: synth floorplan place cts route final flow-clean
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) flow/synth.tcl
+	mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	yosys -q -l $(FLOW_LOGS)/1_synth.log -c flow/synth.tcl
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+	$(OPENROAD) -log $(FLOW_LOGS)/2_floorplan.log flow/floorplan.tcl
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SETUP) flow/place.tcl flow/scan.tcl
+	$(OPENROAD) -log $(FLOW_LOGS)/3_place.log flow/place.tcl
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl
+	$(OPENROAD) -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl
+	$(OPENROAD) -log $(FLOW_LOGS)/5_route.log flow/route.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/final.tcl
+	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,162 @@
+# scan flops and chains, by odb
+
+# Synchronizer flops stay plain, because a scan path into a first stage would break the synchronizer's
+# structure and a chain must never end on one.
+proc synchronizer_flop {name} {
+  foreach prefix $::synchronizer_paths {
+    if {[string first "$prefix." $name] == 0} { return 1 }
+  }
+  return 0
+}
+
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} continue
+    set name [$inst getName]
+    if {[synchronizer_flop $name]} continue
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    $inst rename "$name.plain"
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    odb::dbInst_destroy $inst
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to SDFH"
+  return $swapped
+}
+
+# the clock port that reaches a register, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} { set next [$inst findITerm A] }
+    if {$next eq "NULL"} { return "" }
+    set iterm $next
+  }
+  return ""
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  return $flops
+}
+
+proc connect_port {block port iterm} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getIoType] eq "OUTPUT"} {
+    $bterm disconnect
+    set driver_inst ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver_inst [$other getInst] } }
+    if {[llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+      if {$driver_inst ne ""} { odb::dbInst_destroy $driver_inst }
+      odb::dbNet_destroy $net
+    }
+    set net "NULL"
+  }
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${port}_chain"]
+    $bterm connect $net
+  }
+  $iterm connect $net
+}
+
+# Chains 0 to 7 hold the clk flops, cut into eight strips from west to east and run south to north in each,
+# and chain 8 holds the pclk flops. SDFH has only QN, so every link inverts.
+proc stitch_scan_chains {core_chains} {
+  set block [ord::get_db_block]
+  set domains {}
+  foreach inst [scan_flops] {
+    dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+  }
+  set core [expr {[dict exists $domains clk] ? [dict get $domains clk] : {}}]
+  set apb [expr {[dict exists $domains pclk] ? [dict get $domains pclk] : {}}]
+  foreach source [dict keys $domains] {
+    if {$source ni {clk pclk}} { error "scan: [llength [dict get $domains $source]] flops have no clock port ($source)" }
+  }
+
+  set placed {}
+  foreach inst $core {
+    lassign [$inst getLocation] x y
+    lappend placed [list $x $y $inst]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set count [llength $placed]
+  set chains {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set strip [lrange $placed [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
+    lappend chains [lmap item [lsort -integer -index 1 $strip] {lindex $item 2}]
+  }
+  set placed {}
+  foreach inst $apb {
+    lassign [$inst getLocation] x y
+    lappend placed [list $x $y $inst]
+  }
+  lappend chains [lmap item [lsort -integer -index 0 $placed] {lindex $item 2}]
+
+  set index 0
+  foreach chain $chains {
+    if {![llength $chain]} { error "scan: chain $index is empty" }
+    set previous ""
+    foreach inst $chain {
+      set input [$inst findITerm SI]
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      if {$previous eq ""} {
+        connect_port $block "scan_in\[$index\]" $input
+      } else {
+        set net [[$previous findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "[$previous getName].scan"]
+          [$previous findITerm QN] connect $net
+        }
+        $input connect $net
+      }
+      set previous $inst
+    }
+    set tail [$previous findITerm QN]
+    if {[$tail getNet] eq "NULL"} {
+      connect_port $block "scan_out\[$index\]" $tail
+    } else {
+      set bterm [$block findBTerm "scan_out\[$index\]"]
+      set old [$bterm getNet]
+      if {$old ne "NULL"} {
+        $bterm disconnect
+        set loads 0
+        set driver_inst ""
+        foreach other [$old getITerms] { if {[$other isOutputSignal]} { set driver_inst [$other getInst] } else { incr loads } }
+        if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+          if {$driver_inst ne ""} { odb::dbInst_destroy $driver_inst }
+          odb::dbNet_destroy $old
+        }
+      }
+      $bterm connect [$tail getNet]
+    }
+    puts "scan: chain $index has [llength $chain] flops"
+    incr index
+  }
+}
