@@ -6,7 +6,8 @@ tile. It takes at most one lookup per ``clk`` cycle, returns one row per cycle
 on hits, sends misses to the fabric and accepts their fills. Control and
 statistics are reached over APB3 on ``pclk``. This document states what is
 seen at the ports and in the registers, fully enough to verify the slice from
-it. Microarchitecture is in the specification.
+it. How the slice is built is described in Specification of the embedding
+cache slice and in Microarchitecture of the slice core.
 
 Ports
 -----

@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan of the slice was reviewed before any design work, from the
+requirements and the plan alone. Every finding is a fault shown by a worked
+case. Rows DR-1 to DR-16 come from that review, and rows DR-17 to DR-19 are
+cases found later by reading the plan. Each row gives the fix now in the
+specification and the test or run that covers it.
+
+Bench runs are named by their plusargs (``test=hazards`` and so on). The
+Murphi models are run by ``make model``. The trace comparison replays the
+sustained workload and compares its port trace with the recorded one. Run
+records are kept in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 37 32 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Set S holds four lines and its pseudo-LRU victim is way 0. Three
+       lookups follow back to back: key K misses and is being decided at L5,
+       K again is at L4, and key J misses at L3. If the first K is admitted
+       into way 0, the second hits the pending line and makes way 0 most
+       recent, so J's victim becomes a way whose counters were never read.
+       A hit on a line that an older miss is replacing fails the same way.
+     - Hit, merge and pseudo-LRU results are final at L5, in order. The
+       victim read at L3 is launched for the pseudo-LRU way with the L4
+       operation's possible update applied. Where that update does not
+       happen, the victim is the L5 operation's victim way, whose old and
+       new occupants' counters are already registered.
+     - ``test=hazards``, and the pipeline model of ``make model``
+   * - DR-2
+     - serious
+     - A lookup's victim counters are read on the edge that writes the
+       lookup's own increment. If candidate K and victim V share a row-2
+       word and counter, the read returns the count before K's increment.
+       With K's counters at 6, 7, 6, 9 after the increment and V's at 8, 9,
+       6, 7, the tie (6 against 6) should be refused, yet V's row-2 counter
+       reads 5 and K is admitted.
+       About 3% of decisions share a word.
+     - The operation's own written word is forwarded into its victim data
+       where the word addresses match. A two-port read at the address being
+       written returns the old word, and the memory models do exactly that.
+     - ``test=hazards``
+   * - DR-3
+     - serious
+     - ``resp_ready`` is held low while eight hits fill the response queue,
+       and a fill with four requesters then arrives. Its second slot and
+       three replays make four responses with no queue entry to go to, and
+       no stage can stall, so they are lost.
+     - Every slot that can produce a response takes a response-queue credit
+       before it enters the pipeline. ``fill_ready`` and every replay wait
+       for a credit.
+     - ``test=backpressure``
+   * - DR-4
+     - serious
+     - Key K is pending in a way owned by miss entry 5 when ``rst_n``
+       pulses. The miss table is cleared but the tag memory is not, so the
+       next lookup of K merges into the empty entry and is never answered,
+       or gets another key's row once entry 5 is reused. At power-up the
+       tags are random and a lookup can hit on garbage.
+     - After ``rst_n`` is released a clearing pass writes every tag word
+       invalid and every sketch word zero in 128 cycles. ``lkp_ready`` and
+       ``fill_ready`` stay low until it ends. Memory enables are off while
+       ``scan_en`` is high.
+     - ``test=core_reset``
+   * - DR-5
+     - serious
+     - Entry 0 holds key K1 and has been sent when ``rst_n`` pulses. Key K2
+       then takes entry 0 and is sent. K1's late fill with ID 0 is taken as
+       K2's, so K2's requesters get K1's row and it is cached under K2.
+     - The fabric's miss and fill channel belongs to the core reset domain
+       and drops its outstanding requests in reset. A fill for an ID with no
+       sent entry is discarded and counted.
+     - ``test=core_reset``
+   * - DR-6
+     - serious
+     - The reference trace is recorded at 32 entries, then the first
+       synthesis sets ``MISS_ENTRIES`` to 42. The all-miss window changes,
+       so the exact trace check and the sizing rule cannot both hold.
+     - The trace is recorded after ``MISS_ENTRIES`` is set and before any
+       restructuring for timing.
+     - The trace comparison
+   * - DR-7
+     - serious
+     - ``rst_n`` falls just after edge k. A ready output built as a flop with
+       synchronous reset is still high at edge k+1, so a lookup is
+       transferred at the same edge that resets the request register. The
+       same holds for ``fill_ready``.
+     - The ready and valid outputs are forced low combinationally while the
+       core reset is asserted.
+     - ``test=core_reset``
+   * - DR-8
+     - moderate
+     - The unit estimates add up to 43,500 cells, not 48,000, and a cell
+       area of 6,500 um2 is below the area of the design's 14,000 or so scan
+       flops alone (about 5,100 um2).
+     - The breakdown is corrected to 48,000 cells and about 8,300 um2, so
+       the outline becomes about 388 by 169 um.
+     - runs/ record of the first synthesis and the ``MISS_ENTRIES`` setting
+   * - DR-9
+     - moderate
+     - A north band 12 um deep holds about 5,800 flops at 52% density before
+       the 8 to 24% growth to routing, and the bands add up to exactly the
+       core height with no room for halos.
+     - The band's depth is derived from its contents at no more than 45%
+       density, about 17 um, with the data banks' halo inside it.
+     - runs/ record of placement density
+   * - DR-10
+     - moderate
+     - A hot key is refused admission. With four requester slots an entry
+       and duplicate entries allowed, 128 lookups of it fill the miss table
+       and block every lookup for the rest of the 400-cycle round trip.
+     - Requester lists are linked through a 256-slot next-tag table indexed
+       by ``lkp_tag``, and a key never holds two entries.
+     - ``test=workload`` (the hot-key phase)
+   * - DR-11
+     - moderate
+     - The memories need 50 ps of hold on about 3,900 inputs. At about five
+       buffers an input that is thousands of hold buffers in the channels.
+     - The memories' clock pins are tapped from the register tree about
+       50 ps ahead of the registers that drive them.
+     - runs/ record of hold buffers and fast-corner hold slack
+   * - DR-12
+     - moderate
+     - A live ``resp_ready`` steering about 520 port flops up to 350 um away
+       within the 690 ps that its 560 ps budget leaves.
+     - ``resp_ready`` was registered at the port. That fix fails as DR-17
+       shows, and is replaced by DR-17's, where the live ready reaches only
+       the select flops.
+     - Sign-off timing (port budgets)
+   * - DR-13
+     - lesser
+     - ECO: an unused tie signal in the base is removed by synthesis and is
+       logic that serves no function. A limit compare placed in an earlier
+       stage needs pipeline flops beyond the eight. The limit's reset value
+       was not stated, and at zero table 0 admits ties.
+     - The base holds no ECO logic. The limit compare works at L5 from
+       registered operands beside the counter path. The limit resets to zero,
+       and the specification states that ties in table 0 are admitted from
+       reset in the ECO revision.
+     - The trace comparison of the two revisions
+   * - DR-14
+     - lesser
+     - ``HALVE_PERIOD`` is lowered below the current lookup count. An
+       equality compare then skips halving until the count wraps.
+     - Halving happens when the count reaches or passes the period.
+     - ``test=hazards``
+   * - DR-15
+     - lesser
+     - A lookup merges into an entry in the cycles just before its fill's
+       second slot. A replay count read when the fill is accepted misses it.
+     - The replay count is read when the fill's second slot reaches L5.
+     - ``test=fills``
+   * - DR-16
+     - lesser
+     - ``rst_n`` pulses for less than about three ``pclk`` periods. The APB
+       side ends the transfer with ``apb_pslverr``, yet the core performs the
+       held request after its release.
+     - A minimum ``rst_n`` length that covers the ``pclk`` side's view of the
+       reset, and a core side that acts on a request only after seeing it
+       low since its reset. DR-19 sets the length.
+     - ``test=reset_lengths``
+   * - DR-17
+     - serious
+     - With ``resp_ready`` registered, the slice learns of a transfer at edge
+       k only after edge k. It can then change ``resp_data`` to the next
+       response only at edge k+2, which halves throughput with ready held
+       high. If instead the queue advances on the registered copy, a
+       response is dropped when ready falls. ``miss_ready`` has the same
+       fault.
+     - The live ``resp_ready`` updates per-slice select flops that choose
+       between two output registers, so a response can leave at every edge.
+       The miss port's output register is loaded with the live
+       ``miss_ready``.
+     - ``test=backpressure``
+   * - DR-18
+     - serious
+     - A fill requested before a core reset is still in the fabric when the
+       reset ends. The slice has reused its ID for a new miss, so the old
+       fill answers the new miss with the wrong row.
+     - ``rst_n`` must stay low longer than the fabric's longest round trip
+       (1,024 cycles against 1,000), as an integration rule, and the channel,
+       being in the core reset domain, drops every old fill.
+     - ``test=core_reset``
+   * - DR-19
+     - moderate
+     - ``rst_n`` pulses for three or four ``pclk`` periods during an APB
+       write. The
+       ``pclk`` side sees the reset and answers with ``apb_pslverr``, but it
+       still holds the request when the core leaves reset, and the core
+       performs the write.
+     - ``rst_n`` must stay low for at least five ``pclk`` periods, and the
+       core acts on a request only after seeing it low since its reset.
+     - ``test=reset_lengths``
