@@ -740,8 +740,8 @@ reset.
 
 The output registers are loaded only from registered state:
 
-* ``out_count`` (write count minus read count, 0 to 2) and ``stored`` (0 to
-  7) are registers;
+* ``out_count`` (write count minus read count, 0 to 2) is decoded from the
+  two count registers, and ``stored`` (0 to 7) is a register;
 * if ``out_count`` is below 2 and ``stored`` is not zero, the storage head
   is loaded into the output register at the low bit of the write count;
 * if ``out_count`` is below 2 and ``stored`` is zero, the response being
