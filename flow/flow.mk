@@ -42,3 +42,14 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/final.tc
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# floorplan, pin, scan and Vt targets on the placed database
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	ODB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	ODB=$< openroad -no_init -no_splash -exit scripts/vt_share.tcl
+
+# the check must fail on a database with known faults
+check-floorplan-faults: $(FLOW_BUILD)/3_place.odb
+	ODB=$< FAULTS_ODB=$(FLOW_BUILD)/faults.odb openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl
+	! ODB=$(FLOW_BUILD)/faults.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

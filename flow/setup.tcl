@@ -7,6 +7,7 @@ set_thread_count $::env(FLOW_THREADS)
 set data_ram fakeram7_256x256
 set pair_ram fakeregfile_128x64
 set vts {R L SL}
+source flow/layers.tcl
 
 # views
 source $platform/liberty_suppressions.tcl
