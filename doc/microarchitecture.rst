@@ -368,14 +368,14 @@ Candidate counters
 The candidate copy of each row is read at edge 1 at ``index[10:4]``.
 Increments are written at edge 3 of each lookup, so the read misses the
 write of the lookup two ahead (edge 1) and of the lookup one ahead (edge 2).
-A sketch last-write register for each row (word, address, owed value) holds
-the write of the previous edge. In L2 the owed count of the word is read
+A sketch last-write register for each row (word and address) holds the
+write of the previous edge. Its owed value is not kept, because the owed
+flops read in L2 already hold it. In L2 the owed count of the word is read
 from the flops (after edge 1). The candidate words registered at edge 2 are,
 for each row:
 
 #. the memory word with the owed count read in L2;
-#. replaced by the last-write word and its owed value when the addresses
-   match;
+#. replaced by the last-write word when the addresses match;
 #. replaced by the word that the L3 lookup writes at edge 2, with its owed
    value, when the addresses match, or else the owed count raised by one
    (saturating at 4) when the L3 lookup halves.
@@ -667,7 +667,10 @@ always finds a free ID. Frees are left out, which only delays a lookup.
 reset. It is loaded with 1 when no fill is in progress (the previous fill's
 last response-producing slot has left L5 by the edge that loads it), a
 credit is free and the clearing pass has ended. It holds its credit while it
-is high, so it stays high while the slice is idle.
+is high, so it stays high while the slice is idle. The flop loaded at a
+transfer edge was decided before the transfer was known, so its next state
+also takes the live ``fill_valid``: a high flop stays high only while
+``fill_valid`` is low, and at a transfer its credit passes to the fill's F2.
 
 The fill buffer in each data slice and the fill ID register in the miss
 table capture ``fill_data`` and ``fill_id`` at every edge at which the
@@ -694,19 +697,21 @@ Credits
 
 The response path holds nine responses: seven storage entries in the
 response queue and two output registers. The credit counter in the control
-unit starts at nine. A credit is taken when ``lkp_ready`` or ``fill_ready``
-is loaded with 1 and when a replay slot is scheduled. It is returned:
+unit starts at nine. A credit is taken when ``lkp_ready`` is loaded with 1,
+when ``fill_ready`` rises and when a replay slot is scheduled. It is
+returned:
 
 * in the cycle after a response is transferred at the port (from the
   response queue);
 * at L5 by a lookup that does not hit and by an F2 that is not served;
-* in the cycle after an edge at which ``lkp_ready`` or ``fill_ready`` was
-  high and no transfer took place.
+* in the cycle after an edge at which ``lkp_ready`` was high and no transfer
+  took place.
 
 Every response in storage or in an output register, and every operation in
 flight that may produce one, holds a credit, so the storage never
-overflows. Returns are used in the cycle they arrive, so a ready output
-that stays high while idle keeps one credit.
+overflows. Returns are used in the cycle they arrive. An idle ``lkp_ready``
+cycles through two credits (the one of the edge being offered and the one
+being loaded), and an idle ``fill_ready`` keeps one.
 
 Throughput with every lookup hitting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
