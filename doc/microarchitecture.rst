@@ -773,14 +773,15 @@ Miss port
 
 Allocations push their IDs into the issue FIFO (``MISS_ENTRIES`` deep) at
 commit, so requests leave in allocation order. The miss output register
-(``miss_valid``, ``miss_key``, ``miss_id``) is loaded when it is empty or
-is being transferred (``!miss_valid | miss_ready``, with the live
-``miss_ready``), from the FIFO head's ID and the key of that entry. The FIFO
-read pointer advances on the same condition, and ``sent`` registers the
-transfer. These 45 flops are the only ones that see ``miss_ready``.
-``miss_valid`` is ANDed with the synchronized reset. A request can leave at
-every edge, and the first can be offered in the cycle after the miss
-commits.
+(``miss_valid``, ``miss_key``, ``miss_id``) is loaded when the FIFO is not
+empty and the register is empty or is being transferred (``!miss_valid |
+miss_ready``, with the live ``miss_ready``), from the FIFO head's ID and the
+key of that entry. The FIFO read pointer advances on the same condition, and
+``sent`` registers the transfer. These flops (46 at 32 entries) are the only
+ones that see ``miss_ready``. ``miss_valid`` is ANDed with the synchronized
+reset. A request can leave at every edge. A miss that commits at edge e is
+pushed at edge e and loaded into the output register at edge e+1, so it can
+be transferred at edge e+2 at the earliest.
 
 Timing summary
 --------------
@@ -820,7 +821,7 @@ Timing summary
        edge
      - 800 ps
      - about 150 ps of wire
-   * - ``miss_ready`` (625 ps budget) to 45 flops
+   * - ``miss_ready`` (625 ps budget) to 46 flops
      - 770 ps
      -
    * - output register through select multiplexer to ``resp_data``
@@ -1177,9 +1178,22 @@ there. The base revision has no port or logic for it.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each entry holds valid, key (32 bits), issued, admitted, way (2), head (8),
-tail (8) and length (9), and has its own clock gate. The set is rebuilt from
-the key when it is needed. The next-tag table has 256 entries of 8 bits,
-each with its own clock gate. The module instantiates ``erc_miss_issue``.
+tail (8) and length (9). Key, way and head are written only at allocation and
+tail and length at allocation and merge, so each group has its own clock gate
+and takes its data straight from the L5 inputs (the new length is computed
+once, from the merging entry). Valid, issued and admitted are ungated flops.
+The set is rebuilt from the key when it is needed. The next-tag table has 256
+entries of 8 bits, each with its own clock gate. Every read of an entry's
+fields, and the next-tag read of the walk, is an AND-OR select from a decoded
+ID, which is smaller and shallower than a multiplexer tree in this library.
+The module instantiates ``erc_miss_issue``.
+
+The synchronized reset clears the valid and issued bits, the free count, the
+fill ID register, ``fill_served``, the FIFO pointers, the miss output
+register and ``sent``. The other fields are written before any served
+operation reads them, so the fill fields of an entry that was never allocated
+(seen only by a fill that is not served) are unknown in four-state
+simulation.
 
 .. code-block:: systemverilog
 
@@ -1322,7 +1336,8 @@ each with its own clock gate. The module instantiates ``erc_miss_issue``.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The issue FIFO and the miss output register, inside ``erc_miss_table``.
-``head_key`` is the key of entry ``head_id``, from the table.
+``head_key`` is the key of entry ``head_id``, from the table. Each FIFO slot
+has its own clock gate, enabled by a push at its index.
 
 .. code-block:: systemverilog
 
@@ -1331,9 +1346,9 @@ The issue FIFO and the miss output register, inside ``erc_miss_table``.
    ) (
      input  logic        clk,
      input  logic        rst_n,
+     input  logic        scan_en,
      input  logic        push,
      input  logic [5:0]  push_id,
-     output logic        head_valid,
      output logic [5:0]  head_id,
      input  logic [31:0] head_key,
      output logic        sent,
@@ -1559,7 +1574,8 @@ Choices made in this design
        covering the check at the transfer edge
    * - clock gates
      - one for each response storage entry and output register, fill buffer
-       slice, miss entry and next-tag entry
+       slice, next-tag entry and issue FIFO slot, and two for each miss entry
+       (allocation fields, list fields)
    * - bank reads
      - every lookup and every F1 reads all eight banks at edge 3
    * - fill data write
