@@ -14,8 +14,8 @@ set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [get_ports {lkp_ready fill_ready resp_valid resp_hit resp_tag[*] resp_data[*] miss_valid miss_key[*] miss_id[*]}]
-set_load 10 [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+# the tester's load on every output in shift
+set_load 10 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
