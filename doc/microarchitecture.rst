@@ -868,7 +868,7 @@ Top level
 ~~~~~~~~~
 
 ``erc_slice`` has the ports of the interface specification, in its order,
-with ``parameter int MISS_ENTRIES = 32``. It instantiates two reset
+with ``parameter int MISS_ENTRIES = 16``. It instantiates two reset
 synchronizers (``rst_n`` on ``clk``, ``presetn`` on ``pclk``), the APB
 bridge and register file, one each of ``erc_control``, ``erc_tags``,
 ``erc_sketch``, ``erc_admit``, ``erc_miss_table`` and ``erc_resp_queue``,
@@ -1198,7 +1198,7 @@ simulation.
 .. code-block:: systemverilog
 
    module erc_miss_table #(
-     parameter int MISS_ENTRIES = 32
+     parameter int MISS_ENTRIES = 16
    ) (
      input  logic        clk,
      input  logic        rst_n,
@@ -1342,7 +1342,7 @@ has its own clock gate, enabled by a push at its index.
 .. code-block:: systemverilog
 
    module erc_miss_issue #(
-     parameter int MISS_ENTRIES = 32
+     parameter int MISS_ENTRIES = 16
    ) (
      input  logic        clk,
      input  logic        rst_n,

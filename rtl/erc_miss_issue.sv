@@ -1,5 +1,5 @@
 module erc_miss_issue #(
-  parameter int MISS_ENTRIES = 32
+  parameter int MISS_ENTRIES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

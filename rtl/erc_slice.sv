@@ -1,5 +1,5 @@
 module erc_slice #(
-  parameter int MISS_ENTRIES = 32
+  parameter int MISS_ENTRIES = 16
 ) (
   input  logic         lkp_valid,
   output logic         lkp_ready,

@@ -1,0 +1,20 @@
+#!/bin/bash
+# tools of the project's checks; the EDA tools and signoff come with the machine image
+set -euo pipefail
+
+missing=()
+for tool in signoff yosys openroad verilator iverilog klayout python3 make; do
+    command -v "$tool" >/dev/null || missing+=("$tool")
+done
+
+if ((${#missing[@]})); then
+    echo "missing tools: ${missing[*]}" >&2
+    exit 1
+fi
+
+# a clean checkout builds into a folder of its own under /var/cache
+if [[ ! -e build ]]; then
+    rm -rf /var/cache/erc/ci
+    mkdir -p /var/cache/erc/ci
+    ln -s /var/cache/erc/ci build
+fi
