@@ -1379,7 +1379,8 @@ module erc_slice_tb;
     drain();
     check_statistics();
     trace_on = 0;
-    $display("FIGURE trace_crc %08x", ~trace_crc);
+    note($sformatf("trace crc %08x", ~trace_crc));
+    $display("FIGURE trace_crc %0d", ~trace_crc);
   endtask
 
   // random traffic with random back-pressure, halving and one core reset
@@ -1413,7 +1414,7 @@ module erc_slice_tb;
     build_pool(random_range(6, 40), random_range(4, 10));
     hot_keys = random_range(4, 24);
     reset_segment = random_range(1, 4);
-    for (int segment = 0; segment < 6; segment++) begin
+    for (int segment = 0; segment < 8; segment++) begin
       if (chance(60)) begin
         period = chance(25) ? 0 : 16'(random_range(8, 300));
         set_halve_period(period);
@@ -1687,6 +1688,83 @@ module erc_slice_tb;
     drain(8);
   endtask
 
+  // J1 reaches the period and is admitted only on unhalved counters; J2 in another set is admitted only on halved ones
+  task automatic halving_pair_case();
+    bit [31:0] first_keys [$];
+    bit [31:0] second_keys [$];
+    bit [31:0] j1;
+    bit [31:0] j2;
+    bit [7:0] s1;
+    bit [7:0] s2;
+    int first;
+    s1 = scenario_set();
+    s2 = scenario_set();
+    fill_set(s1, first_keys);
+    fill_set(s2, second_keys);
+    j1 = fresh_key(s1);
+    j2 = fresh_key(s2);
+    look({first_keys[0], first_keys[1], first_keys[2], first_keys[3]});
+    look({second_keys[0], second_keys[0], second_keys[1], second_keys[2], second_keys[3]});
+    look({j1, j2});
+    drain(8);
+    look({j1, j2});
+    drain(8);
+    expect_scenario(lru_way(model.lru[s1]) == 0 && model.estimate(first_keys[0]) == 2 && model.estimate(j1) == 2,
+                    "halving pair: first victim at 2");
+    expect_scenario(lru_way(model.lru[s2]) == 0 && model.estimate(second_keys[0]) == 3 && model.estimate(j2) == 2,
+                    "halving pair: second victim at 3");
+    set_halve_period(16'(model.lookup_count + 1));
+    fabric_auto = 0;
+    first = lookups_issued;
+    look({j1, j2});
+    wait_lookup(first + 1);
+    check_back_to_back(first, 2, "halving pair");
+    expect_scenario(log_halved[first] && log_admitted[first] && log_admitted[first + 1], "halving pair: both admitted");
+    set_halve_period(0);
+    drain(8);
+    look({j1, j2, first_keys[0], second_keys[0]});
+    drain(8);
+    look({j1, j2, first_keys[0], second_keys[0]});
+    drain(8);
+  endtask
+
+  // a candidate at 15 beats a victim at 14, and a victim at 15 is never beaten
+  task automatic saturation_case();
+    bit [31:0] keys [$];
+    bit [31:0] k;
+    bit [31:0] j;
+    bit [7:0] s;
+    int index;
+    s = scenario_set();
+    fill_set(s, keys);
+    look_repeat(keys[0], 13);
+    look({keys[1], keys[2]});
+    drain(8);
+    expect_scenario(lru_way(model.lru[s]) == 0 && model.estimate(keys[0]) == 14, "saturation: victim at 14");
+    k = fresh_key(s);
+    for (int i = 0; i < 14; i++) begin
+      issue(k);
+      drain(4);
+    end
+    expect_scenario(model.find_way(k, LINE_PENDING) < 0 && model.find_way(k, LINE_VALID) < 0, "saturation: candidate refused up to 14");
+    index = lookups_issued;
+    issue(k);
+    drain(8);
+    expect_scenario(log_admitted[index], "saturation: candidate at 15 admitted over 14");
+    look({k, keys[0]});
+    drain(8);
+    look_repeat(k, 4);
+    look({keys[1], keys[2], keys[3]});
+    drain(8);
+    j = fresh_key(s);
+    for (int i = 0; i < 18; i++) begin
+      issue(j);
+      drain(4);
+    end
+    look({k, j});
+    drain(8);
+  endtask
+
   // N misses while its victim is the pending line of P
   task automatic pending_victim_case(bit admit);
     bit [31:0] keys [$];
@@ -1715,6 +1793,11 @@ module erc_slice_tb;
     check_back_to_back(first, 5, name);
     expect_scenario(log_admitted[first], {name, ": P admitted"});
     expect_scenario(log_admitted[first + 1] == admit && log_victim_pending[first + 1] == admit, {name, ": N decision"});
+    wait_request(n);
+    void'(release_fill_of(p));
+    tick(20);
+    look({n, p, keys[0]});
+    tick(20);
     drain(8);
     look({p, n, keys[0], keys[1], keys[2], keys[3]});
     drain(8);
@@ -1773,6 +1856,8 @@ module erc_slice_tb;
       dr2_case(row, 1);
     end
     dr14_case();
+    halving_pair_case();
+    saturation_case();
     pending_victim_case(1);
     pending_victim_case(0);
     same_set_bursts();
@@ -2017,6 +2102,7 @@ module erc_slice_tb;
     transfer_start = cycle;
     apb_read(ADDRESS_STATUS, value, error);
     transfer_end = cycle;
+    expect_scenario(!lkp_ready_seen, "STATUS read inside the clearing pass");
     if (error)
       fail("STATUS read four pclk cycles after the core reset release ended with pslverr");
     if (!lkp_ready_seen && value[0] !== 1'b1)
