@@ -107,14 +107,11 @@ package erc_ref_model_pkg;
 
     // last lookup
     outcome_t outcome;
-    int result_set;
     int result_way;
     int result_id;
     bit result_admitted;
-    bit result_victim_invalid;
     bit result_victim_pending;
     bit [31:0] result_victim_key;
-    int result_victim_owner;
     int candidate_estimate;
     int victim_estimate;
     bit result_halved;
@@ -123,7 +120,6 @@ package erc_ref_model_pkg;
 
     // last fill
     bit fill_served;
-    bit fill_admitted;
     int fill_tags [$];
 
     bit [10:0] constants [ROWS][32];
@@ -258,17 +254,14 @@ package erc_ref_model_pkg;
 
       error = "";
       result_admitted = 0;
-      result_victim_invalid = 0;
       result_victim_pending = 0;
       result_victim_key = 0;
-      result_victim_owner = -1;
       result_id = -1;
       result_halved = 0;
       result_data = 0;
       candidate_estimate = 0;
       victim_estimate = 0;
       s = set_of(key);
-      result_set = s;
 
       count(key);
       lookup_count++;
@@ -315,7 +308,6 @@ package erc_ref_model_pkg;
           result_way = way;
           candidate_estimate = estimate(key);
           if (line_state[s][way] == LINE_INVALID) begin
-            result_victim_invalid = 1;
             result_admitted = 1;
           end else begin
             result_victim_key = line_key(s, line_tag[s][way]);
@@ -325,7 +317,6 @@ package erc_ref_model_pkg;
           if (result_admitted) begin
             if (line_state[s][way] == LINE_PENDING) begin
               result_victim_pending = 1;
-              result_victim_owner = line_owner[s][way];
               entry_admitted[line_owner[s][way]] = 0;
             end
             line_tag[s][way] = key[31:8];
@@ -370,14 +361,12 @@ package erc_ref_model_pkg;
     function void fill(int id, bit [511:0] data);
       fill_tags.delete();
       fill_served = id < miss_entries && entry_busy[id] && entry_sent[id];
-      fill_admitted = 0;
       if (!fill_served) begin
         fill_errors++;
         fill_error = 1;
         return;
       end
       if (entry_admitted[id]) begin
-        fill_admitted = 1;
         line_state[entry_set[id]][entry_way[id]] = LINE_VALID;
         line_data[entry_set[id]][entry_way[id]] = data;
       end

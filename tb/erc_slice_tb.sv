@@ -394,7 +394,6 @@ module erc_slice_tb;
   bit lkp_ready_seen;
   bit fill_ready_seen;
   bit clearing_reported;
-  longint ready_rise_cycle;
   int first_access_lookups;
   int first_access_fills;
   int reset_edges_lkp_valid;
@@ -596,7 +595,6 @@ module erc_slice_tb;
       // clearing pass after the release
       if (!lkp_ready_seen && lkp_ready === 1'b1) begin
         lkp_ready_seen = 1;
-        ready_rise_cycle = cycle;
         if (cycle - release_cycle < 128)
           fail($sformatf("lkp_ready high %0d cycles after the core reset release, inside the clearing pass", cycle - release_cycle));
         if (lkp_valid)
@@ -1154,7 +1152,6 @@ module erc_slice_tb;
   endfunction
 
   task automatic set_halve_period(bit [15:0] value);
-    bit error;
     pause_lookups();
     write_expect(ADDRESS_HALVE_PERIOD, {16'h0, value}, 0, "HALVE_PERIOD");
     tick();
@@ -1277,10 +1274,8 @@ module erc_slice_tb;
     bit [31:0] others [$];
     bit [31:0] busy_set [$];
     int lookups;
-    int responses;
     int hot_set;
     int hot_before;
-    longint window_start;
 
     tools.fixed = 1;
     trace_on = 1;
@@ -1425,7 +1420,6 @@ module erc_slice_tb;
         tick(random_range(0, 8));
       end
       if (chance(30)) begin
-        bit error;
         drain(10);
         write_expect(ADDRESS_LOOKUPS + 4 * random_range(0, 7), random32(), 0, "statistics counter");
       end
@@ -1925,8 +1919,6 @@ module erc_slice_tb;
   task automatic test_fills();
     bit [31:0] hits [$];
     bit [31:0] k;
-    bit [31:0] value;
-    bit error;
     bit [7:0] refusing;
     bit [7:0] s;
     int id;
@@ -2072,10 +2064,6 @@ module erc_slice_tb;
     bit [31:0] k;
     bit [31:0] value;
     bit error;
-    bit aborted;
-    realtime start_time;
-    longint transfer_start;
-    longint transfer_end;
     int dropped;
     start_run();
     fabric_latency_min = 10;
@@ -2099,9 +2087,7 @@ module erc_slice_tb;
 
     // STATUS.CLEARING in the pass, read four pclk cycles after the release
     #40;
-    transfer_start = cycle;
     apb_read(ADDRESS_STATUS, value, error);
-    transfer_end = cycle;
     expect_scenario(!lkp_ready_seen, "STATUS read inside the clearing pass");
     if (error)
       fail("STATUS read four pclk cycles after the core reset release ended with pslverr");
@@ -2195,7 +2181,6 @@ module erc_slice_tb;
     bit error;
     bit aborted;
     int length;
-    bit [15:0] period;
     start_run();
     build_pool(24, 6);
     hot_keys = 10;
@@ -2540,7 +2525,6 @@ module erc_slice_tb;
     lkp_ready_seen = 0;
     fill_ready_seen = 0;
     clearing_reported = 1;
-    ready_rise_cycle = 0;
     first_access_lookups = 0;
     first_access_fills = 0;
     reset_edges_lkp_valid = 0;
