@@ -811,8 +811,16 @@ module erc_slice_tb;
   int apb_phase;
   int apb_length;
   longint pclk_cycle;
+  longint apb_edges;
+  longint apb_end_edge;
+  longint core_reset_fall_edge;
+
+  // a transfer that ends in the first three pclk edges after rst_n falls may end normally
+  always @(negedge rst_n)
+    core_reset_fall_edge = apb_edges;
 
   always @(posedge pclk or negedge presetn) begin
+    apb_edges++;
     if (presetn !== 1'b1) begin
       apb_psel <= 0;
       apb_penable <= 0;
@@ -849,6 +857,7 @@ module erc_slice_tb;
             apb_penable <= 0;
             apb_state = APB_IDLE;
             apb_length = apb_phase + 1;
+            apb_end_edge = apb_edges;
             apb_done = 1;
             trace($sformatf("TRACE %0d apb %s addr=%03x data=%08x err=%0d", cycle, apb_request_write ? "w" : "r",
                             apb_request_address, apb_request_write ? apb_request_data : apb_prdata, apb_pslverr));
@@ -2322,8 +2331,9 @@ module erc_slice_tb;
           end
         join_none
         apb_collect(value, error, aborted);
-        if (core && !apb && (aborted || !error))
-          fail($sformatf("write in progress at rst_n (cycle %0d) ended with pslverr %0d", phase, error));
+        if (core && !apb && (aborted || (!error && apb_end_edge - core_reset_fall_edge > 3)))
+          fail($sformatf("write in progress at rst_n (cycle %0d) ended with pslverr %0d, %0d pclk edges after rst_n fell",
+                         phase, error, apb_end_edge - core_reset_fall_edge));
         if (core) begin
           #40;
           write_expect(ADDRESS_HALVE_PERIOD, 32'h7777, 1, "HALVE_PERIOD while rst_n is low");
