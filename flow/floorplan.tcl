@@ -33,8 +33,8 @@ for {set step 0} {$step < 20} {incr step} {
   set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
   set die_height [expr {$die_height * sqrt($core_needed / $core_area)}]
 }
-set die_height [expr {ceil($die_height / 2.16) * 2.16}]
-set die_width [expr {ceil($aspect * $die_height / 0.432) * 0.432}]
+set die_height [expr {round($die_height / 0.54) * 0.54}]
+set die_width [expr {round($aspect * $die_height / 0.432) * 0.432}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -67,20 +67,30 @@ if {[llength $banks] != 8 || [llength $pair_rams] != 12} {
   error "floorplan: found [llength $banks] $data_ram and [llength $pair_rams] $pair_ram, expected 8 and 12"
 }
 
-set north_band_cells {queue_* fill_word* resp_* e0_* lkp_ready* fill_ready* miss_key* miss_id* miss_valid*}
-
 # North band: the port registers, fill buffer and response queue at no more than 45% density,
-# with the banks' halo inside it.
+# with the banks' halo inside it. Its contents are the band's registers and the gates that drive them.
+set north_band_cells {g_slice*.u_data_slice.* u_resp_queue.*}
 set macro_halo 2.16
-set north_area 0.0
+set north_cells {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
   foreach pattern $north_band_cells {
     if {[string match $pattern [$inst getName]]} {
-      set master [$inst getMaster]
-      set north_area [expr {$north_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      dict set north_cells [$inst getName] $inst
+      set data [$inst findITerm D]
+      if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+        foreach driver [[$data getNet] getITerms] {
+          if {[$driver isOutputSignal]} { dict set north_cells [[$driver getInst] getName] [$driver getInst] }
+        }
+      }
       break
     }
   }
+}
+set north_area 0.0
+dict for {name inst} $north_cells {
+  set master [$inst getMaster]
+  set north_area [expr {$north_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set north_depth [expr {max(17.0, $north_area / (0.45 * $core_width) + $macro_halo)}]
 puts [format "floorplan: north band %.0f um2 of cells, %.2f um deep" $north_area $north_depth]

@@ -5,8 +5,9 @@ FLOW_PARAMETERS ?=
 FLOW_THREADS ?= 8
 FLOW_CLOCK_PS ?= 1250
 FLOW_QUICK ?= 0
+FLOW_TIMING_DRIVEN ?= 1
 
-export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_CLOCK_PS FLOW_QUICK
+export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
 
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_SETUP = flow/setup.tcl constraints/func.sdc
@@ -53,3 +54,10 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 check-floorplan-faults: $(FLOW_BUILD)/3_place.odb
 	ODB=$< FAULTS_ODB=$(FLOW_BUILD)/faults.odb openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl
 	! ODB=$(FLOW_BUILD)/faults.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# CI: the flow to a legal placement without repair, its checks, and the early sign-off on it
+.PHONY: flow-ci
+flow-ci:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place FLOW_QUICK=1
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan
+	signoff run signoff/erc_slice.toml --early $(FLOW_BUILD)/3_place.odb

@@ -5,24 +5,42 @@ set_dont_use $dont_use_cells
 set reports $build/reports
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+elapsed "global placement"
+
+set high_fanout [expr {[info exists ::env(FLOW_HIGH_FANOUT)] ? $::env(FLOW_HIGH_FANOUT) : 48}]
 
 # chains by location, then every endpoint must be constrained
 stitch_scan_chains 8
 check_constraints
+buffer_high_fanout $high_fanout 24 BUFx4_ASAP7_75t_R
 
-# electrical repair
-estimate_parasitics -placement
-buffer_ports -inputs -outputs
-repair_design -slew_margin 10 -cap_margin 10
+# timing-driven placement from the placement above, once the large nets have their trees
+if {$::env(FLOW_TIMING_DRIVEN)} {
+  global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+}
+
+elapsed "scan"
+
+# Electrical and timing repair, both left out of the quick flow for CI, which judges the
+# constraints, macros and supplies of a legal placement.
+if {!$::env(FLOW_QUICK)} {
+  estimate_parasitics -placement
+  buffer_ports -inputs -outputs
+  repair_design -slew_margin 10 -cap_margin 10
+}
 detailed_placement
 
-# timing repair at the slow corner, left out of the quick flow for CI
+elapsed "electrical repair"
+
+# timing repair at the slow corner
 if {!$::env(FLOW_QUICK)} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0 -repair_tns 100
   detailed_placement
 }
+elapsed "timing repair"
 optimize_mirroring
 check_placement -verbose
 check_macros

@@ -160,3 +160,77 @@ proc stitch_scan_chains {core_chains} {
     incr index
   }
 }
+
+# A buffer tree by location for a net with hundreds of loads (scan enable, resets, selects),
+# because the resizer strings such a net into a chain of buffers, 25 deep on the synchronized core
+# reset. Loads are cut into groups of at most fanout, column by column, and each group gets a
+# buffer at its centre.
+proc buffer_by_location {net_name fanout master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set level 0
+  while {[llength $loads] > $fanout} {
+    set placed {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      lappend placed [list $x $y $iterm]
+    }
+    set groups [expr {int(ceil([llength $placed] / double($fanout)))}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set per_column [expr {int(ceil([llength $placed] / double($columns)))}]
+    set placed [lsort -integer -index 0 $placed]
+    set next {}
+    set index 0
+    for {set column 0} {$column < $columns} {incr column} {
+      set strip [lsort -integer -index 1 [lrange $placed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+      for {set start 0} {$start < [llength $strip]} {incr start $fanout} {
+        set group [lrange $strip $start [expr {$start + $fanout - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach item $group { incr sum_x [lindex $item 0]; incr sum_y [lindex $item 1] }
+        set name "${net_name}_tree_${level}_$index"
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach item $group {
+          set iterm [lindex $item 2]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend next [$buffer findITerm A]
+        incr index
+      }
+    }
+    puts "buffer_by_location: $net_name level $level, $index buffers"
+    set loads $next
+    incr level
+  }
+}
+
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk rclk wclk GCLK}} { return 1 }
+  }
+  return 0
+}
+
+proc buffer_high_fanout {limit fanout master_name} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [clock_net $net]} continue
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads > $limit} { lappend nets [$net getName] }
+  }
+  foreach name $nets { buffer_by_location $name $fanout $master_name }
+  puts "buffer_high_fanout: [llength $nets] nets over $limit loads"
+}

@@ -3,6 +3,8 @@ set lib_dir $platform/lib/NLDM
 set build $::env(FLOW_BUILD)
 set design $::env(DESIGN)
 set_thread_count $::env(FLOW_THREADS)
+set stage_start [clock seconds]
+proc elapsed {step} { puts "elapsed: $step at [expr {[clock seconds] - $::stage_start}] s" }
 
 set data_ram fakeram7_256x256
 set pair_ram fakeregfile_128x64
@@ -11,8 +13,9 @@ source flow/layers.tcl
 
 # views
 source $platform/liberty_suppressions.tcl
-# the fast libraries lack a few arcs of the slow ones
+# the fast libraries lack a few arcs of the slow ones, and the memories' one view serves both corners
 suppress_message STA 1111
+suppress_message STA 1140
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $vts {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
