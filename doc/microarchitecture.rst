@@ -1186,7 +1186,11 @@ The set is rebuilt from the key when it is needed. The next-tag table has 256
 entries of 8 bits, each with its own clock gate. Every read of an entry's
 fields, and the next-tag read of the walk, is an AND-OR select from a decoded
 ID, which is smaller and shallower than a multiplexer tree in this library.
-The module instantiates ``erc_miss_issue``.
+The fields of the fill's entry are selected in this way and registered, so
+that the fill slots, the tag commit and the data banks start from flops. A
+registered key or way can differ from the entry's only when the entry is
+allocated after the fill's transfer, and such a fill is not served. The
+module instantiates ``erc_miss_issue``.
 
 The synchronized reset clears the valid and issued bits, the free count, the
 fill ID register, ``fill_served``, the FIFO pointers, the miss output
@@ -1306,13 +1310,16 @@ simulation.
      - the captured fill ID
    * - ``fill_key``, ``fill_way``, ``fill_admitted``
      - out
-     - from f
-     - fields of entry ``fill_entry``, combinational from registers;
-       ``fill_admitted`` is the live bit
+     - from f+1
+     - fields of entry ``fill_entry``, registered at every edge;
+       ``fill_admitted`` is registered from the entry's next admitted bit,
+       so it always equals the entry's bit
    * - ``fill_head_tag``, ``fill_length``
      - out
      - F2's L5
-     - head and length of entry ``fill_entry``, final at F2's L5
+     - head and length of entry ``fill_entry``, registered at every edge;
+       the length is final at F2's L5 because the last merge into the entry
+       commits at the end of F2's L3
    * - ``fill_complete``
      - in
      - F2's L5

@@ -39,7 +39,8 @@ module erc_miss_table #(
 
   logic [MISS_ENTRIES-1:0]       entry_valid;
   logic [MISS_ENTRIES-1:0]       entry_issued;
-  logic [MISS_ENTRIES-1:0]       entry_admitted;
+  logic [MISS_ENTRIES-1:0]       entry_admitted_if_admit;
+  logic [MISS_ENTRIES-1:0]       entry_admitted_if_refuse;
   logic [MISS_ENTRIES-1:0][31:0] entry_key;
   logic [MISS_ENTRIES-1:0][1:0]  entry_way;
   logic [MISS_ENTRIES-1:0][7:0]  entry_head;
@@ -61,6 +62,12 @@ module erc_miss_table #(
   logic                          fill_enable;
   logic                          fill_clk;
   logic                          fill_issued;
+  logic                          fill_admitted_if_admit;
+  logic                          fill_admitted_if_refuse;
+  logic [31:0]                   fill_key_select;
+  logic [1:0]                    fill_way_select;
+  logic [7:0]                    fill_head_select;
+  logic [8:0]                    fill_length_select;
   logic [31:0]                   head_key;
   logic                          sent;
   logic [5:0]                    sent_id;
@@ -201,7 +208,8 @@ module erc_miss_table #(
 
     assign entry_valid[entry] = valid;
     assign entry_issued[entry] = issued;
-    assign entry_admitted[entry] = admitted;
+    assign entry_admitted_if_admit[entry] = admitted_if_admit;
+    assign entry_admitted_if_refuse[entry] = admitted_if_refuse;
     assign entry_key[entry] = key;
     assign entry_way[entry] = way;
     assign entry_head[entry] = head;
@@ -280,20 +288,34 @@ module erc_miss_table #(
     end
   end
 
-  // fields of the fill's entry
-  assign fill_admitted = |(fill_select & entry_admitted);
-
+  // Fields of the fill's entry, registered at every edge. fill_entry holds from the transfer edge, so they are
+  // valid from F1's L1, and the length is final at F2's L5 because the last merge commits at the end of F2's L3.
   always_comb begin
-    fill_key = '0;
-    fill_way = '0;
-    fill_head_tag = '0;
-    fill_length = '0;
+    fill_key_select = '0;
+    fill_way_select = '0;
+    fill_head_select = '0;
+    fill_length_select = '0;
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      fill_key = fill_key | ({32{fill_select[entry]}} & entry_key[entry]);
-      fill_way = fill_way | ({2{fill_select[entry]}} & entry_way[entry]);
-      fill_head_tag = fill_head_tag | ({8{fill_select[entry]}} & entry_head[entry]);
-      fill_length = fill_length | ({9{fill_select[entry]}} & entry_length[entry]);
+      fill_key_select = fill_key_select | ({32{fill_select[entry]}} & entry_key[entry]);
+      fill_way_select = fill_way_select | ({2{fill_select[entry]}} & entry_way[entry]);
+      fill_head_select = fill_head_select | ({8{fill_select[entry]}} & entry_head[entry]);
+      fill_length_select = fill_length_select | ({9{fill_select[entry]}} & entry_length[entry]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_key <= fill_key_select;
+    fill_way <= fill_way_select;
+    fill_head_tag <= fill_head_select;
+    fill_length <= fill_length_select;
+  end
+
+  // the admitted bit follows the entry's own, with D as the last select
+  assign fill_admitted_if_admit = |(fill_select & entry_admitted_if_admit);
+  assign fill_admitted_if_refuse = |(fill_select & entry_admitted_if_refuse);
+
+  always_ff @(posedge clk) begin
+    fill_admitted <= admit ? fill_admitted_if_admit : fill_admitted_if_refuse;
   end
 
   // key of the oldest unsent entry
