@@ -61,3 +61,8 @@ flow-ci:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place FLOW_QUICK=1
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan
 	signoff run signoff/erc_slice.toml --early $(FLOW_BUILD)/3_place.odb
+
+# the flow's checks must stop on each planted fault
+.PHONY: flow-faults
+flow-faults: $(FLOW_BUILD)/2_floorplan.odb
+	$(OPENROAD) -log $(FLOW_LOGS)/flow_faults.log tests/cases/flow_faults.tcl
