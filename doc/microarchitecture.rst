@@ -82,22 +82,25 @@ Lookup
        reads (four rows, address ``index[10:4]``). Registered: set, indices,
        halving flag, miss-table match with the L5 commit applied.
    * - L2
-     - Tag words and candidate words arrive. The pseudo-LRU bits of the set
-       and the candidate owed counts are read from flops. Forwarding of
+     - Tag words and candidate words arrive. The sketch indices of the key
+       in each way are hashed from the tag words. The pseudo-LRU bits of the
+       set and the candidate owed counts are read from flops. Forwarding of
        writes that the reads did not see.
-     - Registered: the L3 tag view (four way words and pseudo-LRU bits),
-       the candidate words with their owed counts.
+     - Registered: the L3 tag view (four way words with their keys'
+       indices, and pseudo-LRU bits), the candidate words with their owed
+       counts.
    * - L3
      - Tag compare on the L3 view. Victim guess with the possible updates of
-       the L4 and L5 operations, victim key rebuilt and hashed. Candidate
-       increment computed. Victim owed counts read.
+       the L4 and L5 operations, which selects the victim key's indices
+       from the view. Candidate increment computed.
      - Victim sketch reads (victim copy), increment written to both copies
        with the owed counts cleared, halving applied to the owed counts,
        data-bank read of the set in all eight banks. Registered: the L4
        view, match way, fall-back counters.
    * - L4
      - Bank words through the per-slice way multiplexer. Victim words
-       arrive and are reduced to four counters. Final victim way and the
+       arrive and are reduced to four counters with the victim owed counts
+       read from flops. Final victim way and the
        source of the victim counters. Candidate estimate.
      - Registered: response data (64 bits a slice), victim counters,
        candidate estimate, the L5 results (hit, match way, victim way and
@@ -258,7 +261,8 @@ each copy moves with the operation.
      - valid and ID of the entry that holds the key
    * - tag view
      - L3, L4
-     - the four 32-bit way words and the 3 pseudo-LRU bits of the set
+     - the four 32-bit way words and the 3 pseudo-LRU bits of the set, and
+       in L3 the four sketch indices of each way's key
    * - L5 results
      - L5
      - hit, pending match, match way, victim way, victim word, pseudo-LRU
@@ -378,7 +382,7 @@ for each row:
 #. replaced by the last-write word when the addresses match;
 #. replaced by the word that the L3 lookup writes at edge 2, with its owed
    value, when the addresses match, or else the owed count raised by one
-   (saturating at 4) when the L3 lookup halves.
+   (saturating at 7) when the L3 lookup halves.
 
 In L3 each 4-bit counter of the word is shifted right by its owed count
 (four or more reads as zero), the lookup's own counter is incremented with
@@ -394,13 +398,14 @@ The lookup count is kept in L1 in operation order. A lookup that brings it
 to ``HALVE_PERIOD`` or past it (when not zero) carries the halving flag, and
 the count returns to zero. The halving is applied to the owed counts at
 that lookup's edge 3, the same edge as its own increment: every owed count
-is raised by one with saturation at 4, except the words that the lookup
+is raised by one with saturation at 7, except the words that the lookup
 writes, which are set to 1. Every younger lookup reads its words after that
 edge, or forwards it as above, so it counts into the halved state. The
-halving lookup decides on the counters before halving, because its own
-victim read samples the owed counts before edge 3 and its fall-back
-adjustments leave out its own halving. Older lookups have registered their
-counters before that edge.
+halving lookup decides on the counters before halving. Its victim owed
+counts are read in L4, after edge 3, with one taken back when it halves
+(the saturation at 7 rather than 4 keeps that exact, because every count of
+4 or more reads as zero), and its fall-back adjustments leave out its own
+halving. Older lookups have registered their counters before that edge.
 
 The count is 16 bits and saturates at 65,535, so that it never passes below
 a period written later. Halving is counted as an event at the lookup's L5.
@@ -420,8 +425,15 @@ on A's decision, and B's possible pseudo-LRU update. B's possible update is
 the way that B makes most recent under either outcome of A's decision. The
 guess is the lowest invalid way that remains, else the pseudo-LRU way of
 the result. If ``v*`` is valid or pending, the victim copy is read at edge 3
-for the key rebuilt from ``v*``'s tag and the set, and the victim owed
-counts are read in L3.
+for the key rebuilt from ``v*``'s tag and the set.
+
+The hash is linear, so the indices of every way's rebuilt key are computed
+in L2 and registered with the L3 view, and the guess only selects them. The
+words that overlay the view (the last-write register and the live commit)
+hold the key of the operation that wrote them, in the same set, so their
+indices are that operation's own indices, which the pipeline already
+carries. The victim owed counts are read in L4 at the registered victim
+indices (see Halving).
 
 *Own read.* The victim words arrive in L4 and each row's counter is
 selected and shifted by its owed count. Where the victim word address equals
@@ -797,8 +809,8 @@ Timing summary
        enable
      - 525 ps
      - the one-cycle loop
-   * - L3 victim guess: B's outcome options, guess, tag multiplexer, key
-       rebuild, hash, victim copy address
+   * - L3 victim guess: B's outcome options, guess, index multiplexer,
+       victim copy address
      - 750 ps
      - never depends on D
    * - L3 increment: normalize, increment, both copies' write data
@@ -1043,7 +1055,8 @@ low. The connections that are not one-to-one by name are:
 Combinational. ``set`` is the XOR of the key's four bytes and ``index`` holds
 the four sketch indices of the interface specification (Key mapping), row r
 in bits ``11r+10:11r``. One instance hashes the L1 key in ``erc_control``
-and one hashes the rebuilt victim key in ``erc_sketch``.
+and four hash the keys rebuilt from the L2 tag words in ``erc_tags``, one a
+way.
 
 .. code-block:: systemverilog
 
@@ -1073,6 +1086,7 @@ pseudo-LRU writes.
      input  logic [5:1]  stage_fill_second,
      input  logic [31:0] l1_key,
      input  logic [7:0]  l1_set,
+     input  logic [43:0] l5_index,
      input  logic        l4_mt_match,
      input  logic        l5_miss,
      input  logic        admit,
@@ -1083,7 +1097,7 @@ pseudo-LRU writes.
      input  logic [5:0]  fill_entry,
      output logic [7:0]  l3_set,
      output logic [1:0]  l4_way,
-     output logic [31:0] l3_victim_key,
+     output logic [43:0] l3_victim_index,
      output logic        l3_victim_read,
      output logic        l3_fallback_capture,
      output logic [1:0]  l4_victim_source,
@@ -1107,10 +1121,10 @@ pseudo-LRU writes.
    * - ``l4_way``
      - L4
      - match way from the L3 view, registered
-   * - ``l3_victim_key``, ``l3_victim_read``
+   * - ``l3_victim_index``, ``l3_victim_read``
      - L3
-     - key rebuilt from the guess ``v*``; read when the L3 slot is a lookup
-       and ``v*`` is valid or pending
+     - indices of the key rebuilt from the guess ``v*``; read when the L3
+       slot is a lookup and ``v*`` is valid or pending
    * - ``l3_fallback_capture``
      - L3
      - the L3 slot is a lookup and the L5 operation is a lookup miss in its
@@ -1141,18 +1155,21 @@ read, the fall-back register and the L5 victim counters.
      input  logic [5:1]  stage_lookup,
      input  logic [5:1]  stage_halve,
      input  logic [43:0] l1_index,
-     input  logic [31:0] l3_victim_key,
+     input  logic [43:0] l3_victim_index,
      input  logic        l3_victim_read,
      input  logic        l3_fallback_capture,
      input  logic [1:0]  l4_victim_source,
      input  logic        admit,
+     output logic [43:0] l5_index,
      output logic [3:0]  l5_candidate_estimate,
      output logic [15:0] l5_victim_counts
    );
 
 ``l5_victim_counts`` holds the victim key's counters of rows 3 to 0, 4 bits
 each, and ``l5_candidate_estimate`` the minimum of the lookup's own counters
-after its increment. Both are registered at edge 4.
+after its increment. Both are registered at edge 4. ``l5_index`` holds the
+L5 operation's four indices, which ``erc_tags`` gives to the words that the
+commit writes.
 
 ``erc_admit`` (P)
 ~~~~~~~~~~~~~~~~~
@@ -1572,8 +1589,8 @@ Choices made in this design
    * - lookup count
      - 16 bits, saturating at 65,535
    * - owed-count reads
-     - candidate in L2, after the read edge; victim in L3, before the
-       increment edge
+     - candidate in L2, after the read edge; victim in L4, after the
+       increment edge, with the lookup's own halving taken back
    * - set field of a miss entry
      - rebuilt from the stored key
    * - issued bit

@@ -7,11 +7,12 @@ module erc_sketch (
   input  logic [5:1]  stage_lookup,
   input  logic [5:1]  stage_halve,
   input  logic [43:0] l1_index,
-  input  logic [31:0] l3_victim_key,
+  input  logic [43:0] l3_victim_index,
   input  logic        l3_victim_read,
   input  logic        l3_fallback_capture,
   input  logic [1:0]  l4_victim_source,
   input  logic        admit,
+  output logic [43:0] l5_index,
   output logic [3:0]  l5_candidate_estimate,
   output logic [15:0] l5_victim_counts
 );
@@ -28,8 +29,10 @@ module erc_sketch (
     return (count == 4'd15) ? count : count + 4'd1;
   endfunction
 
+  // Owed counts saturate at 7 rather than 4, so that one halving can be taken back, because the victim read
+  // in L4 sees the owed counts after its own lookup's halving at edge 3.
   function automatic logic [2:0] owe_more(logic [2:0] owed);
-    return owed[2] ? owed : owed + 3'd1;
+    return (owed == 3'd7) ? owed : owed + 3'd1;
   endfunction
 
   // older halving, then the L4 lookup's increment, then the L4 halving, then the L3 increment
@@ -92,6 +95,7 @@ module erc_sketch (
   logic [2:0]       owed [4][128];
   logic [3:0][2:0]  candidate_owed;
   logic [3:0][2:0]  victim_owed;
+  logic [3:0][2:0]  victim_shift;
 
   logic             last_valid;
   logic [3:0][6:0]  last_address;
@@ -108,10 +112,8 @@ module erc_sketch (
   logic [3:0][3:0]  candidate_count5;
   logic [3:0]       candidate_minimum;
 
-  logic [43:0]      victim_hash;
   logic [3:0][10:0] victim_index3;
   logic [3:0][10:0] victim_index4;
-  logic [3:0][2:0]  victim_owed4;
   logic [3:0][3:0]  own_count;
   logic [3:0][3:0]  fallback_count;
   logic [3:0][10:0] fallback_index;
@@ -133,14 +135,8 @@ module erc_sketch (
     index5 <= index4;
   end
 
-  // victim key indices
-  erc_key_hash u_victim_hash (
-    .key   (l3_victim_key),
-    .set   (),
-    .index (victim_hash)
-  );
-
-  assign victim_index3 = victim_hash;
+  assign l5_index = index5;
+  assign victim_index3 = l3_victim_index;
 
   // candidate and victim copies of each row, every increment writes both
   for (genvar row = 0; row < 4; row++) begin : g_row
@@ -177,7 +173,7 @@ module erc_sketch (
     );
 
     assign candidate_owed[row] = owed[row][index2[row][10:4]];
-    assign victim_owed[row] = owed[row][victim_index3[row][10:4]];
+    assign victim_owed[row] = owed[row][victim_index4[row][10:4]];
   end
 
   // owed halvings, raised by a halving lookup and cleared by the words it writes
@@ -265,16 +261,16 @@ module erc_sketch (
     l5_candidate_estimate <= candidate_minimum;
   end
 
-  // victim owed counts are sampled before this lookup's own increment edge
   always_ff @(posedge clk) begin
     victim_index4 <= victim_index3;
-    victim_owed4 <= victim_owed;
   end
 
-  // L4 own read; the memory returns the word before this lookup's write, so a shared word is taken from it
+  // L4 own read; the memory returns the word before this lookup's write, so a shared word is taken from it.
+  // Every other word's owed count is read after this lookup's halving, which is taken back.
   always_comb begin
     for (int row = 0; row < 4; row++) begin
-      own_count[row] = settle(victim_read[row][4*victim_index4[row][3:0] +: 4], victim_owed4[row]);
+      victim_shift[row] = victim_owed[row] - 3'(stage_halve[4]);
+      own_count[row] = settle(victim_read[row][4*victim_index4[row][3:0] +: 4], victim_shift[row]);
       if (last_valid && last_address[row] == victim_index4[row][10:4]) begin
         own_count[row] = last_word[row][4*victim_index4[row][3:0] +: 4];
       end

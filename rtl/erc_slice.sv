@@ -86,7 +86,8 @@ module erc_slice #(
 
   logic [7:0]  l3_set;
   logic [1:0]  l4_way;
-  logic [31:0] l3_victim_key;
+  logic [43:0] l3_victim_index;
+  logic [43:0] l5_index;
   logic        l3_victim_read;
   logic        l3_fallback_capture;
   logic [1:0]  l4_victim_source;
@@ -254,6 +255,7 @@ module erc_slice #(
     .stage_fill_second   (stage_fill_second),
     .l1_key              (l1_key),
     .l1_set              (l1_set),
+    .l5_index            (l5_index),
     .l4_mt_match         (l4_mt_match),
     .l5_miss             (l5_miss),
     .admit               (admit),
@@ -264,7 +266,7 @@ module erc_slice #(
     .fill_entry          (fill_entry),
     .l3_set              (l3_set),
     .l4_way              (l4_way),
-    .l3_victim_key       (l3_victim_key),
+    .l3_victim_index     (l3_victim_index),
     .l3_victim_read      (l3_victim_read),
     .l3_fallback_capture (l3_fallback_capture),
     .l4_victim_source    (l4_victim_source),
@@ -285,11 +287,12 @@ module erc_slice #(
     .stage_lookup          (stage_lookup),
     .stage_halve           (stage_halve),
     .l1_index              (l1_index),
-    .l3_victim_key         (l3_victim_key),
+    .l3_victim_index       (l3_victim_index),
     .l3_victim_read        (l3_victim_read),
     .l3_fallback_capture   (l3_fallback_capture),
     .l4_victim_source      (l4_victim_source),
     .admit                 (admit),
+    .l5_index              (l5_index),
     .l5_candidate_estimate (l5_candidate_estimate),
     .l5_victim_counts      (l5_victim_counts)
   );

@@ -8,6 +8,7 @@ module erc_tags (
   input  logic [5:1]  stage_fill_second,
   input  logic [31:0] l1_key,
   input  logic [7:0]  l1_set,
+  input  logic [43:0] l5_index,
   input  logic        l4_mt_match,
   input  logic        l5_miss,
   input  logic        admit,
@@ -18,7 +19,7 @@ module erc_tags (
   input  logic [5:0]  fill_entry,
   output logic [7:0]  l3_set,
   output logic [1:0]  l4_way,
-  output logic [31:0] l3_victim_key,
+  output logic [43:0] l3_victim_index,
   output logic        l3_victim_read,
   output logic        l3_fallback_capture,
   output logic [1:0]  l4_victim_source,
@@ -80,6 +81,16 @@ module erc_tags (
     return result;
   endfunction
 
+  function automatic logic [3:0][43:0] overlay_index(logic [3:0][43:0] indices, logic enable, logic [1:0] way,
+                                                     logic [43:0] index);
+    logic [3:0][43:0] result;
+    result = indices;
+    if (enable) begin
+      result[way] = index;
+    end
+    return result;
+  endfunction
+
   function automatic result_t decide(logic [3:0][31:0] words, logic [3:0] equal, logic [2:0] bits);
     result_t    result;
     logic [3:0] hit_ways;
@@ -114,6 +125,9 @@ module erc_tags (
   logic [3:0][31:0] view2;
   logic [3:0][31:0] view3;
   logic [3:0][31:0] view4;
+  logic [3:0][43:0] memory_index;
+  logic [3:0][43:0] index_view2;
+  logic [3:0][43:0] index_view3;
   logic [2:0]       recent [256];
   logic [2:0]       recent2;
   logic [2:0]       recent3;
@@ -123,6 +137,7 @@ module erc_tags (
   logic [7:0]       last_set;
   logic [1:0]       last_way;
   logic [31:0]      last_word;
+  logic [43:0]      last_index;
 
   logic             fill_write;
   logic             fill_free;
@@ -137,7 +152,6 @@ module erc_tags (
   logic [3:0]       free3;
   logic [2:0]       guess_recent;
   logic [1:0]       guess_way;
-  logic [31:0]      guess_word;
 
   logic [3:0]       equal4;
   logic [3:0]       equal_written;
@@ -203,6 +217,13 @@ module erc_tags (
     );
 
     assign memory_word[way] = set2[0] ? way_read[way][63:32] : way_read[way][31:0];
+
+    // sketch indices of the key rebuilt from the word and the set, for the victim read
+    erc_key_hash u_hash (
+      .key   ({memory_word[way][31:8], set2 ^ memory_word[way][31:24] ^ memory_word[way][23:16] ^ memory_word[way][15:8]}),
+      .set   (),
+      .index (memory_index[way])
+    );
   end
 
   // last tag write, missed by the read at the same edge
@@ -218,6 +239,7 @@ module erc_tags (
     last_set <= set5;
     last_way <= commit_way;
     last_word <= commit_word;
+    last_index <= l5_index;
   end
 
   // pseudo-LRU bits
@@ -231,12 +253,15 @@ module erc_tags (
     end
   end
 
-  // L2 view: memory word, the write of edge 1, then the live commit
+  // L2 view: memory word, the write of edge 1, then the live commit; a written word's key is the
+  // committing operation's own, so its indices come from the pipeline
   assign view2 = overlay(memory_word, last_valid && last_set == set2, last_way, last_word);
+  assign index_view2 = overlay_index(memory_index, last_valid && last_set == set2, last_way, last_index);
   assign recent2 = recent[set2];
 
   always_ff @(posedge clk) begin
     view3 <= commit_enable ? overlay(view2, set5 == set2, commit_way, commit_word) : view2;
+    index_view3 <= commit_enable ? overlay_index(index_view2, set5 == set2, commit_way, l5_index) : index_view2;
     recent3 <= (recent_commit && set5 == set2) ? make_recent(recent2, l5_match_way) : recent2;
   end
 
@@ -330,9 +355,7 @@ module erc_tags (
     guess_way = (|free3) ? lowest(free3) : least_recent(guess_recent);
   end
 
-  // victim key rebuilt from its tag and the set
-  assign guess_word = view3[guess_way];
-  assign l3_victim_key = {guess_word[31:8], set3 ^ guess_word[31:24] ^ guess_word[23:16] ^ guess_word[15:8]};
+  assign l3_victim_index = index_view3[guess_way];
   assign l3_victim_read = stage_lookup[3] & !(|free3);
   assign l3_fallback_capture = stage_lookup[3] & l5_miss & (set5 == set3);
 
