@@ -324,8 +324,19 @@ module erc_control (
   assign event_halving = stage_halve[5];
 
   // no transfer is lost to a full pipeline
+  // the checks start after a reset edge, because the synchronized reset holds its power-up value until the
+  // first clk edge and the first edge sees flops that no reset has set
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(lookup_transfer && request_valid && l1_special));
       assert (!(next_replay && (fill_new || l1_fill_first)));
       assert (!(fill_transfer && fill_busy));

@@ -238,7 +238,14 @@ module erc_sketch (
         write_word[row][4*counter +: 4] = settle(candidate_word3[row][4*counter +: 4], candidate_owed3[row]);
       end
       candidate_count3[row] = bump(write_word[row][4*index3[row][3:0] +: 4]);
-      write_word[row][4*index3[row][3:0] +: 4] = candidate_count3[row];
+
+      // the bumped counter goes in through constant slices, because Yosys writes out a variable slice write
+      // as a select that starts below bit 0, which Verilator reads as zero
+      for (int counter = 0; counter < 16; counter++) begin
+        if (index3[row][3:0] == 4'(counter)) begin
+          write_word[row][4*counter +: 4] = candidate_count3[row];
+        end
+      end
     end
   end
 
