@@ -336,6 +336,13 @@ the live commit is applied to the L3 and L4 views. An overlay applies when
 the commit's set equals the operation's set and replaces the written way's
 word.
 
+Every set and tag compare between two stages is registered one stage ahead
+of its use, from the registers of the previous stage (the L5 and L3 sets
+are compared in L3 as the L4 and L2 sets at edge 2). The tag compare of each
+way with the operation's tag is made once, on the L2 view, and is carried
+and overlaid with the view, the written way taking the compare of the
+commit's tag.
+
 The pseudo-LRU bits are 256 sets of 3 flops. They are read in L2 (after the
 write at edge 1) and the live commit is applied at edges 2, 3 and 4.
 

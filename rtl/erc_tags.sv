@@ -81,6 +81,15 @@ module erc_tags (
     return result;
   endfunction
 
+  function automatic logic [3:0] overlay_equal(logic [3:0] equal, logic enable, logic [1:0] way, logic value);
+    logic [3:0] result;
+    result = equal;
+    if (enable) begin
+      result[way] = value;
+    end
+    return result;
+  endfunction
+
   function automatic logic [3:0][43:0] overlay_index(logic [3:0][43:0] indices, logic enable, logic [1:0] way,
                                                      logic [43:0] index);
     logic [3:0][43:0] result;
@@ -119,6 +128,14 @@ module erc_tags (
   logic [23:0]      tag3;
   logic [23:0]      tag4;
   logic [23:0]      tag5;
+  logic             same_last2;
+  logic             same_52;
+  logic             same_53;
+  logic             same_43;
+  logic             same_54;
+  logic             tag_same_52;
+  logic             tag_same_53;
+  logic             tag_same_54;
 
   logic [3:0][63:0] way_read;
   logic [3:0][31:0] memory_word;
@@ -134,7 +151,6 @@ module erc_tags (
   logic [2:0]       recent4;
 
   logic             last_valid;
-  logic [7:0]       last_set;
   logic [1:0]       last_way;
   logic [31:0]      last_word;
   logic [43:0]      last_index;
@@ -148,6 +164,8 @@ module erc_tags (
   logic             l5_pending_match;
   logic [1:0]       l5_match_way;
 
+  logic [3:0]       equal2;
+  logic [3:0]       equal3;
   logic [3:0]       match3;
   logic [3:0]       free3;
   logic [2:0]       guess_recent;
@@ -183,6 +201,18 @@ module erc_tags (
   end
 
   assign l3_set = set3;
+
+  // set and tag compares, registered one stage ahead of their use
+  always_ff @(posedge clk) begin
+    same_last2 <= set5 == l1_set;
+    same_52 <= set4 == l1_set;
+    same_53 <= set4 == set2;
+    same_43 <= set3 == set2;
+    same_54 <= same_43;
+    tag_same_52 <= tag4 == l1_key[31:8];
+    tag_same_53 <= tag4 == tag2;
+    tag_same_54 <= tag4 == tag3;
+  end
 
   // commit of the L5 operation, only its enable waits for D
   assign fill_free = stage_fill_second[5] & fill_served;
@@ -236,7 +266,6 @@ module erc_tags (
   end
 
   always_ff @(posedge clk) begin
-    last_set <= set5;
     last_way <= commit_way;
     last_word <= commit_word;
     last_index <= l5_index;
@@ -255,47 +284,43 @@ module erc_tags (
 
   // L2 view: memory word, the write of edge 1, then the live commit; a written word's key is the
   // committing operation's own, so its indices come from the pipeline
-  assign view2 = overlay(memory_word, last_valid && last_set == set2, last_way, last_word);
-  assign index_view2 = overlay_index(memory_index, last_valid && last_set == set2, last_way, last_index);
+  assign view2 = overlay(memory_word, last_valid && same_last2, last_way, last_word);
+  assign index_view2 = overlay_index(memory_index, last_valid && same_last2, last_way, last_index);
   assign recent2 = recent[set2];
 
+  // tag compares of the view, kept with it through L4
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      equal2[way] = view2[way][31:8] == tag2;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    view3 <= commit_enable ? overlay(view2, set5 == set2, commit_way, commit_word) : view2;
-    index_view3 <= commit_enable ? overlay_index(index_view2, set5 == set2, commit_way, l5_index) : index_view2;
-    recent3 <= (recent_commit && set5 == set2) ? make_recent(recent2, l5_match_way) : recent2;
+    view3 <= commit_enable ? overlay(view2, same_52, commit_way, commit_word) : view2;
+    index_view3 <= commit_enable ? overlay_index(index_view2, same_52, commit_way, l5_index) : index_view2;
+    equal3 <= commit_enable ? overlay_equal(equal2, same_52, commit_way, tag_same_52) : equal2;
+    recent3 <= (recent_commit && same_52) ? make_recent(recent2, l5_match_way) : recent2;
   end
 
   // L3 match way for the data banks
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      match3[way] = view3[way][31:8] == tag3 && (view3[way][7:6] == STATE_PENDING || view3[way][7:6] == STATE_VALID);
+      match3[way] = equal3[way] && (view3[way][7:6] == STATE_PENDING || view3[way][7:6] == STATE_VALID);
     end
   end
 
   always_ff @(posedge clk) begin
     l4_way <= lowest(match3);
-    view4 <= commit_enable ? overlay(view3, set5 == set3, commit_way, commit_word) : view3;
-    recent4 <= (recent_commit && set5 == set3) ? make_recent(recent3, l5_match_way) : recent3;
+    view4 <= commit_enable ? overlay(view3, same_53, commit_way, commit_word) : view3;
+    equal4 <= commit_enable ? overlay_equal(equal3, same_53, commit_way, tag_same_53) : equal3;
+    recent4 <= (recent_commit && same_53) ? make_recent(recent3, l5_match_way) : recent3;
   end
 
   // L4 outcomes with the L5 commit left out or made
-  always_comb begin
-    for (int way = 0; way < 4; way++) begin
-      equal4[way] = view4[way][31:8] == tag4;
-    end
-  end
-
-  assign same_key_45 = set5 == set4 && tag5 == tag4;
-  assign written4 = overlay(view4, set5 == set4, commit_way, commit_word);
-
-  always_comb begin
-    equal_written = equal4;
-    if (set5 == set4) begin
-      equal_written[commit_way] = tag5 == tag4;
-    end
-  end
-
-  assign recent4_final = (recent_commit && set5 == set4) ? make_recent(recent4, l5_match_way) : recent4;
+  assign same_key_45 = same_54 && tag_same_54;
+  assign written4 = overlay(view4, same_54, commit_way, commit_word);
+  assign equal_written = overlay_equal(equal4, same_54, commit_way, tag_same_54);
+  assign recent4_final = (recent_commit && same_54) ? make_recent(recent4, l5_match_way) : recent4;
   assign result_plain = decide(view4, equal4, recent4_final);
   assign result_written = decide(written4, equal_written, recent4_final);
 
@@ -336,7 +361,7 @@ module erc_tags (
   always_comb begin
     free3 = empty_ways(view3);
     guess_recent = recent3;
-    if (set5 == set3) begin
+    if (same_53) begin
       if (recent_commit) begin
         guess_recent = make_recent(guess_recent, l5_match_way);
       end
@@ -344,7 +369,7 @@ module erc_tags (
         free3[l5_victim_way] = 1'b0;
       end
     end
-    if (set4 == set3 && stage_lookup[4]) begin
+    if (same_43 && stage_lookup[4]) begin
       if (update_early || (decision_open && update_written)) begin
         guess_recent = make_recent(guess_recent, update_early ? result_early.match_way : result_written.match_way);
       end
@@ -357,7 +382,7 @@ module erc_tags (
 
   assign l3_victim_index = index_view3[guess_way];
   assign l3_victim_read = stage_lookup[3] & !(|free3);
-  assign l3_fallback_capture = stage_lookup[3] & l5_miss & (set5 == set3);
+  assign l3_fallback_capture = stage_lookup[3] & l5_miss & same_53;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -373,7 +398,7 @@ module erc_tags (
 
   // L4 victim counter source from the final victim way
   always_comb begin
-    if (l5_miss && set5 == set4 && l5_victim_way == result_early.victim_way) begin
+    if (l5_miss && same_54 && l5_victim_way == result_early.victim_way) begin
       l4_victim_source = 2'd1;
     end else if (fallback_valid && fallback_way == result_early.victim_way) begin
       l4_victim_source = 2'd2;
