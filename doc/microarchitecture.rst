@@ -991,7 +991,7 @@ low. The connections that are not one-to-one by name are:
      output logic        push,
      output logic [7:0]  push_tag,
      output logic        push_hit,
-     output logic        push_source,
+     output logic        response_source,
      input  logic        credit_return,
      output logic        event_lookup,
      output logic        event_hit,
@@ -1048,10 +1048,14 @@ low. The connections that are not one-to-one by name are:
    * - ``replay_advance``
      - replay's L5
      - the replay sends ``replay_tag``; advance the walk
-   * - ``push``, ``push_tag``, ``push_hit``, ``push_source``
+   * - ``response_source``
+     - L4
+     - the response data register takes the way multiplexer (0) or the fill
+       buffer (1) at the coming edge; 1 when the L4 slot is not a lookup,
+       because the fill buffer holds through the L5 of a fill's last slot
+   * - ``push``, ``push_tag``, ``push_hit``
      - L5
-     - a response leaves L5 at the coming edge; source 0 is the pipeline's
-       response data, 1 the fill buffer
+     - a response leaves L5 at the coming edge with the response data
    * - ``event_*``
      - L5
      - one-cycle pulses to the register file, in operation order
@@ -1416,10 +1420,10 @@ and the select flop.
      input  logic [1:0]  way_select,
      input  logic        fill_capture,
      input  logic [63:0] fill_data,
-     input  logic        push_source,
+     input  logic        response_source,
      input  logic        store_write,
      input  logic [2:0]  store_index,
-     input  logic [2:0]  head_index,
+     input  logic [6:0]  head_select,
      input  logic        output_load,
      input  logic        output_index,
      input  logic        output_source,
@@ -1442,26 +1446,23 @@ and the select flop.
    * - ``fill_way``
      - F2's L3
      - way replaced by the merge
-   * - ``way_select``
+   * - ``way_select``, ``response_source``
      - L4
-     - way of the bank read data registered as response data at the coming
-       edge (loaded at every edge)
+     - way of the bank read data, or the fill buffer, registered as response
+       data at the coming edge (loaded at every edge)
    * - ``fill_capture``, ``fill_data``
      - every cycle
      - fill buffer clock-gate enable and the slice's fill bytes
-   * - ``push_source``
-     - L5
-     - pushed data is the response data register (0) or the fill buffer (1)
    * - ``store_write``, ``store_index``
      - L5
-     - write the pushed data into storage entry ``store_index``
-   * - ``head_index``
+     - write the response data into storage entry ``store_index``
+   * - ``head_select``
      - every cycle
-     - storage entry at the head
+     - storage entry at the head, one-hot
    * - ``output_load``, ``output_index``, ``output_source``
      - every cycle
      - load output register ``output_index`` from the head (0) or the
-       pushed data (1) at the coming edge
+       response data (1) at the coming edge
    * - ``resp_valid``, ``resp_ready``
      - every cycle
      - the select flop toggles at an edge at which both are high
@@ -1487,7 +1488,7 @@ registers (each with a clock gate), the storage head, tail and count, the
      input  logic       push_hit,
      output logic       store_write,
      output logic [2:0] store_index,
-     output logic [2:0] head_index,
+     output logic [6:0] head_select,
      output logic       output_load,
      output logic       output_index,
      output logic       output_source,
@@ -1507,13 +1508,13 @@ registers (each with a clock gate), the storage head, tail and count, the
    * - ``output_load``
      - ``out_count < 2 & (stored != 0 | push)``
    * - ``output_source``
-     - ``stored == 0``
+     - ``stored == 0``, registered with the count
    * - ``output_index``
      - low bit of the write count
    * - ``store_write``, ``store_index``
      - ``push & !(stored == 0 & out_count < 2)``, at the tail
-   * - ``head_index``
-     - the head; it advances when ``output_load & !output_source``
+   * - ``head_select``
+     - the head, one-hot; it rotates when ``output_load & !output_source``
    * - ``resp_valid``
      - ``write_count != read_count``, ANDed with ``rst_n``
    * - ``resp_tag``, ``resp_hit``

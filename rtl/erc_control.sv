@@ -46,7 +46,7 @@ module erc_control (
   output logic        push,
   output logic [7:0]  push_tag,
   output logic        push_hit,
-  output logic        push_source,
+  output logic        response_source,
   input  logic        credit_return,
   output logic        event_lookup,
   output logic        event_hit,
@@ -301,7 +301,9 @@ module erc_control (
   // responses from L5
   assign push = (stage_lookup[5] & l5_hit) | fill_complete | stage_replay[5];
   assign push_hit = stage_lookup[5];
-  assign push_source = !stage_lookup[5];
+
+  // the response data register takes the fill buffer in L4 for F2 and replays, which hold it until their L5
+  assign response_source = !stage_lookup[4];
 
   always_comb begin
     if (stage_lookup[5]) begin

@@ -9,10 +9,10 @@ module erc_data_slice (
   input  logic [1:0]  way_select,
   input  logic        fill_capture,
   input  logic [63:0] fill_data,
-  input  logic        push_source,
+  input  logic        response_source,
   input  logic        store_write,
   input  logic [2:0]  store_index,
-  input  logic [2:0]  head_index,
+  input  logic [6:0]  head_select,
   input  logic        output_load,
   input  logic        output_index,
   input  logic        output_source,
@@ -27,7 +27,6 @@ module erc_data_slice (
   logic [63:0]      fill_buffer;
   logic [63:0]      way_data;
   logic [63:0]      response_data;
-  logic [63:0]      push_data;
   logic [63:0]      store [7];
   logic [63:0]      head_data;
   logic [63:0]      output_data;
@@ -70,11 +69,10 @@ module erc_data_slice (
   end
 
   always_ff @(posedge clk) begin
-    response_data <= way_data;
+    response_data <= response_source ? fill_buffer : way_data;
   end
 
   // response storage
-  assign push_data = push_source ? fill_buffer : response_data;
 
   for (genvar entry = 0; entry < 7; entry++) begin : g_store
     logic        enable;
@@ -91,22 +89,22 @@ module erc_data_slice (
     );
 
     always_ff @(posedge gated_clk) begin
-      word <= push_data;
+      word <= response_data;
     end
 
     assign store[entry] = word;
   end
 
-  // storage head
+  // storage head, selected by a one-hot register
   always_comb begin
     head_data = '0;
     for (int entry = 0; entry < 7; entry++) begin
-      head_data = head_data | (store[entry] & {64{head_index == 3'(entry)}});
+      head_data = head_data | (store[entry] & {64{head_select[entry]}});
     end
   end
 
   // output registers
-  assign output_data = output_source ? push_data : head_data;
+  assign output_data = output_source ? response_data : head_data;
 
   for (genvar index = 0; index < 2; index++) begin : g_output
     logic        enable;

@@ -7,7 +7,7 @@ module erc_resp_queue (
   input  logic       push_hit,
   output logic       store_write,
   output logic [2:0] store_index,
-  output logic [2:0] head_index,
+  output logic [6:0] head_select,
   output logic       output_load,
   output logic       output_index,
   output logic       output_source,
@@ -21,9 +21,10 @@ module erc_resp_queue (
   logic [1:0] write_count;
   logic [1:0] read_count;
   logic       read_previous;
-  logic [2:0] head;
+  logic [6:0] head;
   logic [2:0] tail;
   logic [2:0] stored;
+  logic [2:0] stored_next;
   logic       outputs_full;
   logic       storage_empty;
   logic       head_advance;
@@ -35,14 +36,13 @@ module erc_resp_queue (
 
   // output stage state
   assign outputs_full = (write_count[0] == read_count[0]) & (write_count[1] != read_count[1]);
-  assign storage_empty = (stored == 3'd0);
 
   assign output_load = !outputs_full & (!storage_empty | push);
   assign output_source = storage_empty;
   assign output_index = write_count[0];
   assign store_write = push & (outputs_full | !storage_empty);
   assign store_index = tail;
-  assign head_index = head;
+  assign head_select = head;
   assign head_advance = output_load & !storage_empty;
 
   always_ff @(posedge clk) begin
@@ -62,21 +62,32 @@ module erc_resp_queue (
     end
   end
 
+  // the head is one-hot, so that the slices select it without a decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= 3'd0;
+      head <= 7'd1;
     end else if (head_advance) begin
-      head <= (head == 3'd6) ? 3'd0 : head + 3'd1;
+      head <= {head[5:0], head[6]};
+    end
+  end
+
+  // stored count, with its empty flag registered because it selects every output register's input
+  always_comb begin
+    stored_next = stored;
+    if (store_write & !head_advance) begin
+      stored_next = stored + 3'd1;
+    end else if (head_advance & !store_write) begin
+      stored_next = stored - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored <= 3'd0;
-    end else if (store_write & !head_advance) begin
-      stored <= stored + 3'd1;
-    end else if (head_advance & !store_write) begin
-      stored <= stored - 3'd1;
+      storage_empty <= 1'b1;
+    end else begin
+      stored <= stored_next;
+      storage_empty <= stored_next == 3'd0;
     end
   end
 
@@ -133,7 +144,12 @@ module erc_resp_queue (
     assign store[entry] = word;
   end
 
-  assign head_sideband = store[head];
+  always_comb begin
+    head_sideband = '0;
+    for (int entry = 0; entry < 7; entry++) begin
+      head_sideband = head_sideband | (store[entry] & {9{head[entry]}});
+    end
+  end
 
   // tag and hit output registers
   assign output_sideband = storage_empty ? push_sideband : head_sideband;

@@ -103,10 +103,10 @@ module erc_slice #(
   logic        push;
   logic [7:0]  push_tag;
   logic        push_hit;
-  logic        push_source;
+  logic        response_source;
   logic        store_write;
   logic [2:0]  store_index;
-  logic [2:0]  head_index;
+  logic [6:0]  head_select;
   logic        output_load;
   logic        output_index;
   logic        output_source;
@@ -232,7 +232,7 @@ module erc_slice #(
     .push              (push),
     .push_tag          (push_tag),
     .push_hit          (push_hit),
-    .push_source       (push_source),
+    .response_source   (response_source),
     .credit_return     (credit_return),
     .event_lookup      (event_lookup),
     .event_hit         (event_hit),
@@ -356,7 +356,7 @@ module erc_slice #(
     .push_hit      (push_hit),
     .store_write   (store_write),
     .store_index   (store_index),
-    .head_index    (head_index),
+    .head_select   (head_select),
     .output_load   (output_load),
     .output_index  (output_index),
     .output_source (output_source),
@@ -370,26 +370,26 @@ module erc_slice #(
   // data slices, slice b under bytes 8b to 8b+7
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
     erc_data_slice u_data_slice (
-      .clk           (clk),
-      .rst_n         (rst_sync_n),
-      .scan_en       (scan_en),
-      .bank_enable   (bank_enable),
-      .bank_write    (bank_write),
-      .bank_address  (l3_set),
-      .fill_way      (fill_way),
-      .way_select    (l4_way),
-      .fill_capture  (fill_capture),
-      .fill_data     (fill_data[64*slice +: 64]),
-      .push_source   (push_source),
-      .store_write   (store_write),
-      .store_index   (store_index),
-      .head_index    (head_index),
-      .output_load   (output_load),
-      .output_index  (output_index),
-      .output_source (output_source),
-      .resp_valid    (resp_valid),
-      .resp_ready    (resp_ready),
-      .resp_data     (resp_data[64*slice +: 64])
+      .clk             (clk),
+      .rst_n           (rst_sync_n),
+      .scan_en         (scan_en),
+      .bank_enable     (bank_enable),
+      .bank_write      (bank_write),
+      .bank_address    (l3_set),
+      .fill_way        (fill_way),
+      .way_select      (l4_way),
+      .fill_capture    (fill_capture),
+      .fill_data       (fill_data[64*slice +: 64]),
+      .response_source (response_source),
+      .store_write     (store_write),
+      .store_index     (store_index),
+      .head_select     (head_select),
+      .output_load     (output_load),
+      .output_index    (output_index),
+      .output_source   (output_source),
+      .resp_valid      (resp_valid),
+      .resp_ready      (resp_ready),
+      .resp_data       (resp_data[64*slice +: 64])
     );
   end
 
