@@ -138,7 +138,7 @@ foreach name [dict keys $on_port_paths] {
   dict lappend arrivals [get_property [lindex $clocks 0] name] [list $arrival $name]
 }
 
-# every arrival within the tighter of 5% of the period and 30 ps of the mean
+# every arrival within the larger of 5% of the period and 30 ps of the mean, the bound the specification takes for ASAP7
 foreach clock [all_clocks] {
   set clock_name [get_property $clock name]
   set period [expr {[get_property $clock period] * 1.0}]
@@ -156,7 +156,7 @@ foreach clock [all_clocks] {
   set latest [lindex $items end]
   set worst [expr {abs([lindex $earliest 0] - $mean) > abs([lindex $latest 0] - $mean) ? $earliest : $latest}]
   set deviation [expr {abs([lindex $worst 0] - $mean)}]
-  set bound [expr {min(0.05 * $period, 30.0)}]
+  set bound [expr {max(0.05 * $period, 30.0)}]
   set verdict [expr {$deviation <= $bound ? "PASS" : "FAIL"}]
   puts [format "clock %-4s %s  registers %5d  insertion %.1f / %.1f / %.1f ps (min / mean / max)  spread %.1f ps  worst %.1f ps from the mean  bound %.1f ps  %s" \
     $clock_name $corner $count [lindex $earliest 0] $mean [lindex $latest 0] \
