@@ -336,6 +336,13 @@ the live commit is applied to the L3 and L4 views. An overlay applies when
 the commit's set equals the operation's set and replaces the written way's
 word.
 
+The tags keep their own registered copies of the L5 qualifiers (the L5
+operation is a lookup without a miss-table match, a lookup that makes its
+match most recent, or a served F2), computed in L4 from the L4 outcome, so
+that the victim guess does not wait for the stage flops of the control unit.
+The L4 lookup's match after the L5 commit is known from the key compare,
+because only an L5 operation with the same key allocates or frees its entry.
+
 Every set and tag compare between two stages is registered one stage ahead
 of its use, from the registers of the previous stage (the L5 and L3 sets
 are compared in L3 as the L4 and L2 sets at edge 2). The tag compare of each
@@ -910,7 +917,7 @@ low. The connections that are not one-to-one by name are:
      - ``erc_control``; ``mt_free_id`` also to ``erc_tags``
    * - ``l5_miss``
      - ``erc_control``
-     - ``erc_admit.miss``, ``erc_tags``, ``erc_miss_table.allocate``
+     - ``erc_admit.miss``, ``erc_miss_table.allocate``
    * - ``l5_merge``, ``l5_merge_id``
      - ``erc_control``
      - ``erc_miss_table.merge``, ``merge_id``
@@ -1099,7 +1106,6 @@ pseudo-LRU writes.
      input  logic [7:0]  l1_set,
      input  logic [43:0] l5_index,
      input  logic        l4_mt_match,
-     input  logic        l5_miss,
      input  logic        admit,
      input  logic [5:0]  mt_free_id,
      input  logic        fill_served,

@@ -257,7 +257,6 @@ module erc_slice #(
     .l1_set              (l1_set),
     .l5_index            (l5_index),
     .l4_mt_match         (l4_mt_match),
-    .l5_miss             (l5_miss),
     .admit               (admit),
     .mt_free_id          (mt_free_id),
     .fill_served         (fill_served),

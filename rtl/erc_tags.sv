@@ -10,7 +10,6 @@ module erc_tags (
   input  logic [7:0]  l1_set,
   input  logic [43:0] l5_index,
   input  logic        l4_mt_match,
-  input  logic        l5_miss,
   input  logic        admit,
   input  logic [5:0]  mt_free_id,
   input  logic        fill_served,
@@ -155,13 +154,15 @@ module erc_tags (
   logic [31:0]      last_word;
   logic [43:0]      last_index;
 
+  logic             lookup_unmatched5;
+  logic             recent5;
+  logic             fill_free5;
+  logic             l5_miss;
   logic             fill_write;
-  logic             fill_free;
   logic             commit_enable;
   logic [1:0]       commit_way;
   logic [31:0]      commit_word;
   logic             recent_commit;
-  logic             l5_pending_match;
   logic [1:0]       l5_match_way;
 
   logic [3:0]       equal2;
@@ -182,6 +183,7 @@ module erc_tags (
   logic             decision_open;
   logic             same_key_45;
   logic             match4_final;
+  logic             match4_next;
   logic             update_early;
   logic             update_written;
 
@@ -215,12 +217,12 @@ module erc_tags (
   end
 
   // commit of the L5 operation, only its enable waits for D
-  assign fill_free = stage_fill_second[5] & fill_served;
-  assign fill_write = fill_free & fill_admitted;
+  assign l5_miss = lookup_unmatched5 & !l5_hit;
+  assign fill_write = fill_free5 & fill_admitted;
   assign commit_enable = fill_write | admit;
-  assign commit_way = stage_fill_second[5] ? fill_way : l5_victim_way;
-  assign commit_word = stage_fill_second[5] ? {tag5, STATE_VALID, fill_entry} : {tag5, STATE_PENDING, mt_free_id};
-  assign recent_commit = stage_lookup[5] & (l5_hit | l5_pending_match);
+  assign commit_way = fill_free5 ? fill_way : l5_victim_way;
+  assign commit_word = fill_free5 ? {tag5, STATE_VALID, fill_entry} : {tag5, STATE_PENDING, mt_free_id};
+  assign recent_commit = recent5;
 
   // tag memories, one a way, sets 2k and 2k+1 in the halves of word k
   for (genvar way = 0; way < 4; way++) begin : g_way
@@ -332,7 +334,6 @@ module erc_tags (
   always_ff @(posedge clk) begin
     if (commit_enable) begin
       l5_hit <= result_written.hit;
-      l5_pending_match <= result_written.pending_match;
       l5_match_way <= result_written.match_way;
       l5_victim_invalid <= result_written.victim_invalid;
       l5_victim_way <= result_written.victim_way;
@@ -340,7 +341,6 @@ module erc_tags (
       l5_victim_id <= result_written.victim_id;
     end else begin
       l5_hit <= result_plain.hit;
-      l5_pending_match <= result_plain.pending_match;
       l5_match_way <= result_plain.match_way;
       l5_victim_invalid <= result_plain.victim_invalid;
       l5_victim_way <= result_plain.victim_way;
@@ -351,7 +351,25 @@ module erc_tags (
 
   // L4 lookup's miss-table match after the L5 free; an L5 allocation of the same key only
   // takes an invalid way from the guess, which needs no counters, so it is left out
-  assign match4_final = l4_mt_match & !(fill_free & same_key_45);
+  assign match4_final = l4_mt_match & !(fill_free5 & same_key_45);
+
+  // The L5 qualifiers are registered here from the L4 outcome rather than taken from the stage flops, which
+  // sit far away with a large load. A key that equals the L5 key has its entry allocated or freed by the
+  // L5 commit, so the L4 match after the commit is known from the key compare.
+  assign match4_next = (l5_miss & same_key_45) | match4_final;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_unmatched5 <= 1'b0;
+      recent5 <= 1'b0;
+      fill_free5 <= 1'b0;
+    end else begin
+      lookup_unmatched5 <= stage_lookup[4] & !match4_next;
+      recent5 <= stage_lookup[4] & (commit_enable ? (result_written.hit | result_written.pending_match)
+                                                  : (result_plain.hit | result_plain.pending_match));
+      fill_free5 <= stage_fill_second[4] & fill_served;
+    end
+  end
 
   // the way the L4 lookup makes most recent under either outcome of D
   assign update_early = result_early.hit | result_early.pending_match;
