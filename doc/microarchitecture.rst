@@ -100,8 +100,8 @@ Lookup
    * - L4
      - Bank words through the per-slice way multiplexer. Victim words
        arrive and are reduced to four counters with the victim owed counts
-       read from flops. Final victim way and the
-       source of the victim counters. Candidate estimate.
+       read from flops. Final victim way and the source of the victim
+       counters. Candidate estimate.
      - Registered: response data (64 bits a slice), victim counters,
        candidate estimate, the L5 results (hit, match way, victim way and
        word, pseudo-LRU bits).
@@ -265,8 +265,8 @@ each copy moves with the operation.
        in L3 the four sketch indices of each way's key
    * - L5 results
      - L5
-     - hit, pending match, match way, victim way, victim word, pseudo-LRU
-       bits
+     - hit, whether a hit or pending match updates the pseudo-LRU bits,
+       match way, victim way, victim word, pseudo-LRU bits
    * - candidate words
      - L3
      - four 64-bit words with their 3-bit owed counts
