@@ -58,6 +58,24 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Flops of one clock net (one gate's leaf) stay together, groups in order of their mean y, so that
+# few links cross between gated and free branches of the tree, whose skew makes hold repairs.
+proc clock_groups {items order} {
+  set groups {}
+  foreach item $items {
+    dict lappend groups [[[lindex $item 2] findITerm CLK] getNet] $item
+  }
+  set ranked {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach item $members { incr sum [lindex $item 1] }
+    lappend ranked [list [expr {$sum / [llength $members]}] [lsort -integer $order -index 1 $members]]
+  }
+  set ordered {}
+  foreach group [lsort -integer $order -index 0 $ranked] { lappend ordered {*}[lindex $group 1] }
+  return $ordered
+}
+
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -86,8 +104,9 @@ proc connect_port {block port iterm} {
   $iterm connect $net
 }
 
-# Chains 0 to 7 hold the clk flops, cut into eight strips from west to east and run south to north in each,
-# and chain 8 holds the pclk flops. SDFH has only QN, so every link inverts.
+# Chains 0 to 7 hold the clk flops, cut into eight strips from west to east. Each chain runs north up
+# the west half of its strip and back south down the east half, so that both its ends lie near the
+# scan pins on the south edge. Chain 8 holds the pclk flops. SDFH has only QN, so every link inverts.
 proc stitch_scan_chains {core_chains} {
   set block [ord::get_db_block]
   set domains {}
@@ -110,7 +129,10 @@ proc stitch_scan_chains {core_chains} {
   set chains {}
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set strip [lrange $placed [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
-    lappend chains [lmap item [lsort -integer -index 1 $strip] {lindex $item 2}]
+    set half [expr {[llength $strip] / 2}]
+    set north [clock_groups [lrange $strip 0 [expr {$half - 1}]] -increasing]
+    set south [clock_groups [lrange $strip $half end] -decreasing]
+    lappend chains [lmap item [concat $north $south] {lindex $item 2}]
   }
   set placed {}
   foreach inst $apb {
