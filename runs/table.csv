@@ -1,0 +1,6 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+synth-1,synth,,,,,,8007
+place-1,place,-0.400,-98.7,,,,36118
+place-2,place,-0.169,-1.92,,,,35936
+place-3,place,0.0146,0.0,,,,35853
+place-3b,place,0.0462,0.0,,,,35836
