@@ -58,7 +58,7 @@ check-floorplan-faults: $(FLOW_BUILD)/3_place.odb
 # CI: the flow to a legal placement without repair, its checks, and the early sign-off on it
 .PHONY: flow-ci
 flow-ci:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place FLOW_QUICK=1
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place FLOW_QUICK=1 FLOW_TIMING_DRIVEN=0
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan
 	signoff run signoff/erc_slice.toml --early $(FLOW_BUILD)/3_place.odb
 

@@ -4,3 +4,4 @@ place-1,place,-0.400,-98.7,,,,36118
 place-2,place,-0.169,-1.92,,,,35936
 place-3,place,0.0146,0.0,,,,35853
 place-3b,place,0.0462,0.0,,,,35836
+cts-1,cts,-0.0428,-0.196,-0.151,,,37539
