@@ -9,6 +9,7 @@ class erc_bench_tools;
   function new();
     fixed = 0;
     state = 32'h2545_F491;
+    build_masks();
   endfunction
 
   function bit [31:0] random32();
@@ -110,6 +111,84 @@ class erc_bench_tools;
         return candidate;
     end
     return 0;
+  endfunction
+
+  // the key mapping is linear over GF(2), so a key with given set and index bits is solved for, not searched
+  // (output bits 0 to 7 are the set, then 11 bits for each sketch row)
+  bit [31:0] output_mask [52];
+  bit [31:0] wanted_mask [$];
+  bit wanted_value [$];
+
+  function void build_masks();
+    for (int j = 0; j < 32; j++) begin
+      for (int b = 0; b < 8; b++)
+        output_mask[b][j] = (j % 8 == b);
+      for (int r = 0; r < erc_ref_model_pkg::ROWS; r++) begin
+        bit [10:0] constant;
+        constant = erc_ref_model_pkg::hash_constant(r, j);
+        for (int b = 0; b < 11; b++)
+          output_mask[8 + 11 * r + b][j] = constant[b];
+      end
+    end
+  endfunction
+
+  function void want_none();
+    wanted_mask.delete();
+    wanted_value.delete();
+  endfunction
+
+  function void want_set_bits(int low, int count, bit [7:0] value);
+    for (int b = low; b < low + count; b++) begin
+      wanted_mask.push_back(output_mask[b]);
+      wanted_value.push_back(value[b]);
+    end
+  endfunction
+
+  function void want_index_bits(int row, int low, int count, bit [10:0] value);
+    for (int b = low; b < low + count; b++) begin
+      wanted_mask.push_back(output_mask[8 + 11 * row + b]);
+      wanted_value.push_back(value[b]);
+    end
+  endfunction
+
+  // a random key with every wanted bit, or 0 when the bits contradict
+  function bit solve_key(output bit [31:0] key);
+    bit [32:0] rows [$];
+    int pivots [$];
+    bit [31:0] free_bits;
+    int rank;
+    foreach (wanted_mask[i])
+      rows.push_back({wanted_value[i], wanted_mask[i]});
+    rank = 0;
+    for (int j = 0; j < 32 && rank < rows.size(); j++) begin
+      int found;
+      bit [32:0] swap;
+      found = -1;
+      for (int i = rank; i < rows.size() && found < 0; i++)
+        if (rows[i][j])
+          found = i;
+      if (found < 0)
+        continue;
+      swap = rows[rank];
+      rows[rank] = rows[found];
+      rows[found] = swap;
+      for (int i = 0; i < rows.size(); i++)
+        if (i != rank && rows[i][j])
+          rows[i] ^= rows[rank];
+      pivots.push_back(j);
+      rank++;
+    end
+    key = 0;
+    for (int i = rank; i < rows.size(); i++)
+      if (rows[i][32])
+        return 0;
+    free_bits = '1;
+    foreach (pivots[i])
+      free_bits[pivots[i]] = 0;
+    key = random32() & free_bits;
+    for (int i = 0; i < rank; i++)
+      key[pivots[i]] = rows[i][32] ^ (^(rows[i][31:0] & free_bits & key));
+    return 1;
   endfunction
 
 endclass
@@ -1842,6 +1921,180 @@ module erc_slice_tb;
     end
   endtask
 
+  // a key that shares partner's counter in one row and no other counter with the keys of avoid, outside
+  // avoid_set or else in it
+  function automatic bit [31:0] find_sharer(int row, bit [31:0] partner, bit [31:0] avoid [$], bit [7:0] avoid_set,
+                                            bit in_set = 0);
+    bit [31:0] key;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      bit good;
+      tools.want_none();
+      tools.want_index_bits(row, 0, 11, model.index_of(row, partner));
+      if (in_set)
+        tools.want_set_bits(0, 8, avoid_set);
+      void'(tools.solve_key(key));
+      good = in_set || set_of(key) != avoid_set;
+      for (int i = 0; good && i < avoid.size(); i++)
+        for (int r = 0; r < ROWS; r++)
+          if (r != row && model.index_of(r, key) == model.index_of(r, avoid[i]))
+            good = 0;
+      if (good)
+        return key;
+    end
+    fail("key search found no sharer");
+    return 0;
+  endfunction
+
+  function automatic bit [7:0] empty_set();
+    bit [7:0] s;
+    for (int attempt = 0; attempt < SETS; attempt++) begin
+      bit empty;
+      s = scenario_set();
+      empty = 1;
+      for (int w = 0; w < WAYS; w++)
+        if (model.line_state[s][w] != LINE_INVALID)
+          empty = 0;
+      if (empty)
+        return s;
+    end
+    fail("bench: no empty set left");
+    return s;
+  endfunction
+
+  // back to back, A misses against V and is decided, B counts the lowest counter of C's victim (V when A is
+  // refused, else A's pending line) from another set, and C misses in the same set. C beats that victim by one,
+  // or ties it, only with B's count included.
+  task automatic counted_victim_case(int row, bit admit_first, bit tie);
+    bit [31:0] avoid [$];
+    bit [31:0] lines [$];
+    bit [31:0] v;
+    bit [31:0] a;
+    bit [31:0] b;
+    bit [31:0] c;
+    bit [31:0] target;
+    bit [7:0] s;
+    int first;
+    int target_others;
+    string name;
+    name = $sformatf("counted victim row %0d after %0s", row, admit_first ? "an admission" : "a refusal");
+    if (tie)
+      name = {name, ", tie"};
+    s = empty_set();
+    for (int i = 0; i < 4; i++) begin
+      lines.push_back(find_key(s, -1, 0, avoid, 1));
+      avoid.push_back(lines[i]);
+    end
+    v = lines[lru_way(model.lru[s])];
+    a = find_key(s, -1, 0, avoid, 1);
+    avoid.push_back(a);
+    c = find_key(s, -1, 0, avoid, 1);
+    avoid.push_back(c);
+    target = admit_first ? a : v;
+    b = find_sharer(row, target, avoid, s);
+    avoid.push_back(b);
+    look(lines);
+    drain(8);
+
+    // the victim's other counters end at target_others and the row's counter one below them, after B
+    target_others = admit_first ? 3 : 2;
+    if (admit_first)
+      issue(b);
+    for (int r = 0; r < ROWS; r++)
+      if (r != row) begin
+        bit [31:0] helper;
+        helper = find_sharer(r, target, avoid, s);
+        avoid.push_back(helper);
+        look_repeat(helper, target_others);
+      end
+    for (int r = 0; r < ROWS; r++) begin
+      bit [31:0] helper;
+      helper = find_sharer(r, c, avoid, s);
+      avoid.push_back(helper);
+      look_repeat(helper, target_others - tie);
+    end
+    drain(8);
+    expect_scenario(model.find_way(v, LINE_VALID) == lru_way(model.lru[s]) && model.estimate(v) == 1 &&
+                    model.estimate(a) == admit_first && model.estimate(c) == target_others - tie,
+                    {name, ": counters before the burst"});
+
+    fabric_auto = 0;
+    first = lookups_issued;
+    look({a, b, c});
+    wait_lookup(first + 2);
+    check_back_to_back(first, 3, name);
+    expect_scenario(log_outcome[first] == OUTCOME_MISS && log_admitted[first] == admit_first, {name, ": A decision"});
+    expect_scenario(model.counter(row, target) == target_others, {name, ": B counted the victim's lowest counter"});
+    expect_scenario(log_outcome[first + 2] == OUTCOME_MISS && log_admitted[first + 2] == !tie, {name, ": C decision"});
+    drain(8);
+    look({c, a});
+    look(lines);
+    drain(8);
+  endtask
+
+  // as above, but C itself counts the victim's counter in the row, which is at 8 before C, and B only spaces
+  // C two lookups behind A. The victim's other counters are at 2 and C ties it at 2, so a count that lost the
+  // high bit lets C in.
+  task automatic own_count_victim_case(int row, bit admit_first);
+    bit [31:0] avoid [$];
+    bit [31:0] lines [$];
+    bit [31:0] v;
+    bit [31:0] a;
+    bit [31:0] b;
+    bit [31:0] c;
+    bit [31:0] raiser;
+    bit [31:0] target;
+    bit [7:0] s;
+    int first;
+    string name;
+    name = $sformatf("own-count victim row %0d after %0s", row, admit_first ? "an admission" : "a refusal");
+    s = empty_set();
+    for (int i = 0; i < 4; i++) begin
+      lines.push_back(find_key(s, -1, 0, avoid, 1));
+      avoid.push_back(lines[i]);
+    end
+    v = lines[lru_way(model.lru[s])];
+    a = find_key(s, -1, 0, avoid, 1);
+    avoid.push_back(a);
+    b = find_key(s ^ 8'h80, -1, 0, avoid, 1);
+    avoid.push_back(b);
+    target = admit_first ? a : v;
+    c = find_sharer(row, target, avoid, s, 1);
+    avoid.push_back(c);
+    look(lines);
+    drain(8);
+
+    raiser = find_sharer(row, target, avoid, s);
+    avoid.push_back(raiser);
+    look_repeat(raiser, 7);
+    for (int r = 0; r < ROWS; r++)
+      if (r != row) begin
+        bit [31:0] helper;
+        helper = find_sharer(r, target, avoid, s);
+        avoid.push_back(helper);
+        issue(helper);
+        helper = find_sharer(r, c, avoid, s);
+        avoid.push_back(helper);
+        issue(helper);
+      end
+    drain(8);
+    expect_scenario(model.find_way(v, LINE_VALID) == lru_way(model.lru[s]) && model.estimate(v) == 2 - admit_first &&
+                    model.estimate(a) == admit_first && model.counter(row, target) == 8 - admit_first &&
+                    model.estimate(c) == 1, {name, ": counters before the burst"});
+
+    fabric_auto = 0;
+    first = lookups_issued;
+    look({a, b, c});
+    wait_lookup(first + 2);
+    check_back_to_back(first, 3, name);
+    expect_scenario(log_outcome[first] == OUTCOME_MISS && log_admitted[first] == admit_first, {name, ": A decision"});
+    expect_scenario(model.counter(row, target) == 9, {name, ": C counted the victim's counter"});
+    expect_scenario(log_outcome[first + 2] == OUTCOME_MISS && !log_admitted[first + 2], {name, ": C refused at a tie"});
+    drain(8);
+    look({c, a});
+    look(lines);
+    drain(8);
+  endtask
+
   task automatic test_hazards();
     start_run();
     fabric_latency_min = 8;
@@ -1864,6 +2117,13 @@ module erc_slice_tb;
     pending_victim_case(1);
     pending_victim_case(0);
     same_set_bursts();
+    for (int row = 0; row < ROWS; row++)
+      for (int variant = 0; variant < 4; variant++)
+        counted_victim_case(row, variant[0], variant[1]);
+    for (int row = 0; row < ROWS; row++) begin
+      own_count_victim_case(row, 0);
+      own_count_victim_case(row, 1);
+    end
     drain();
     check_statistics();
   endtask
