@@ -2095,6 +2095,69 @@ module erc_slice_tb;
     drain(8);
   endtask
 
+  // every set is filled, and two hits, one in each half, fix all three bits. The four orders rotate over the
+  // sets, each way first once and each half last twice, which leaves the first way's sibling as the victim.
+  // The sketch is halved to zero so that a fresh key replaces that way, and the three old lines must still hit.
+  // Lookups to one set are a set apart, so every update goes through the stored bits.
+  task automatic replacement_sweep();
+    int first_way [4] = '{0, 1, 2, 3};
+    int second_way [4] = '{3, 2, 1, 0};
+    int victim [SETS];
+    bit [31:0] filler;
+    int first;
+    int admitted;
+    int wrong;
+    core_reset();
+    for (int way = 0; way < WAYS; way++)
+      for (int s = 0; s < SETS; s++)
+        issue(fresh_key(8'(s)));
+    drain(8);
+    wrong = 0;
+    for (int s = 0; s < SETS; s++)
+      for (int way = 0; way < WAYS; way++)
+        if (model.line_state[s][way] != LINE_VALID)
+          wrong++;
+    expect_scenario(wrong == 0, "replacement sweep: every way valid");
+
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < SETS; s++)
+        issue(way_key(8'(s), first_way[(s + round) % 4]));
+      for (int s = 0; s < SETS; s++)
+        issue(way_key(8'(s), second_way[(s + round) % 4]));
+      wait_lookup(lookups_issued - 1);
+
+      // four halvings clear every counter, counted by the line just made most recent in set 0
+      filler = way_key(8'd0, second_way[round % 4]);
+      set_halve_period(1);
+      first = lookups_issued;
+      look_repeat(filler, 4);
+      wait_lookup(first + 3);
+      set_halve_period(0);
+
+      wrong = 0;
+      for (int s = 0; s < SETS; s++) begin
+        victim[s] = lru_way(model.lru[s]);
+        if (victim[s] != (first_way[(s + round) % 4] ^ 1) || model.estimate(way_key(8'(s), victim[s])) != 0)
+          wrong++;
+      end
+      expect_scenario(wrong == 0, "replacement sweep: victim is the sibling of the first way, at zero");
+      first = lookups_issued;
+      for (int s = 0; s < SETS; s++)
+        issue(fresh_key(8'(s)));
+      drain(8);
+      admitted = 0;
+      for (int s = 0; s < SETS; s++)
+        if (log_outcome[first + s] == OUTCOME_MISS && log_admitted[first + s])
+          admitted++;
+      expect_scenario(admitted == SETS, "replacement sweep: every fresh key admitted");
+      for (int way = 0; way < WAYS; way++)
+        for (int s = 0; s < SETS; s++)
+          if (way != victim[s])
+            issue(way_key(8'(s), way));
+      drain(8);
+    end
+  endtask
+
   task automatic test_hazards();
     start_run();
     fabric_latency_min = 8;
@@ -2125,6 +2188,8 @@ module erc_slice_tb;
       own_count_victim_case(row, 1);
     end
     drain();
+    check_statistics();
+    replacement_sweep();
     check_statistics();
   endtask
 
