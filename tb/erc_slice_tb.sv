@@ -2158,6 +2158,224 @@ module erc_slice_tb;
     end
   endtask
 
+  // owed halvings in every sketch word
+
+  bit probe_counter [ROWS][COUNTERS];
+  bit raised_counter [ROWS][COUNTERS];
+  bit quiet_counter [ROWS][COUNTERS];
+  bit counted_counter [ROWS][COUNTERS];
+
+  function automatic int word_of(int row, bit [31:0] key);
+    bit [10:0] index;
+    index = model.index_of(row, key);
+    return index[10:4];
+  endfunction
+
+  function automatic bit clear_of_probes(bit [31:0] key);
+    for (int r = 0; r < ROWS; r++) begin
+      bit [10:0] index;
+      index = model.index_of(r, key);
+      if (probe_counter[r][index] || quiet_counter[r][index])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void mark_counted(bit [31:0] key);
+    for (int r = 0; r < ROWS; r++)
+      counted_counter[r][model.index_of(r, key)] = 1;
+  endfunction
+
+  // a key in the upper half of the sets that counts the victim's counters in the given rows and no probe
+  function automatic bit sweep_helper(bit [31:0] victim, int rows [$], output bit [31:0] helper);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      tools.want_none();
+      tools.want_set_bits(7, 1, 8'h80);
+      foreach (rows[i])
+        tools.want_index_bits(rows[i], 0, 11, model.index_of(rows[i], victim));
+      if (!tools.solve_key(helper))
+        return 0;
+      if (clear_of_probes(helper)) begin
+        mark_counted(helper);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // each victim V holds the probe counter of one word in one row, which no other key counts. V is counted once,
+  // eight halvings in a row follow, all counted by halving_key, then helpers raise V's other three counters. A
+  // fresh candidate at 1 beats V only if the probe was halved to zero, which takes owed halvings that saturate.
+  // The words of halving_key are left out because its lookups write them.
+  task automatic owed_pass(int probe_row [$], int probe_word [$], bit [31:0] halving_key);
+    bit [31:0] victims [$];
+    bit [31:0] candidates [$];
+    bit [31:0] helpers [$];
+    int expected_way [4] = '{0, 2, 1, 3};
+    int sets;
+    int first;
+    int halvings;
+    int wrong;
+    for (int r = 0; r < ROWS; r++)
+      for (int i = 0; i < COUNTERS; i++) begin
+        probe_counter[r][i] = 0;
+        raised_counter[r][i] = 0;
+        quiet_counter[r][i] = 0;
+        counted_counter[r][i] = 0;
+      end
+    mark_counted(halving_key);
+    sets = probe_row.size() / 4;
+
+    // victims, four to a set in the lower half of the sets
+    foreach (probe_row[i]) begin
+      bit [31:0] key;
+      bit found;
+      found = 0;
+      for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+        tools.want_none();
+        tools.want_set_bits(0, 8, 8'(i / 4));
+        tools.want_index_bits(probe_row[i], 4, 7, 11'(probe_word[i] << 4));
+        if (tools.solve_key(key)) begin
+          found = !raised_counter[probe_row[i]][model.index_of(probe_row[i], key)];
+          for (int r = 0; r < ROWS; r++)
+            if (r != probe_row[i] && probe_counter[r][model.index_of(r, key)])
+              found = 0;
+        end
+      end
+      if (!found)
+        abort_run("bench: no victim key for a sketch word");
+      victims.push_back(key);
+      for (int r = 0; r < ROWS; r++)
+        if (r == probe_row[i])
+          probe_counter[r][model.index_of(r, key)] = 1;
+        else
+          raised_counter[r][model.index_of(r, key)] = 1;
+    end
+
+    // candidates, one a set for each way, each with a row-0 counter that no other key counts
+    for (int round = 0; round < 4; round++)
+      for (int s = 0; s < sets; s++) begin
+        bit [31:0] key;
+        bit found;
+        found = 0;
+        for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+          bit [10:0] own;
+          tools.want_none();
+          tools.want_set_bits(0, 8, 8'(s));
+          void'(tools.solve_key(key));
+          own = model.index_of(0, key);
+          found = clear_of_probes(key) && !raised_counter[0][own] && !counted_counter[0][own];
+        end
+        if (!found)
+          abort_run("bench: no candidate key for the owed sweep");
+        candidates.push_back(key);
+        quiet_counter[0][model.index_of(0, key)] = 1;
+        mark_counted(key);
+      end
+
+    // helpers, two rows in one key where the mapping allows it
+    foreach (victims[i]) begin
+      int others [$];
+      int pair [$];
+      bit [31:0] helper;
+      for (int r = 0; r < ROWS; r++)
+        if (r != probe_row[i])
+          others.push_back(r);
+      pair = others[0:1];
+      if (sweep_helper(victims[i], pair, helper)) begin
+        helpers.push_back(helper);
+        others = others[2:2];
+      end
+      foreach (others[j]) begin
+        pair = others[j:j];
+        if (!sweep_helper(victims[i], pair, helper))
+          abort_run("bench: no helper key for the owed sweep");
+        helpers.push_back(helper);
+      end
+    end
+
+    for (int way = 0; way < WAYS; way++)
+      for (int s = 0; s < sets; s++)
+        issue(victims[4 * s + way]);
+    drain(8);
+    wrong = 0;
+    foreach (victims[i])
+      if (model.find_way(victims[i], LINE_VALID) != i % 4)
+        wrong++;
+    expect_scenario(wrong == 0, "owed sweep: victims filled in way order");
+
+    halvings = model.halvings;
+    set_halve_period(1);
+    first = lookups_issued;
+    look_repeat(halving_key, 8);
+    wait_lookup(first + 7);
+    set_halve_period(0);
+    expect_scenario(model.halvings == halvings + 8, "owed sweep: eight halvings in a row");
+
+    look(helpers);
+    drain(8);
+    wrong = 0;
+    foreach (victims[i])
+      for (int r = 0; r < ROWS; r++)
+        if ((model.counter(r, victims[i]) == 0) != (r == probe_row[i]))
+          wrong++;
+    expect_scenario(wrong == 0, "owed sweep: each victim at zero in its probe counter only");
+
+    // the candidate of each round hits once admitted, which makes the next way the victim
+    for (int round = 0; round < 4; round++) begin
+      wrong = 0;
+      for (int s = 0; s < sets; s++)
+        if (lru_way(model.lru[s]) != expected_way[round] || model.estimate(way_key(8'(s), expected_way[round])) != 0 ||
+            model.estimate(candidates[round * sets + s]) != 0)
+          wrong++;
+      first = lookups_issued;
+      for (int s = 0; s < sets; s++)
+        issue(candidates[round * sets + s]);
+      drain(8);
+      for (int s = 0; s < sets; s++)
+        if (log_outcome[first + s] != OUTCOME_MISS || !log_admitted[first + s])
+          wrong++;
+      expect_scenario(wrong == 0, $sformatf("owed sweep: candidate at 1 replaces way %0d at 0", expected_way[round]));
+      for (int s = 0; s < sets; s++)
+        issue(candidates[round * sets + s]);
+      drain(8);
+    end
+  endtask
+
+  task automatic owed_sweep();
+    int probe_row [$];
+    int probe_word [$];
+    bit [31:0] first_key;
+    bit [31:0] second_key;
+    bit overlap;
+    core_reset();
+    first_key = fresh_key(8'hFF);
+    for (int r = 0; r < ROWS; r++)
+      for (int w = 0; w < 128; w++)
+        if (w != word_of(r, first_key)) begin
+          probe_row.push_back(r);
+          probe_word.push_back(w);
+        end
+    owed_pass(probe_row, probe_word, first_key);
+
+    // the words that the first halving key wrote, with a key that writes none of them
+    do begin
+      second_key = fresh_key(8'hFF);
+      overlap = 0;
+      for (int r = 0; r < ROWS; r++)
+        if (word_of(r, second_key) == word_of(r, first_key))
+          overlap = 1;
+    end while (overlap);
+    probe_row.delete();
+    probe_word.delete();
+    for (int r = 0; r < ROWS; r++) begin
+      probe_row.push_back(r);
+      probe_word.push_back(word_of(r, first_key));
+    end
+    core_reset();
+    owed_pass(probe_row, probe_word, second_key);
+  endtask
+
   task automatic test_hazards();
     start_run();
     fabric_latency_min = 8;
@@ -2190,6 +2408,9 @@ module erc_slice_tb;
     drain();
     check_statistics();
     replacement_sweep();
+    check_statistics();
+    owed_sweep();
+    drain();
     check_statistics();
   endtask
 
