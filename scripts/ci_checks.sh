@@ -1,0 +1,53 @@
+#!/bin/bash
+# the checks of every change: sign-off's function group, the trace, the flow to global placement,
+# the floorplan targets and the early sign-off of the placed database
+set -uo pipefail
+
+config=signoff/erc_slice.toml
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL"
+    fi
+}
+
+verdict() {
+    local report=$1
+    tail -1 "$report"
+    ! grep -q '^SIGNOFF FAIL\|^SIGNOFF ERROR' "$report"
+}
+
+signoff_run() {
+    local out=$1
+    shift
+    signoff run "$config" "$@" --out "$out" 2>&1 | tee "$out.log"
+    verdict "$out.log"
+}
+
+mkdir -p build/ci
+
+step lock signoff lock
+step function signoff_run build/ci/function --only lock,design,bench,coverage,mutants
+step trace bash scripts/trace_compare.sh build/ci/function/bench/run.test=workload.log
+step flow make -s place FLOW_QUICK=1 FLOW_BUILD=build/ci/erc_slice
+step flow-faults make -s flow-faults FLOW_BUILD=build/ci/erc_slice
+step floorplan make -s check-floorplan check-floorplan-faults FLOW_BUILD=build/ci/erc_slice
+step early signoff_run build/ci/early --early build/ci/erc_slice/3_place.odb
+
+echo
+if ((failed)); then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))
