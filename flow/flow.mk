@@ -22,23 +22,54 @@ cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) flow/synth.tcl
+# A stage is redone when the contents of its inputs or the settings change, not their dates: each
+# stage depends on a stamp whose digest is rewritten only when it differs.
+FLOW_SETTINGS = $(DESIGN) $(FLOW_PARAMETERS) $(FLOW_QUICK) $(FLOW_TIMING_DRIVEN) $(FLOW_CLOCK_PS) $(FLOW_THREADS)
+STAMPS = $(FLOW_BUILD)/stamps
+
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(FLOW_SETTINGS)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+
+$(STAMPS)/1_synth: $(FLOW_RTL) flow/synth.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/2_floorplan: $(FLOW_BUILD)/1_synth.v $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/layers.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/3_place: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SETUP) flow/place.tcl flow/scan.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/6_final: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/final.tcl FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth
 	mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	yosys -q -l $(FLOW_LOGS)/1_synth.log -c flow/synth.tcl
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+$(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(OPENROAD) -log $(FLOW_LOGS)/2_floorplan.log flow/floorplan.tcl
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SETUP) flow/place.tcl flow/scan.tcl
+$(FLOW_BUILD)/3_place.odb: $(STAMPS)/3_place
 	$(OPENROAD) -log $(FLOW_LOGS)/3_place.log flow/place.tcl
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl
+$(FLOW_BUILD)/4_cts.odb: $(STAMPS)/4_cts
 	$(OPENROAD) -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl
+$(FLOW_BUILD)/5_route.odb: $(STAMPS)/5_route
 	$(OPENROAD) -log $(FLOW_LOGS)/5_route.log flow/route.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/final.tcl
+$(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 flow-clean:
