@@ -7,7 +7,7 @@ export THREADS
 
 include flow/flow.mk
 
-.PHONY: help test bench trace model signoff early
+.PHONY: help test bench model signoff signoff-run own-checks
 
 help:
 	@echo "make test      checks run on every change (lock, design, bench, trace, flow to global placement, early sign-off)"
@@ -23,5 +23,17 @@ bench:
 model:
 	bash model/run_models.sh
 
-early: build/erc_slice/3_place.odb
-	signoff run $(CONFIG) --early build/erc_slice/3_place.odb
+# every stage from a clean checkout to GDS, then the sign-off and the project's own checks;
+# the own checks run even when the sign-off fails, and either failure fails the target
+signoff:
+	$(MAKE) final gds
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(CONFIG) --out build/signoff/erc_slice
+
+own-checks:
+	bash scripts/own_checks.sh
