@@ -11,16 +11,17 @@ fills about 400 cycles later. A count-min sketch counts every lookup, and a
 miss replaces its victim only if the sketch estimates the missing key as
 more frequent.
 
-The slice runs at 800 MHz in ASAP7. It holds about 48,000 cells and 20 SRAM
-macros, and is implemented flat as one level. A second revision, which
-admits ties for some tables, is made from the routed base design by a
-functional ECO, and both revisions are delivered.
+The slice is built for 800 MHz in ASAP7. It was planned at about 48,000
+cells and 20 SRAM macros, synthesized to 53,376 cells at commit ``f3e2cf8``
+with ``MISS_ENTRIES`` at 16, and is implemented flat as one level. A second
+revision, which admits ties for some tables, is made from the routed base
+design by a functional ECO, and both revisions are delivered.
 
 What is seen at the ports and registers is specified in Interface of the
 embedding cache slice, and the cycle-level design of the core in
 Microarchitecture of the slice core. This document gives the structure,
-memories, floorplan, clocks, resets and the derivation of the main sizes and
-margins.
+memories, floorplan, clocks, resets, the derivation of the main sizes and
+margins, and the verification of the design, model checking included.
 
 Function
 --------
@@ -146,7 +147,9 @@ fill reads the set's word, replaces one way's 64 bits and writes the whole
 word back. A two-port read at the address written at the same edge returns
 the old word. Memory contents are not reset, and the clearing pass after a
 core reset writes every tag and sketch word to zero. Owed counts (three bits
-for each sketch word) and pseudo-LRU bits (three for each set) are flops.
+for each sketch word, saturating at 7, and a count of 4 or more reads every
+counter of the word as zero) and pseudo-LRU bits (three for each set) are
+flops.
 Each memory sits behind a wrapper (``erc_data_ram``, ``erc_pair_ram``) that
 holds its enables off while ``scan_en`` is high.
 
@@ -161,50 +164,85 @@ the master.
 Floorplan
 ---------
 
+The floorplan is computed by ``flow/floorplan.tcl`` from the synthesized
+netlist, with every macro, band and pin found by query. The figures in this
+section are those of the flow run on the RTL of commit ``f3e2cf8``, from
+the run record Placement after the RTL's victim and fill restructuring.
+
 Outline
 ~~~~~~~
 
-The core area is the synthesized cell area plus the 25,715 um2 of macros,
-divided by the starting utilization of 52%. The die is a 2.3:1 rectangle,
-long side north, whose core lies 2.16 um inside each edge. Die height and
-width are rounded up to the placement grid. The planned cell area of
-8,300 um2 (14,000 scan flops of 0.36 um2 and 34,000 other cells averaging
-0.094 um2) gives a core of 65,400 um2 and a die of about 397 by 173 um. The
-outline is computed from the first synthesized netlist and then fixed.
+The core area is the cell area after the scan flops are swapped in, plus the
+macros, divided by the starting utilization of 52%. The die is a 2.3:1
+rectangle, long side north, whose core lies 2.16 um inside each edge. Die
+height is rounded to two placement rows (0.54 um) and die width to 0.432 um.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - As built
+   * - Cell area with scan flops
+     - 8,300 um2
+     - 9,104 um2
+   * - Macro area
+     - 25,715 um2
+     - 25,715 um2
+   * - Core area needed at 52%
+     - 65,400 um2
+     - 66,960 um2
+   * - Die
+     - about 397 x 173 um
+     - 400.032 x 173.880 um (2.301:1)
+   * - Core
+     -
+     - 395.712 x 169.560 um, 67,097 um2
+   * - Utilization by cells and macros
+     - 52%
+     - 51.9%
+
+The planned cell area came from 14,000 scan flops of 0.36 um2 and 34,000
+other cells averaging 0.094 um2. The rounding of the die to the grid leaves
+the built outline at 51.9% before tap cells, and the floorplan check
+accepts 51.5% to 70%. The outline follows the netlist, so it moves with the
+RTL until the outline is fixed at RTL freeze.
 
 Bands
 ~~~~~
 
-.. list-table:: Bands, south to north (planned outline)
+.. list-table:: Bands, south to north, as built
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 18 22 60
 
    * - Band
-     - Depth
+     - Height (um)
      - Contents
    * - South band
-     - about 65 um
+     - 2.16 to 66.96
      - Tag and sketch memories, lookup pipeline, admission, miss table, APB
        bridge and register file
    * - Bank row
-     - 84 um, and the 2.16 um halo below it
+     - 69.12 to 153.12, with a 2.16 um halo on each side
      - The eight data banks in four face-to-face pairs, a gap at each end
    * - North band
-     - about 17.5 um
+     - 153.12 to 171.72 (18.60 um, the banks' north halo included)
      - Request register, fill buffer, response storage, output registers,
        miss output register, each cut into the eight byte slices under their
-       own pins; the banks' north halo
+       own pins
 
 The north band's depth is derived from its contents at no more than 45%
 density, which leaves room for the cells to grow by up to a quarter between
-the scan netlist and routing. It holds about 5,300 flops (fill buffer 512,
-response storage 3,584, output registers 1,024, request register, miss
-output register and response-queue control), about 1,930 um2 as scan flops,
-and with their multiplexers and clock gates about 2,400 um2 in all. At 45%
-over the 393 um core width that is 13.6 um of rows, and with the 2.16 um
-halo of the banks about 16 um. The floorplan keeps at least 17 um and snaps
-the bank row to the grid, which gives 17.5 um. The south band takes the rest
-of the core.
+the scan netlist and routing. Its contents are taken as the registers of the
+data slices and of the response-queue control, with the cells that drive
+their data inputs. The plan counted about 5,300 flops there (fill buffer
+512, response storage 3,584, output registers 1,024, request register, miss
+output register and response-queue control), about 2,400 um2 with their
+multiplexers and clock gates. The netlist gives 2,270 um2. At 45% over the
+395.712 um core width that is 12.7 um of rows, and with the 2.16 um halo of
+the banks 14.9 um. The floorplan keeps at least 17 um, the depth that the
+plan's estimate gave, and snaps the bank row down to the 2.16 um grid,
+which gives 18.60 um. The south band takes the rest of the core.
 
 Bank row
 ~~~~~~~~
@@ -212,31 +250,37 @@ Bank row
 Bank ``b`` lies under byte slice ``b`` of the north pins. The banks are
 paired face to face. Bank ``2k`` is placed MY, with its pins facing east,
 and bank ``2k+1`` is placed R0, with its pins facing west, so each pair's
-pin edges share one channel of 14.26 um. The channel holds the fill merge,
-the way multiplexer and the response data register of both banks (about
-900 cells, 130 um2) in the 9.9 um of rows between the halos. That keeps
+pin edges share one channel. The channel is set at 14.256 um, and the snap of
+each bank to the 0.432 um grid leaves it 13.838 um wide as placed. It holds
+the fill merge, the way multiplexer and the response data register of both
+banks (about 900 cells, 130 um2) in the 9.5 um of rows between the halos. That keeps
 their density under 20% and leaves room for the hold repair of the banks'
 532 inputs and for the M4 pin access, while more than 200 vertical tracks on
 each of M3, M5 and M7 carry the 256 slice signals of the pair to the north
-band. Back to back, two pairs stand 6.05 um apart (two halos and a gap).
+band. Back to back, two pairs stand 6.062 um apart (two halos and a gap of
+at least 1.728 um).
 
-The four pairs and their channels are 341 um wide. The rest of the core
-width is split evenly between a west gap and an east gap of about 26 um
-each. The lookup request runs down the west gap to the pipeline, and the
-miss request runs up the east gap from the miss table. Signals cross the
-macros on M5 to M7, since the macros block M1 to M4.
+The four pairs and their channels span 339.538 um, from 29.376 um to
+368.914 um. The rest of the core width is split between a west gap of
+27.216 um and an east gap of 28.958 um, the difference coming from the same
+snapping.
+The lookup request runs down the west gap to the pipeline, and the miss
+request runs up the east gap from the miss table. Signals cross the macros
+on M5 to M7, since the macros block M1 to M4.
 
 South band
 ~~~~~~~~~~
 
-The four tag and eight sketch memories stand in one row along the south
-edge, starting under the west end of the bank row, in six face-to-face pairs
-(MY west, R0 east) with a channel of 8.21 um between the faces and 6.05 um
-between pairs. The row ends about 211 um from the west edge of the die. The
-lookup, sketch and admission logic sits north of the row and in its channels,
-facing the memories' pins. The miss table takes the east part of the band,
-under the miss pins. The APB bridge and register file sit by their pins on
-the south edge east of the memory row.
+The eight sketch and four tag memories stand in one row on the south edge
+of the core, starting under the west end of the bank row. They form six
+face-to-face pairs (MY west, R0 east), the candidate and victim copy of each
+sketch row from west to east and then the tags. The faces of a pair are
+8.488 um apart and the pairs 6.328 um (8.208 um and 6.048 um before the
+snap to the grid). The row runs from 29.376 um to 212.264 um. The lookup, sketch and admission logic sits
+north of the row and in its channels, facing the memories' pins. The miss
+table takes the east part of the band, under the miss pins. The APB bridge
+and register file sit by their pins on the south edge east of the memory
+row.
 
 Halos and blockages
 ~~~~~~~~~~~~~~~~~~~
@@ -250,23 +294,88 @@ placed every 25 um in each row, with the rows cut back round the macros.
 Pins
 ~~~~
 
-All north and south pins are on M5. The north edge follows the tile's port
-order, west to east: the lookup request and the response and fill sideband
-over the west gap, the interleaved response and fill bytes of slice ``b``
-over bank ``b`` and its half of the channel, and the miss request over the
-east gap. The south pins are spread from the east end of the memory row to
-the east end of the core. The exact order of both edges is given in
-Integration notes for the embedding cache slice, section Pins. No pins are
-placed on the east and west edges.
+Every signal pin is on M5, 0.024 by 0.240 um, centred on an M5 track at the
+die edge. The pins of each group are spread evenly over their span.
+
+.. list-table:: Pin groups, west to east
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - north
+     - lookup request, then response and fill sideband (61 pins)
+     - 3.16 to 28.38, over the west gap
+     - about 0.41
+   * - north
+     - 128 data pins of each byte slice, ``resp_data`` and ``fill_data``
+       interleaved byte by byte
+     - over bank ``b`` and its half of the channel and pair gap
+     - about 0.34
+   * - north
+     - miss request (40 pins)
+     - 369.93 to 396.87, over the east gap
+     - about 0.67
+   * - south
+     - clocks, resets, APB and scan (105 pins)
+     - 218.70 to 393.87, east of the memory row
+     - about 1.67
+
+The exact order of both edges is given in Integration notes for the
+embedding cache slice, section Pins. No pins are placed on the east and
+west edges.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M1 to M7. The power grid has M1 and M2 rails along the
-rows, M5 and M6 straps, M7 straps that join them to a coarse M8 and M9
-mesh, and rings on M5 and M6 inside the halo of every macro, with M5 straps
-over each macro that reach its M4 supply pins. The block's supply pins
-``VDD`` and ``VSS`` are the M9 straps of the mesh.
+Signals route on M1 to M7. The block's supply pins ``VDD`` and ``VSS`` are
+the M9 straps of the mesh.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - row
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - straps, down to the rails
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 8.64
+     - straps joining the core straps and the macro rings to the mesh
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - mesh, M9 straps being the supply pins
+   * - macro rings, M5 and M6
+     - 0.504, 0.544
+     -
+     - inside each macro's halo, with M5 straps of 0.12 um at 2.7 um over the
+       macro reaching its M4 supply pins
+
+A macro ring meets the core grid only where an M7 strap crosses its M6
+sides, because the core's M5 and M6 straps stop at the halo. The M7 pitch is
+therefore held under the width of the smallest ring (the two-port memory's,
+9.85 um) less one strap. At a pitch of 10.8 um one two-port memory's VSS ring
+fell between two straps and the supply check failed (run record Floorplan,
+macro rings left off the grid). At 8.64 um every ring is connected, and the
+supply check has passed on every floorplan since. The V6 and V8 arrays use
+cut pitches of 0.078 and 0.114 um, because the default arrays break the
+deck's cut spacing. They have not yet been through DRC.
 
 Clocks
 ------
@@ -301,18 +410,25 @@ control of ``rst_n`` and ``presetn`` in test).
 Clock gates are the kit's ICG behind ``erc_clock_gate``, with the test enable
 on ``scan_en``, so every gate is open while shifting. They sit on each
 response storage entry and output register, each fill buffer slice, each
-miss-table entry and next-tag entry, and the writable registers. Their
+miss-table entry, next-tag entry and issue FIFO slot, and the writable
+registers. Their
 enables are decoded from flops, and no input port reaches a gate enable.
 
 The memories need 50 ps of hold on about 3,900 inputs (266 on each data bank,
-144 on each two-port memory). Their clock pins are therefore taken off the
-register tree before clock tree synthesis and connected after it to a tap
+144 on each two-port memory). Their clock pins are therefore to be taken off
+the register tree before clock tree synthesis and connected after it to a tap
 about 50 ps ahead of the leaf registers that drive them. That covers most of
 the hold requirement without buffers, at a cost of 50 ps on the paths that
 end at a memory input (about 1,000 ps of logic instead of 1,050 ps) and a
 gain of 50 ps on the paths that start at memory read data (about 930 ps
-instead of 880 ps). The hold buffers that remain are counted in the run
-records.
+instead of 880 ps).
+
+The tapped tree is being built and is not yet measured. Its record will be
+runs/cts-2.rst. The first clock tree runs used the stock tree with no memory
+tap (run record Clock tree, first runs). They
+left 415 to 480 ps of skew between the gated and free branches, and hold
+repair spent 14,501 buffers and still ended at -150.9 ps, with setup at
+-42.8 ps.
 
 Resets
 ------
@@ -364,15 +480,92 @@ Sizes and margins
 Cell count and miss entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice is planned at 48,000 cells. The count in Microarchitecture of the
-slice core, section Size, is 45,300 cells with 14,560 flops at 32 miss
-entries, within the error of a hand count. Each miss entry adds about
-250 cells (its key, state and list pointers, compare and clock gate), so
-``MISS_ENTRIES`` is the parameter that moves the size most. It is accepted
-from 16 to 48. The first synthesis is counted at 32 entries, and
-``MISS_ENTRIES`` is then set within 16 to 48 to bring the count nearest
-48,000, and fixed. The port trace of the sustained workload is recorded
-after that.
+The slice was planned at 48,000 cells with 32 miss entries. The hand count
+in Microarchitecture of the slice core, section Size, gave 45,300 cells with
+14,560 flops at 32 entries. ``MISS_ENTRIES`` is the parameter that moves the
+size most and is accepted from 16 to 48, so it was left open until the first
+synthesis and then set to the accepted value that brings the count nearest
+48,000.
+
+.. list-table:: First synthesis by miss-table size (commit ``6645560``)
+   :header-rows: 1
+
+   * - ``MISS_ENTRIES``
+     - Cells
+     - Cell area (um2)
+     - Flops
+     - Clock gates
+   * - 16
+     - 52,172
+     - 8,007
+     - 13,188
+     - 404
+   * - 24
+     - 53,889
+     - 8,296
+     - 13,748
+     - 428
+   * - 32
+     - 54,476
+     - 8,502
+     - 14,284
+     - 452
+
+The counts are from ``flow/synth.tcl`` (run records First synthesis and the
+miss-table size, and Sizing of the miss table), with the macros excluded.
+Every accepted setting lies above the planned 48,000, so the smallest comes
+nearest, and ``MISS_ENTRIES`` is 16, the RTL's default. An entry costs about
+144 cells rather than the planned 250. The excess over the plan is mostly in
+the sketch (about 18,200 cells against 10,500, from its eight owed-count read
+ports and the update logic of its 512 owed counts) and in the data slices
+(about 16,700 against 13,900, from the F2 merge). The port trace of the
+sustained workload was recorded after the setting and before any
+restructuring for timing.
+
+.. list-table:: Size, planned and measured
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Item
+     - Plan
+     - Measured at commit ``f3e2cf8``
+   * - Cells after synthesis
+     - 48,000
+     - 53,376 (8,140 um2)
+   * - Cells after placement
+     -
+     - 60,272 with the buffers of placement and repair, tap cells
+       excluded
+   * - Cell area with scan flops
+     - 8,300 um2
+     - 9,104 um2
+   * - Scan flops on ``clk``
+     - about 14,400
+     - 1,648 to 1,649 in each of eight chains
+   * - Scan flops on ``pclk``
+     - about 80
+     - 68
+   * - Macros
+     - 20, 25,715 um2
+     - 20, 25,715 um2
+   * - Die
+     - about 397 x 173 um
+     - 400.032 x 173.880 um
+   * - North band
+     - about 17.5 um
+     - 18.60 um
+   * - Utilization
+     - 52% at the start
+     - 51.9% at the start, 53.4% after placement
+   * - SLVT cells
+     - at most 28%
+     - one cell after placement
+
+The measured column is from the run record Placement after the RTL's victim
+and fill restructuring, and 53,376 cells is 11% above the plan. Of the
+restructuring that followed (section Restructuring for timing), commit
+``d80eeff`` added 166 cells by its own count, and ``9c53f55`` records no
+count. Neither has been through a recorded flow run.
 
 Miss throughput
 ~~~~~~~~~~~~~~~
@@ -380,30 +573,45 @@ Miss throughput
 An entry is held from the moment that ``lkp_ready`` reserves it for a lookup
 until its fill has committed and the free count shows it again. With every
 lookup missing, the fabric taking each request at once and returning the
-fill ``R`` cycles after the request's transfer, an entry is reused every
-``R + 16`` cycles. The 16 cycles are the lookup's way to L5 (six cycles
-from the reserving edge to the allocating commit), the miss request's way
-out (two), and the fill's two slots from its transfer to its commit and the
-next reservation (eight). The sustained rate is therefore about
+fill ``R`` cycles after the request's transfer, an entry is estimated to be
+reused every ``R + 16`` cycles. The 16 cycles are the lookup's way to L5 (six
+cycles from the reserving edge to the allocating commit), the miss request's
+way out (two), and the fill's two slots from its transfer to its commit and
+the next reservation (eight). The sustained rate is therefore about
 ``MISS_ENTRIES / (R + 16)`` misses a cycle.
 
 .. list-table:: Sustained all-miss rate at R = 400 cycles
    :header-rows: 1
 
    * - ``MISS_ENTRIES``
-     - Misses per 1,000 cycles
+     - Estimate, misses per 1,000 cycles
+     - Measured
    * - 16
      - 38
+     - 36
    * - 32
      - 77
+     -
    * - 48
      - 115
+     -
+
+The measured figure is ``miss_lookups_per_kcycle`` of the workload run
+(``test=workload``, commit ``2c8f56e``), which counts the lookups of a
+2,000-cycle window with a 400-cycle fabric. Its port trace shows each entry
+reused every 419 cycles (ID 0 is requested at cycles 1,221, 1,640 and
+2,059), three more than the estimate. The fabric's fill is transferred 401
+cycles after its request, and the lookup that takes a freed entry waits two
+cycles in the request register while the next fill's two slots enter,
+because the fills of one round arrive eight cycles apart. The entries are
+reused in rounds of 16 lookups, so the window holds 73 lookups rather than
+the 76 of an even rate, and the run reports 36.
 
 ``fill_ready`` rises again only when the previous fill's last slot
 commits, so the slice takes at most one fill every eight cycles (125 per
-1,000 cycles). At 48 entries the fill port is therefore busy 92% of the
-time, and fills that wait lengthen ``R`` and bring the rate a little below
-the table's.
+1,000 cycles). At 48 entries the fill port would be busy 92% of the time,
+and fills that wait lengthen ``R`` and bring the rate a little below the
+table's.
 
 Response path and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,7 +628,13 @@ credit is spent on a registered ready. The credit rules are in
 Microarchitecture of the slice core, section Slot arbitration.
 
 Hit latency is six cycles from the transferring edge to the first edge at
-which ``resp_valid`` is high, within the seven allowed.
+which ``resp_valid`` is high, within the seven allowed. The workload run
+measures 1,000 lookups in a 1,000-cycle all-hit window and a longest
+uncontended hit latency of 6 cycles. The back-pressure run measures 500
+lookups in the first 500 cycles after ``resp_ready`` returns high, and 500
+responses per 1,000 cycles with ``resp_ready`` high at every other edge, so
+every edge with ready high transfers a response. All three are from
+commit ``2c8f56e``.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -431,7 +645,7 @@ leaves about 1,150 ps after the 40 ps setup uncertainty and about 60 ps for
 the 5% derate. Every port is registered at the boundary, and the register
 sits under its pin.
 
-.. list-table:: Port budgets (SS, 0.63 V)
+.. list-table:: Port budgets in ``func`` (SS, 0.63 V)
    :header-rows: 1
    :widths: 14 12 16 58
 
@@ -453,14 +667,15 @@ sits under its pin.
    * - response
      - 560 ps
      - 590 ps
-     - ``resp_ready`` to the select flops along the north band, about
-       240 ps with 150 ps of wire. Output register through the select
-       multiplexer to ``resp_data``, about 180 ps.
+     - ``resp_ready`` to the eight slice select flops and the 2-bit read
+       count along the north band, about 240 ps with 150 ps of wire. Output
+       register through the select multiplexer to ``resp_data``, about
+       180 ps.
    * - miss
      - 625 ps
      - 525 ps
-     - ``miss_ready`` to the 45 flops of the miss output register and FIFO
-       read pointer, about 145 ps. Output register to the pins.
+     - ``miss_ready`` to the 45 flops of the miss output register, FIFO
+       read pointer and ``sent``, about 145 ps. Output register to the pins.
    * - APB
      - 5 ns
      - 4.2 ns
@@ -470,7 +685,15 @@ sits under its pin.
 The inside estimates are those of Microarchitecture of the slice core,
 section Timing summary. The tightest margin is the fill input, where the
 fill buffer must lie within reach of its pins, which the byte slicing of
-the north band provides.
+the north band provides. The scan ports and the ``shift`` mode have budgets
+of their own, derived in section Scan.
+
+At placement with ideal clocks every port path meets its budget. The worst
+is the synchronized core reset to ``lkp_ready`` at +46.2 ps, then
+``miss_ready`` into the miss issue stage at +52.3 ps (run record Placement
+after the RTL's victim and fill restructuring). The port budgets with a
+clock tree and extracted parasitics are judged by the sign-off timing, which
+has not yet been run on a routed database.
 
 IR drop
 ~~~~~~~
@@ -506,15 +729,19 @@ The macros draw 132 mW, about 210 mA at 0.63 V. Each data bank's 19 mA
 enters through its ring and the M5 straps over it, so every macro has a ring
 on M5 and M6 joined to the mesh at each M7 strap that crosses it. The
 cells' share of the load comes from the power of the sustained workload on
-the final netlist.
+the final netlist. The drop has not yet been measured, because it needs the
+routed database.
 
 Vt mix
 ~~~~~~
 
 At most 28% of the cells may be SLVT, which is 13,440 cells at 48,000. The
-flops alone are about 30% of the cells, so flops and clock buffers are
-never SLVT, and SLVT is kept for the logic of the paths that need it (the
-admission loop, the L3 victim guess and the port paths).
+flops alone are about a quarter of the cells, so flops and clock buffers
+are never SLVT, and SLVT is kept for the logic of the paths that need it
+(the admission loop, the L3 victim guess and the port paths). Synthesis
+chose no SLVT cell at any miss-table size, and the placement at commit
+``f3e2cf8`` holds one SLVT cell of 60,272 (``scripts/vt_share.tcl``). The
+share after the clock tree and routing repairs is not yet measured.
 
 Timing targets
 --------------
@@ -556,6 +783,77 @@ Timing targets
    * - Hit throughput
      - one lookup and one response per cycle (1,000 per 1,000 cycles)
 
+Restructuring for timing
+------------------------
+
+The second placement of the complete RTL, with fan-out trees and
+timing-driven placement, ended at -168.9 ps, and all 21 failing endpoints lay
+on one path. It ran from the fill entry through the tag commit and the hash
+of the victim key to the victim read address and the owed-count select, and
+ended at ``u_sketch.victim_owed4`` (run record Placement with fan-out trees
+and timing-driven placement). The RTL was then restructured in the steps
+below. Each moves work one stage earlier so that the long paths start from
+flops, and none changes what is seen at the ports.
+
+.. list-table:: RTL changes for timing
+   :header-rows: 1
+   :widths: 34 10 38 18
+
+   * - Change
+     - Commit
+     - Effect
+     - Cells
+   * - The fill entry's key, way, head, length and admitted bit are
+       registered at every edge instead of selected from ``fill_entry`` in
+       the cycle of use.
+     - ``66c1d64``
+     - Worst ``fill_entry`` path to the victim owed counts from -1,107 to
+       -796 ps, bank write data from -407 to -305 ps.
+     - 52,172 to 51,491
+   * - The sketch indices of every way's rebuilt key are hashed in L2 and
+       registered with the L3 view, so the L3 guess only selects them. The
+       victim owed counts are read in L4 from registered indices, with the
+       lookup's own halving taken back, so owed counts saturate at 7.
+     - ``68d19ba``
+     - Worst path from -796 to -336 ps, victim copy address from -541 to
+       -204 ps, ``victim_owed4`` off the list.
+     - 51,491 to 54,443
+   * - Every set and tag compare between stages is registered one stage
+       ahead of its use, and the way tag compares are made once on the L2
+       view and carried with it.
+     - ``f3e2cf8``
+     - Victim copy address from -204 to +153 ps, ``victim_index4`` from
+       -189 to +169 ps.
+     - 54,443 to 53,308
+   * - The response data register takes the fill buffer in L4 for F2 and
+       replays, the storage head is one-hot, and the empty flag that selects
+       the output registers' input is registered.
+     - ``d80eeff``
+     - Storage head to output registers from +436 to +570 ps, the L5 stage
+       flop's paths to the storage and output words removed.
+     - 53,308 to 53,474
+   * - The tags register their own L5 qualifiers in L4 from their own
+       outcome instead of reading the control unit's stage flops.
+     - ``9c53f55``
+     - Placed at SS, stage flops to the victim copy address from +19 to
+       +193 ps, worst register-to-register path in the core +118 ps.
+     - not recorded
+
+The figures are those recorded with each commit. The first four are from
+unsized static timing of the synthesized netlist at SS, and their cell
+counts from the same synthesis, which differs slightly from the flow's
+(53,376 cells at ``f3e2cf8``). The full flow on the RTL of ``f3e2cf8``
+placed with no setup violation, at +14.6 ps and then +46.2 ps once the scan
+chains were run back to their south pins (run record Placement after the
+RTL's victim and fill restructuring). The rules that these changes follow
+are part of Microarchitecture of the slice core.
+
+Every step kept the workload exact. The reference port trace was recorded on
+the RTL of commit ``5733749``, with ``MISS_ENTRIES`` at 16 and before any
+restructuring, and each change was checked against it. At commit
+``2c8f56e`` the trace comparison matches the reference in all 5,938
+transfers.
+
 Scan
 ----
 
@@ -563,7 +861,11 @@ Every flop except the reset synchronizers and the data synchronizers is
 replaced by a scan flop (``SDFHx1``, which has only an inverted output, so
 every link of a chain inverts). The synchronizer flops stay plain flops off
 the chains, so no chain can end on a synchronizer's first stage. Chains are
-stitched by placement.
+stitched by placement. Chains 0 to 7 take eight strips of the core from west
+to east, and each runs north up the west half of its strip and back south
+down the east half, with the flops of one clock leaf kept together. Both
+ends then lie near the scan pins on the south edge, and few links cross
+between the gated and free branches of the clock tree.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -571,20 +873,66 @@ stitched by placement.
    * - Chains
      - Clock
      - Ports
-     - Flops
+     - Flops, planned
+     - Flops at commit ``f3e2cf8``
    * - 0 to 7
      - ``clk``
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - about 1,800 each
+     - 1,648 to 1,649 each
    * - 8
      - ``pclk``
      - ``scan_in[8]``, ``scan_out[8]``
-     - the ``pclk`` side of the APB bridge, about 80
+     - about 80
+     - 68, the ``pclk`` side of the APB bridge
 
 ``scan_en`` selects shift, opens every clock gate and holds every memory
 enable off. In the RTL ``scan_out`` is tied low, and the chains are added
-in the flow after synthesis. A shift simulation through every chain is run
-on the final netlist.
+in the flow after synthesis.
+
+Scan port budgets
+~~~~~~~~~~~~~~~~~
+
+In ``shift`` both clocks run at 10 ns. Shift data changes once a period, so
+``scan_in`` and ``scan_out`` take half of the shift period each (5 ns), and
+the tester has the other half. The tile's interfaces keep their functional
+budgets in ``shift``, which are tighter in absolute terms, so that no port
+is held to a looser budget in one mode than in the other. In ``func`` the
+chains carry no data and their ports only have to be timed, so each takes
+half the period of its chain's clock. Every minimum delay is 0, and every
+output in ``shift`` drives the tester's 10 fF.
+
+.. list-table:: Port budgets of the scan ports and the shift mode
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Ports
+     - ``func``
+     - ``shift``
+     - Reason
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 625 ps
+     - 5 ns
+     - half of the ``clk`` period in each mode
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - 5 ns
+     - 5 ns
+     - half of the ``pclk`` period
+   * - lookup, fill, response, miss
+     - 500, 680, 560, 625 ps
+     - as in ``func``
+     - no budget is loosened in ``shift``
+   * - APB
+     - 5 ns
+     - 5 ns
+     - half of the ``pclk`` period
+
+The budgets count from the mean clock arrival at the port registers, as in
+``func``. Before the chain order was changed, the tail of chain 0 ran from
+the north edge to ``scan_out[0]`` and was the worst port path at placement
+(+14.6 ps against 625 ps). With both ends by the south pins the worst path
+moved to ``lkp_ready`` at +46.2 ps (run record Placement after the RTL's
+victim and fill restructuring).
 
 ECO
 ---
@@ -639,7 +987,12 @@ Verification
 The reference model is written in SystemVerilog from Interface of the
 embedding cache slice, and the top-level testbench compares every response
 and miss request with it. The message protocol and the pipeline are
-model-checked in Murphi. The runs and the figures they give are these.
+model-checked in Murphi (section Model checking). The sign-off command runs
+the testbench, coverage and mutants, and the project's own scripts cover
+what it does not measure.
+
+Testbench runs
+~~~~~~~~~~~~~~
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -648,34 +1001,48 @@ model-checked in Murphi. The runs and the figures they give are these.
    * - Run
      - Cases
    * - ``test=workload``
-     - Sustained workload. Prints ``hit_lookups_per_kcycle`` over an all-hit
-       window (at least 1,000), ``hit_latency_cycles`` (at most 7),
-       ``miss_lookups_per_kcycle`` over an all-miss window with a 400-cycle
-       fabric, and the rate of a hot key that is refused admission. Its
-       activity gives the power.
+     - Sustained workload with a fixed seed and timing. An all-miss window
+       with a 400-cycle fabric (``miss_lookups_per_kcycle``), an all-hit
+       window (``hit_lookups_per_kcycle``, at least 1,000), isolated hits
+       (``hit_latency_cycles``, at most 7), one hot key refused admission
+       (``hot_key_lookups_per_kcycle``), and mixed traffic with halving and
+       random back-pressure. Every transfer is written to the port trace,
+       and its activity gives the power.
    * - ``test=random``
-     - Random traffic against the reference model.
+     - Random traffic against the reference model in eight segments of
+       random mix, back-pressure, fabric delay and ``HALVE_PERIOD``, with
+       stray fills and one core reset. Run with seeds 1 and 2.
    * - ``test=backpressure``
-     - Long stretches of ``resp_ready`` low while hits and fills arrive, a
-       fill with several requesters while every credit is taken, the miss
-       table full behind a stalled fabric, and the return to one lookup a
-       cycle.
+     - Long stretches of ``resp_ready`` low while hits and fills arrive,
+       fills with 1, 4 and 16 requesters while every credit is taken, the
+       miss table full behind a stalled fabric, then a full-rate window after
+       ``resp_ready`` returns (``recovered_hit_lookups_per_kcycle``) and a
+       window with ``resp_ready`` high at every other edge
+       (``alternating_resp_per_kcycle``).
    * - ``test=hazards``
      - Back-to-back lookups to one set with every victim case of the
-       pipeline, shared sketch words in each row, and ``HALVE_PERIOD``
-       lowered below the count.
+       pipeline: the DR-1 cases and hits on a line being replaced, shared
+       sketch counters in each row (DR-2), ``HALVE_PERIOD`` lowered below
+       the count (DR-14), halving between two sets, counter saturation, a
+       pending victim, random same-set bursts, counted victims in each row
+       after an admission and a refusal, a sweep of the pseudo-LRU
+       replacement over every set, and a sweep of the owed halvings over
+       every sketch word.
    * - ``test=fills``
      - Fills with free, unsent and out-of-range IDs, a fill at the edge of
-       its own miss request, merges in each cycle before a fill, fills into
-       sets that lookups are reading, and long replays back to back.
+       its own miss request, a fill with the ID that a lookup at the same
+       edge allocates, merges in each cycle before a fill for admitted and
+       refused entries, fills into sets that lookups are reading, and long
+       replays back to back.
    * - ``test=core_reset``
-     - ``rst_n`` alone in mid-traffic with lines pending, at random phases
-       with ``lkp_valid`` and ``fill_valid`` high, with a fill of the
-       longest round trip outstanding, and an access in the first cycle
-       after the clearing pass.
+     - ``rst_n`` alone with lines pending and merges outstanding, an APB
+       write and reads while ``rst_n`` is low, ``rst_n`` at random phases
+       with ``lkp_valid`` and ``fill_valid`` high and an access in the first
+       cycle after the clearing pass, and a fill of the longest round trip
+       (1,000 cycles) requested just before a reset of 1,024 cycles.
    * - ``test=apb_reset``
-     - ``presetn`` alone between transfers and in each cycle of a transfer,
-       and a transfer in the first cycle after it.
+     - ``presetn`` alone between transfers and in each cycle of a read and
+       a write, and a transfer in the first cycle after it.
    * - ``test=reset_lengths``
      - Both resets at their minimum lengths, alone and together, in each
        cycle of an APB write during traffic.
@@ -683,3 +1050,525 @@ model-checked in Murphi. The runs and the figures they give are these.
      - Every register field, unmapped and unaligned addresses, the status
        clear, each statistics counter cleared alone, and clearing writes
        that meet a stream of hits.
+
+All ten runs pass at commit ``2c8f56e``. In the sign-off's coverage and
+mutant checks at the same commit the runs cover 100% of the lines (664) and
+266 of 267 branches, the one left being the saturation of the lookup count
+at 65,535. They catch 28 of 30 mutants, against a bar of 85%, and 20 of 20
+control mutants. Earlier runs of the check, recorded with the testbench
+commits, caught 25 to 28 of 30. The two survivors are a memory enable held on
+under ``scan_en``, which no run checks, and an owed-count write address bit.
+
+.. list-table:: Figures of the testbench at commit ``2c8f56e``
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - ``hit_lookups_per_kcycle``
+     - at least 1,000
+     - 1,000
+   * - ``hit_latency_cycles``
+     - at most 7
+     - 6
+   * - ``miss_lookups_per_kcycle``
+     - about 38 at 16 entries (section Miss throughput)
+     - 36
+   * - ``hot_key_lookups_per_kcycle``
+     -
+     - 621
+   * - ``recovered_hit_lookups_per_kcycle``
+     - 1,000
+     - 1,000
+   * - ``alternating_resp_per_kcycle``
+     - 500
+     - 500
+
+Trace comparison
+~~~~~~~~~~~~~~~~
+
+The workload run's port trace (one line per transfer, wide data as a CRC)
+was recorded on the RTL of commit ``5733749``, after ``MISS_ENTRIES`` was
+set and before any restructuring for timing, and is kept in
+``tests/cases/workload_trace.txt``. ``scripts/trace_compare.sh`` compares
+every later run with it, and a single differing transfer fails. It passes
+at commit ``2c8f56e`` with 5,938 transfers equal.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table:: The project's own checks
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Check
+     - What it holds
+     - Last result
+   * - scan shift (``scripts/scan_shift``)
+     - Traces every chain in a netlist written from the stitched database
+       and shifts a pattern through it in Icarus with the kit's cell models.
+     - Passes on the placed database of commit ``0632fc2`` (1,639 to 1,640
+       flops on ``clk``, 68 on ``pclk``). A copy with one link cut fails
+       that chain alone.
+   * - four-state reset (``scripts/xcheck``)
+     - From an all-unknown start, both resets at their minimum lengths, then
+       traffic and APB accesses with every control output sampled each
+       cycle.
+     - The RTL and the synthesized netlist pass, with no unknown output in
+       1,517 cycles (commit ``400ac96``). A netlist without ``rst_n`` at its
+       synchronizer fails.
+   * - floorplan (``scripts/check_floorplan.tcl``)
+     - Outline, utilization, halos, pin sides and order, bank pairing,
+       supply pins, scan chains and routing layers.
+     - Passes on the placement at commit ``f3e2cf8``, and a faulty database
+       fails.
+   * - SLVT share (``scripts/vt_share.tcl``)
+     - SLVT share of the standard cells and the utilization.
+     - One SLVT cell of 60,272 and 53.4% after placement at ``f3e2cf8``.
+   * - port-register skew (``scripts/port_skew.tcl``)
+     - Insertion delay and spread of the port registers of each clock at
+       the slow and fast corners, held to the larger of 5% of the period and
+       30 ps.
+     - Passes on the placed database with ideal clocks (commit ``b10cd0d``).
+       With propagated clocks and no tree it fails, as it must. Not yet run
+       after a clock tree.
+   * - trace comparison
+     - The workload trace, as above.
+     - Passes at ``2c8f56e``.
+
+``make signoff`` runs these on the final layout after the full sign-off. It
+has not yet run to the end, because the clock tree and routing are not
+finished, so neither the sign-off's timing, power, IR, DRC and LVS checks nor
+the own checks on a routed database have results yet.
+
+Model checking
+--------------
+
+The message protocol of the slice and its pipeline are model-checked in
+Murphi with Rumur (Debian package ``rumur``). ``make model`` runs
+``model/run_models.sh``, which translates each model, compiles the verifier
+with ``cc -std=c11 -O2 -mcx16 -lpthread``, runs it on four threads under a
+limit of five minutes, and then runs every seeded fault of both models, each
+of which must stop on its own check. A run that errs, leaves a cover point
+unreached or runs past the limit fails. The models are not run in CI, and
+their output goes to ``build/model/``.
+
+Each model has a constant ``FAULT``. At 0 it is the design. Any other value
+leaves out one rule of the design, and the script requires the check listed
+below to stop that variant, so every check is seen to fail on a bad design.
+Cases named DR-1 and so on are rows of the Design review.
+
+Message model
+~~~~~~~~~~~~~
+
+``model/protocol.m`` models the tile, the slice and the fabric as message
+exchanges. The tile sends lookups with tags, never reusing a tag before its
+response, and checks each response. The slice holds the tags, the miss
+table with its requester lists through the next-tag table, the miss queue
+in allocation order, the credits, the replay walk and the response queue.
+Its pipeline is a first-in first-out window of operations between transfer
+and L5, so lookups can merge after a fill has been taken and before its
+second slot commits. The fabric takes miss requests and returns fills in any
+order. It may also send a fill for a free, unsent or out-of-range ID at any
+time. A core reset may happen once in a run. It empties the slice, drops the
+fabric's outstanding requests (the channel is in the core reset domain) and
+the pending responses, and the tile forgets its outstanding lookups.
+
+The victim way and the admission are free choices of the checker, the
+lowest invalid way being forced when there is one. The sketch and the
+pseudo-LRU state are left to the pipeline model.
+
+.. list-table:: Message model sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - keys, all in one set (symmetric)
+     - 3
+   * - ways
+     - 2
+   * - miss entries, IDs 0 to 2 with 2 out of range
+     - 2
+   * - lookup tags (symmetric)
+     - 4
+   * - operations between transfer and L5
+     - 4
+   * - response credits
+     - 3
+   * - core resets
+     - 1
+
+An unexpected message is an error: a response for a tag with no lookup, a
+response with another key's row or the wrong hit flag, a hit response that
+overtakes an older hit, a miss request for an entry that is not waiting, a
+miss ID already outstanding at the fabric, a pending line without its
+entry, a miss with no free entry, and a push into a full response queue.
+
+.. list-table:: Message model checks
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - A key never holds two entries, nor two lines.
+     - invariant
+   * - A pending line's owner exists, has its key, is admitted and names the
+       line's way, and an admitted entry owns its pending line.
+     - invariant
+   * - A valid line holds its own key's row.
+     - invariant
+   * - Every outstanding miss ID belongs to an issued entry of the same key.
+     - invariant
+   * - Every outstanding lookup is held in exactly one place (window,
+       requester list, replay walk or response queue).
+     - invariant
+   * - Every lookup is answered (from every state, a state with no
+       outstanding lookup can be reached without a reset).
+     - liveness
+
+The state after the reset equals the power-up state, so the liveness check
+covers every reachable state without resets.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/pipeline.m`` models L1 to L5 cycle by cycle as Microarchitecture of
+the slice core specifies them (sections Pipeline and Forwarding and
+hazards). One rule is one clock edge, and each stage does its work for the
+edge that ends it:
+
+* L1: candidate sketch words read at edge 1, the lookup count advanced and
+  the halving flag decided;
+* L2: owed counts read from the flops, the last-write word and the live L3
+  write forwarded, or the owed count raised when the L3 lookup halves;
+* L3: increment, written word with the owed count cleared (or set to 1 when
+  halving), halving of every other owed count, victim guess with the L5
+  lookup's pseudo-LRU update and invalid-way replacement, F2's change to
+  valid, the L4 lookup's possible update and invalid-way replacement, the
+  own read with the own written word forwarded on a word match, the
+  fall-back register, and the bank read through the match way of the L3
+  view;
+* L4: final victim way with the L5 lookup's known effects and the source of
+  the victim counters (the L5 lookup's D path, the fall-back register or the
+  own read);
+* L5: admission compare and commit of tags, pseudo-LRU and miss table, and
+  F2's valid write, free and replay count.
+
+F2 writes the bank at its edge 3 with the admitted bit that the entry holds
+in F2's L3. A sequential reference inside the model keeps the counters and
+the lookup count in operation order. At L5 the candidate counters, the
+halving flag, the final victim way, the victim counters and the admission
+of every lookup are compared with it, a hit compares the row that it read
+from the bank, and F2 compares its replay count with the entry's length.
+Any difference is an error. Cover points require every forwarding path and
+every victim source to be used.
+
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - sets and ways
+     - 1 by 4
+     - 256 by 4
+   * - keys
+     - 6
+     - 2^32
+   * - sketch rows, words a row, counters a word
+     - 2, 2, 2
+     - 4, 128, 16
+   * - counter width, owed count that reads as zero
+     - 2 bits, 2
+     - 4 bits, 4
+   * - miss entries
+     - 3
+     - 16
+   * - ``HALVE_PERIOD``
+     - 0, 1 or 2, fixed in a run
+     - 16 bits
+   * - operations
+     - up to 2 spaced, then 4 at any spacing
+     - unbounded
+
+.. list-table:: Key hash of the model (word, counter)
+   :header-rows: 1
+
+   * - Key
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - row 0
+     - 0, 0
+     - 0, 1
+     - 1, 0
+     - 1, 1
+     - 0, 0
+     - 1, 1
+   * - row 1
+     - 1, 1
+     - 0, 0
+     - 0, 1
+     - 1, 0
+     - 0, 1
+     - 0, 0
+
+Every pair relation occurs: a shared counter, a shared word with another
+counter, and another word. Runs start from an empty set with the counters at
+0, from keys 0 to 2 valid in ways 0 to 2 with the counters at 0 or 3, or
+from keys 0 to 3 valid in ways 0 to 3 with the counters at any one level,
+with the pseudo-LRU bits at zero and the miss table empty.
+
+The model leaves these out:
+
+* Tag-view and miss-table-match forwarding are taken as exact. Hit, merge
+  and miss are decided at L5 from the tables as every older operation left
+  them, which is what the L5 results of the microarchitecture are. The
+  victim guess and the final victim way are modelled from the tables before
+  the commits that they must anticipate.
+* Replays change no state and are idle slots. Credits, the request
+  register and the ready timing are in the message model. The stall rule is
+  that a lookup enters only while the free entries outnumber the lookups in
+  L1 to L5, which allows every spacing that the registered rule allows.
+* The clearing pass and the resets, and a write of ``HALVE_PERIOD`` during
+  traffic.
+* Both sketch copies are one array, since every increment writes both at
+  the same edge.
+* Sequences longer than the window. Every hazard of the design is between
+  operations at most four slots apart, and the window holds four of them
+  back to back after any two spaced ones.
+* The restructuring for timing, which came after the models. The model
+  reads the victim owed counts at L3, and the RTL reads them in L4 after
+  the lookup's own halving and takes that halving back. The model also
+  computes the victim key's indices, the tag compares and the L5
+  qualifiers where they are used, and the RTL registers them a stage
+  earlier. These changes are covered by the testbench and the trace
+  comparison, not by the model.
+
+Results
+~~~~~~~
+
+The results are from one run of ``make model`` at commit ``f956304`` (Rumur
+2025.02.02, four threads, on the shared 15-core machine under load). Run
+times vary with the load. The models have not changed since.
+
+.. list-table:: Model checking results
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - message
+     - 128,000
+     - 437,904
+     - 3 s
+     - no error, every cover point reached, liveness proved
+   * - pipeline
+     - 17,918,740
+     - 27,944,809
+     - 157 s
+     - no error, every cover point reached
+
+Neither model found a fault in the protocol or the pipeline as the
+microarchitecture specifies them. The seeded faults below each stop on
+their check, and their traces are the counterexamples of the rules they
+remove.
+
+.. list-table:: Seeded faults
+   :header-rows: 1
+   :widths: 10 36 12 42
+
+   * - Fault
+     - Rule left out
+     - Case
+     - Stopped by
+   * - message 1
+     - replay count read at L5 (taken when the fill is accepted)
+     - DR-15
+     - every outstanding lookup is held exactly once
+   * - message 2
+     - fabric channel reset with the core
+     - DR-5
+     - outstanding miss IDs belong to issued entries of the same key
+   * - message 3
+     - tags cleared after a core reset
+     - DR-4
+     - a pending line's owner exists and matches
+   * - message 4
+     - credit held by ``fill_ready``
+     - DR-3
+     - response queue overflow
+   * - message 5
+     - issued check at the fill's transfer (made at L5 instead)
+     - found by this model
+     - a valid line holds its own key's row
+   * - pipeline 1
+     - own written word forwarded into the victim read
+     - DR-2
+     - victim counter differs from the reference
+   * - pipeline 2
+     - possible update of the L4 lookup in the victim guess
+     - DR-1
+     - victim counters were never read
+   * - pipeline 3
+     - replay count read at F2's L5 (read at F2's L1)
+     - DR-15
+     - replay count misses a merged lookup
+   * - pipeline 4
+     - owed count raised when the L3 lookup halves
+     - halving edge
+     - candidate counter differs from the reference
+   * - pipeline 5
+     - victim counters from the L5 lookup's D path
+     - second fall-back
+     - victim counter differs from the reference
+   * - pipeline 6
+     - pseudo-LRU update of the L5 lookup in the victim guess
+     - DR-1
+     - victim counters were never read
+   * - pipeline 7
+     - invalid-way replacement of the L5 lookup in the victim guess
+     - victim guess
+     - victim counters were never read
+   * - pipeline 8
+     - invalid-way replacement of the L4 lookup in the victim guess
+     - victim guess
+     - victim counters were never read
+
+Counterexamples and testbench cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trace is the sequence of a testbench case. Cycle offsets count edges at
+which an operation enters L1, and "back to back" means consecutive edges.
+The full set is keys A0 to A3 valid in ways 0 to 3 of one set S with victim
+way 0, K and J are two more keys of S, and "three lines" is A0 to A2 valid
+with way 3 invalid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 36
+
+   * - Trace
+     - Sequence and expected outcome
+     - Testbench case
+   * - message 1
+     - K misses and takes ID 0, K is looked up again, and the fill for ID 0
+       is taken before the second lookup reaches L5. Both tags are
+       answered.
+     - ``test=fills``, merges in each cycle before the fill, 0 to 6 cycles
+       ahead, for admitted and refused entries
+   * - message 2
+     - K misses, its miss request for ID 0 is taken, and ``rst_n`` is
+       asserted. The fabric model drops the request, so no fill for it
+       arrives after the reset, and a later miss that takes ID 0 gets its
+       own row.
+     - ``test=core_reset``, the 1,000-cycle fill before a 1,024-cycle
+       reset, then K twice
+   * - message 3
+     - K misses and is admitted (pending), and ``rst_n`` is asserted. After
+       the clearing pass K misses again, takes a new ID and is answered.
+     - ``test=core_reset``, lines pending and merges outstanding at the
+       reset, then the same keys again
+   * - message 4
+     - ``resp_ready`` is held low until every credit is taken, with an entry
+       of two requesters outstanding. ``fill_ready`` stays low until a
+       credit is free and no response is lost.
+     - ``test=backpressure``, fills with 1, 4 and 16 requesters while every
+       credit is taken
+   * - message 5
+     - In an empty slice K misses at edge k and will take ID 0. A fill with
+       ID 0 is transferred at an edge from k+1 to k+4, before the miss
+       request for ID 0, which the fabric takes at once. The early fill is
+       discarded and counted (``FILL_ERRORS``, ``STATUS.FILL_ERROR``), and K
+       is answered only by the later fill for ID 0.
+     - ``test=fills``, a fill for an entry whose request has not been sent,
+       and a fill with the ID that a lookup at the same edge allocates
+   * - pipeline 1
+     - Full set. K shares A0's counter in one row and misses with victim
+       A0. The victim counters include K's increment, and the tie is
+       refused.
+     - ``test=hazards``, the DR-2 cases in each row, spaced and back to
+       back, and the own-count victim cases
+   * - pipeline 2
+     - Full set. A0 hits, and K misses back to back behind it. K's victim
+       is way 2.
+     - ``test=hazards``, the DR-1 cases with A0 as the middle lookup
+   * - pipeline 3
+     - Three lines, counters at 3. A3 misses and is admitted into way 3.
+       Four idle cycles later A3 is looked up again, and the fill for its ID
+       enters in the next slot. The fill answers both lookups.
+     - ``test=fills``, merges in each cycle before the fill
+   * - pipeline 4
+     - ``HALVE_PERIOD`` = 1, full set, every counter 1. A0 and A1 back to
+       back. A1 counts after A0's halving, so its row-1 counter, in a word
+       that A0 does not write, reads 1 and not 2.
+     - ``test=hazards``, the halving pair (the second lookup is admitted
+       only on halved counters) and the DR-14 case
+   * - pipeline 5
+     - Full set, every counter 0. K and J miss back to back, and K is
+       admitted into way 0. J's victim is way 0 holding K, with K's
+       counters after K's increment.
+     - ``test=hazards``, the pending-victim cases
+   * - pipeline 6
+     - Full set. A0 hits, one idle cycle, then K misses. K's victim is way 2.
+     - None yet. Only the same-set bursts of ``test=hazards`` and
+       ``test=random`` can reach it, by chance.
+   * - pipeline 7
+     - Three lines, counters at 3. A3 misses (taking way 3), one idle cycle,
+       then K misses. K's victim is the pseudo-LRU way 0, not way 3.
+     - None yet. Only ``test=random`` can reach it, by chance.
+   * - pipeline 8
+     - Three lines, counters at 3. A3 and K miss back to back. K's victim
+       is way 0.
+     - None yet. Only ``test=random`` can reach it, by chance.
+
+Decisions made in writing the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Decision and reason
+   * - issued check
+     - Made at the fill's transfer and carried with the fill. Made at L5, a
+       fill for a free ID can be served with another row once that ID is
+       allocated and sent while the fill is in flight (message 5). The
+       microarchitecture makes the same choice.
+   * - victim guess
+     - Takes the L5 lookup's final pseudo-LRU update as well as the L4
+       lookup's possible one. The plan named only the latter, and without
+       the former the victim of a miss one idle cycle behind a hit is never
+       read (pipeline 6).
+   * - replay data
+     - Taken from the fill buffer, because the line can be replaced by a
+       younger admission while replays are produced.
+   * - credits in the message model
+     - Fewer than the tags (3 against 4). With as many credits as tags the
+       tags alone bound the queue and the credit rule is never exercised.
+   * - victim and admission in the message model
+     - Free choices of the checker, so that the message model holds for
+       every sketch state and pseudo-LRU state.
+   * - one core reset a run
+     - The reset returns the power-up state, so one reset reaches every
+       state that more resets reach, and the liveness check is made on the
+       states after it.
+   * - miss entries in the pipeline model
+     - Three. With two, the stall rule keeps at most two lookups in L1 to
+       L5 and the three-lookup cases of DR-1 cannot occur.
+   * - keys in the pipeline model
+     - Six. With five, a refused miss into a full set leaves no second key
+       to miss behind it, so the L5 lookup's victim way is never the
+       fall-back.
+   * - start states
+     - Empty, three lines and a full set at uniform counter levels. Level 3
+       saturates, which gives the ties and refusals that the fall-backs
+       need, and three lines reach the invalid-way terms of the guess.
+   * - stall rule
+     - Free entries must outnumber the lookups in L1 to L5, which allows
+       every spacing that the registered ``lkp_ready`` rule allows.
