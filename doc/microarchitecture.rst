@@ -28,8 +28,8 @@ request register is its L1 register, so L1 logic works directly from the
 port's registered key.
 
 A value *presented in Ln* is on a memory's or register's inputs during Ln and
-is captured at edge n. A memory read presented in Ln has its data about
-240 ps into L(n+1). Memory read data holds only until the next access of
+is captured at edge n. A memory read presented in Ln has its data 240 ps into
+L(n+1) with the 10% derate. Memory read data holds only until the next access of
 that memory, so it is used or registered during L(n+1) and never later.
 
 .. list-table:: Memory timing used by this design
@@ -42,13 +42,13 @@ that memory, so it is used or registered during L(n+1) and never later.
      - Notes
    * - ``fakeram7_256x256``
      - address and controls at the rising edge
-     - 240 ps after the edge (218 ps with 10% derate)
+     - 218 ps after the edge in the Liberty view, 240 ps with the 10% derate
      - 50 ps
      - single port, a write replaces the whole word, read data holds through
        a write
    * - ``fakeregfile_128x64``
      - both ports at the rising edge
-     - 240 ps after the edge
+     - 218 ps after the edge in the Liberty view, 240 ps with the 10% derate
      - 50 ps
      - a read at the address written at the same edge returns the old word,
        write mask bit 1 writes that bit
@@ -83,16 +83,17 @@ Lookup
        halving flag, miss-table match with the L5 commit applied.
    * - L2
      - Tag words and candidate words arrive. The sketch indices of the key
-       in each way are hashed from the tag words. The pseudo-LRU bits of the
-       set and the candidate owed counts are read from flops. Forwarding of
+       in each way are hashed from the tag words, and each way's tag is
+       compared with the operation's tag. The pseudo-LRU bits of the set
+       and the candidate owed counts are read from flops. Forwarding of
        writes that the reads did not see.
      - Registered: the L3 tag view (four way words with their keys'
-       indices, and pseudo-LRU bits), the candidate words with their owed
-       counts.
+       indices and tag compares, and pseudo-LRU bits), the candidate words
+       with their owed counts.
    * - L3
-     - Tag compare on the L3 view. Victim guess with the possible updates of
-       the L4 and L5 operations, which selects the victim key's indices
-       from the view. Candidate increment computed.
+     - Match way from the registered tag compares. Victim guess with the
+       possible updates of the L4 and L5 operations, which selects the
+       victim key's indices from the view. Candidate increment computed.
      - Victim sketch reads (victim copy), increment written to both copies
        with the owed counts cleared, halving applied to the owed counts,
        data-bank read of the set in all eight banks. Registered: the L4
@@ -102,9 +103,11 @@ Lookup
        arrive and are reduced to four counters with the victim owed counts
        read from flops. Final victim way and the source of the victim
        counters. Candidate estimate.
-     - Registered: response data (64 bits a slice), victim counters,
-       candidate estimate, the L5 results (hit, match way, victim way and
-       word, pseudo-LRU bits).
+     - Registered: response data (64 bits a slice, the way multiplexer for
+       a lookup and the fill buffer otherwise), victim counters, candidate
+       estimate, the L5 results (hit, pseudo-LRU update flag, match way,
+       victim way and word, pseudo-LRU bits) and the tags' own L5
+       qualifiers.
    * - L5
      - Admission compare from registered operands. Commit.
      - Tag write, pseudo-LRU write, miss-table allocate, merge or
@@ -803,8 +806,8 @@ commit, so requests leave in allocation order. The miss output register
 empty and the register is empty or is being transferred (``!miss_valid |
 miss_ready``, with the live ``miss_ready``), from the FIFO head's ID and the
 key of that entry. The FIFO read pointer advances on the same condition, and
-``sent`` registers the transfer. These flops (46 at 32 entries) are the only
-ones that see ``miss_ready``. ``miss_valid`` is ANDed with the synchronized
+``sent`` registers the transfer. These flops (45 at 16 entries, 46 at 32)
+are the only ones that see ``miss_ready``. ``miss_valid`` is ANDed with the synchronized
 reset. A request can leave at every edge. A miss that commits at edge e is
 pushed at edge e and loaded into the output register at edge e+1, so it can
 be transferred at edge e+2 at the earliest.
@@ -843,16 +846,24 @@ Timing summary
    * - F2 merge: bank read data, way replace, bank write data
      - 380 ps
      - local to each bank
-   * - ``resp_ready`` (560 ps budget) to nine select flops along the north
-       edge
+   * - ``resp_ready`` (560 ps budget) to the eight slice select flops and
+       the 2-bit read count along the north edge
      - 800 ps
      - about 150 ps of wire
-   * - ``miss_ready`` (625 ps budget) to 46 flops
+   * - ``miss_ready`` (625 ps budget) to 45 flops
      - 770 ps
      -
    * - output register through select multiplexer to ``resp_data``
      - 180 ps
      - against 590 ps left by the 560 ps budget
+
+These are the estimates that the design was planned with. The placement of
+the RTL at commit ``f3e2cf8``, at SS with 5% OCV, 10% on the memories,
+40 ps of uncertainty and ideal clocks, meets every path, and its worst paths
+are port paths (+46.2 ps from the synchronized core reset to
+``lkp_ready``, +52.3 ps from ``miss_ready`` into the miss issue stage). The
+RTL changes that brought the core there are listed in Specification of the
+embedding cache slice, section Restructuring for timing.
 
 Modules and ports
 -----------------
@@ -1532,55 +1543,65 @@ registers (each with a clock gate), the storage head, tail and count, the
 Size
 ----
 
-The estimate is counted by hand from the structures above at
-``MISS_ENTRIES = 32``. No synthesis has been run, so it is an estimate, to
-be replaced by the first synthesis count.
+The estimate below was counted by hand from the structures above at
+``MISS_ENTRIES = 32``, before any synthesis. The first synthesis at 32
+entries counted 54,476 cells and 14,280 flops without the reset
+synchronizers (run record Sizing of the miss table, RTL of commit
+``270d41f``). That record counts two of the units on their own.
 
-.. list-table:: Size estimate at 32 miss entries
+.. list-table:: Size at 32 miss entries, estimate and first synthesis
    :header-rows: 1
 
    * - Unit
      - Partition
-     - Flops
-     - Cells
+     - Flops, estimate
+     - Cells, estimate
+     - Cells, first synthesis
    * - data slices (fill buffer, storage, output registers, merge, way
-       multiplexer), eight
+       multiplexer), eight, and response-queue control
      - R
-     - 5,640
-     - 13,600
-   * - response-queue control
-     - R
-     - 100
-     - 300
+     - 5,740
+     - 13,900
+     - about 16,700
    * - miss table (entries 2,000 flops, next-tag table 2,050, issue FIFO,
        miss port)
      - Q
      - 4,300
      - 12,000
+     - not separated
    * - sketch (owed counts 1,540 flops, forwarding, victim path)
      - P
      - 2,540
      - 10,500
+     - about 18,200
    * - tags (views, pseudo-LRU 770 flops, victim choice)
      - P
      - 1,250
      - 5,000
+     - not separated
    * - control, request register, hashes, admission, credits
      - P
      - 360
      - 1,900
+     - not separated
    * - APB bridge, register file, statistics
      - P
      - 370
      - 2,000
+     - not separated
    * - total
      -
      - 14,560
      - 45,300
+     - 54,476
 
-The total is about 2,700 cells under the planned 48,000, within the error of
-a hand count. Each further miss entry adds about 250 cells, so the first
-synthesis sets ``MISS_ENTRIES`` as planned.
+The sketch grew most, from its eight owed-count read ports and the update
+logic of its 512 owed counts, and the data slices next, from the F2 merge.
+A miss entry costs about 144 cells rather than the estimated 250, so no
+setting from 16 to 48 entries reaches the planned 48,000 cells, and
+``MISS_ENTRIES`` is 16, which gave 52,172 cells. After the restructuring for
+timing the flow's synthesis of commit ``f3e2cf8`` counts 53,376 cells (run
+record Placement after the RTL's victim and fill restructuring).
 
 Choices made in this design
 ---------------------------
