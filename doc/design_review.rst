@@ -3,14 +3,18 @@ Design review
 
 The plan of the slice was reviewed before any design work, from the
 requirements and the plan alone. Every finding is a fault shown by a worked
-case. Rows DR-1 to DR-16 come from that review, and rows DR-17 to DR-19 are
-cases found later by reading the plan. Each row gives the fix now in the
-specification and the test or run that covers it.
+case. Rows DR-1 to DR-16 come from that review. Rows DR-17 to DR-19 are
+faults found later in the fixes of DR-12, DR-5 and DR-16. Each row gives the fix now in the specification and the
+test or run that covers it.
 
-Bench runs are named by their plusargs (``test=hazards`` and so on). The
-Murphi models are run by ``make model``. The trace comparison replays the
-sustained workload and compares its port trace with the recorded one. Run
-records are kept in runs/.
+Bench runs are named by their plusargs (``test=hazards`` and so on) and
+their cases as in Specification of the embedding cache slice, section
+Verification. Every run named here passes at commit ``2c8f56e``. The Murphi
+models are run by ``make model``, and their seeded faults and traces are
+listed in the same specification, section Model checking. The trace
+comparison replays the sustained workload and compares its port trace with
+the one recorded before the restructuring for timing. Run records are kept
+in runs/ and are named by their titles.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +38,11 @@ records are kept in runs/.
        operation's possible update applied. Where that update does not
        happen, the victim is the L5 operation's victim way, whose old and
        new occupants' counters are already registered.
-     - ``test=hazards``, and the pipeline model of ``make model``
+     - ``test=hazards``, the four DR-1 cases (K or A0 behind an admitted
+       or refused K, then J) and the hits on a line being replaced at
+       spacings 0 to 2. The pipeline model, whose faults 2 and 6 leave out
+       the two pseudo-LRU terms of the guess. The trace of fault 6 has no
+       directed bench case yet.
    * - DR-2
      - serious
      - A lookup's victim counters are read on the edge that writes the
@@ -47,7 +55,8 @@ records are kept in runs/.
      - The operation's own written word is forwarded into its victim data
        where the word addresses match. A two-port read at the address being
        written returns the old word, and the memory models do exactly that.
-     - ``test=hazards``
+     - ``test=hazards``, the DR-2 cases in each sketch row, spaced and back
+       to back, and the own-count victim cases. Pipeline model fault 1.
    * - DR-3
      - serious
      - ``resp_ready`` is held low while eight hits fill the response queue,
@@ -57,7 +66,8 @@ records are kept in runs/.
      - Every slot that can produce a response takes a response-queue credit
        before it enters the pipeline. ``fill_ready`` and every replay wait
        for a credit.
-     - ``test=backpressure``
+     - ``test=backpressure``, fills with 1, 4 and 16 requesters while every
+       credit is taken. Message model fault 4.
    * - DR-4
      - serious
      - Key K is pending in a way owned by miss entry 5 when ``rst_n``
@@ -69,7 +79,11 @@ records are kept in runs/.
        invalid and every sketch word zero in 128 cycles. ``lkp_ready`` and
        ``fill_ready`` stay low until it ends. Memory enables are off while
        ``scan_en`` is high.
-     - ``test=core_reset``
+     - ``test=core_reset``, lines pending and merges outstanding at the
+       reset, then the same keys again. Message model fault 3. The
+       four-state reset check (RTL and synthesized netlist) for the start
+       from unknown contents. The memory enables under ``scan_en`` are not
+       yet covered by a test.
    * - DR-5
      - serious
      - Entry 0 holds key K1 and has been sent when ``rst_n`` pulses. Key K2
@@ -78,7 +92,9 @@ records are kept in runs/.
      - The fabric's miss and fill channel belongs to the core reset domain
        and drops its outstanding requests in reset. A fill for an ID with no
        sent entry is discarded and counted.
-     - ``test=core_reset``
+     - ``test=core_reset``, the 1,000-cycle fill before a 1,024-cycle reset,
+       and ``test=fills``, fills with free, unsent and out-of-range IDs.
+       Message model fault 2.
    * - DR-6
      - serious
      - The reference trace is recorded at 32 entries, then the first
@@ -86,7 +102,8 @@ records are kept in runs/.
        so the exact trace check and the sizing rule cannot both hold.
      - The trace is recorded after ``MISS_ENTRIES`` is set and before any
        restructuring for timing.
-     - The trace comparison
+     - The trace comparison, against the trace recorded at 16 entries on
+       the RTL of commit ``5733749`` (run record Sizing of the miss table).
    * - DR-7
      - serious
      - ``rst_n`` falls just after edge k. A ready output built as a flop with
@@ -95,15 +112,18 @@ records are kept in runs/.
        same holds for ``fill_ready``.
      - The ready and valid outputs are forced low combinationally while the
        core reset is asserted.
-     - ``test=core_reset``
+     - ``test=core_reset``, ``rst_n`` at random phases with ``lkp_valid``
+       and ``fill_valid`` high, checked by the bench's handshake assertions.
    * - DR-8
      - moderate
      - The unit estimates add up to 43,500 cells, not 48,000, and a cell
        area of 6,500 um2 is below the area of the design's 14,000 or so scan
        flops alone (about 5,100 um2).
-     - The breakdown is corrected to 48,000 cells and about 8,300 um2, so
-       the outline becomes about 388 by 169 um.
-     - runs/ record of the first synthesis and the ``MISS_ENTRIES`` setting
+     - The breakdown is corrected to 48,000 cells and about 8,300 um2, and
+       the outline is computed from the synthesized netlist.
+     - Run records First synthesis and the miss-table size (52,172 cells,
+       8,007 um2 at 16 entries) and Placement after the RTL's victim and fill
+       restructuring (outline 400.032 by 173.880 um from the netlist).
    * - DR-9
      - moderate
      - A north band 12 um deep holds about 5,800 flops at 52% density before
@@ -111,7 +131,10 @@ records are kept in runs/.
        core height with no room for halos.
      - The band's depth is derived from its contents at no more than 45%
        density, about 17 um, with the data banks' halo inside it.
-     - runs/ record of placement density
+     - Run record Placement after the RTL's victim and fill restructuring
+       (2,270 um2 of north-band cells, an 18.60 um band), held at 17 um or
+       more by the floorplan check in ``make test``. The density after
+       routing is not yet measured.
    * - DR-10
      - moderate
      - A hot key is refused admission. With four requester slots an entry
@@ -119,14 +142,18 @@ records are kept in runs/.
        and block every lookup for the rest of the 400-cycle round trip.
      - Requester lists are linked through a 256-slot next-tag table indexed
        by ``lkp_tag``, and a key never holds two entries.
-     - ``test=workload`` (the hot-key phase)
+     - ``test=workload``, the hot-key phase (621 lookups per 1,000 cycles
+       with the hot key refused).
    * - DR-11
      - moderate
      - The memories need 50 ps of hold on about 3,900 inputs. At about five
        buffers an input that is thousands of hold buffers in the channels.
      - The memories' clock pins are tapped from the register tree about
        50 ps ahead of the registers that drive them.
-     - runs/ record of hold buffers and fast-corner hold slack
+     - Not yet covered. The tap is being built in the clock tree, and its
+       record will be runs/cts-2.rst. The first clock tree, without it,
+       needed 14,501 hold buffers and ended at -150.9 ps of hold (run record
+       Clock tree, first runs).
    * - DR-12
      - moderate
      - A live ``resp_ready`` steering about 520 port flops up to 350 um away
@@ -134,7 +161,10 @@ records are kept in runs/.
      - ``resp_ready`` was registered at the port. That fix fails as DR-17
        shows, and is replaced by DR-17's, where the live ready reaches only
        the select flops.
-     - Sign-off timing (port budgets)
+     - Replaced by DR-17. The port budgets are judged by sign-off timing,
+       not yet run on a routed database. At placement with ideal clocks
+       every port path meets its budget (run record Placement after the
+       RTL's victim and fill restructuring).
    * - DR-13
      - lesser
      - ECO: an unused tie signal in the base is removed by synthesis and is
@@ -145,19 +175,24 @@ records are kept in runs/.
        registered operands beside the counter path. The limit resets to zero,
        and the specification states that ties in table 0 are admitted from
        reset in the ECO revision.
-     - The trace comparison of the two revisions
+     - Not yet covered. The ECO revision has not been built, so there is no
+       trace comparison of the two revisions yet. The base RTL has no ECO
+       logic.
    * - DR-14
      - lesser
      - ``HALVE_PERIOD`` is lowered below the current lookup count. An
        equality compare then skips halving until the count wraps.
      - Halving happens when the count reaches or passes the period.
-     - ``test=hazards``
+     - ``test=hazards``, the DR-14 case (``HALVE_PERIOD`` lowered below the
+       count, J1 refused and halving, J2 admitted on halved counters).
    * - DR-15
      - lesser
      - A lookup merges into an entry in the cycles just before its fill's
        second slot. A replay count read when the fill is accepted misses it.
      - The replay count is read when the fill's second slot reaches L5.
-     - ``test=fills``
+     - ``test=fills``, merges in each cycle from 0 to 6 before the fill,
+       for admitted and refused entries. Message model fault 1, pipeline
+       model fault 3.
    * - DR-16
      - lesser
      - ``rst_n`` pulses for less than about three ``pclk`` periods. The APB
@@ -166,7 +201,9 @@ records are kept in runs/.
      - A minimum ``rst_n`` length that covers the ``pclk`` side's view of the
        reset, and a core side that acts on a request only after seeing it
        low since its reset. DR-19 sets the length.
-     - ``test=reset_lengths``
+     - ``test=reset_lengths``, and the bridge's arming rule, by which the
+       core side acts only on a request that it has seen low since its
+       reset.
    * - DR-17
      - serious
      - With ``resp_ready`` registered, the slice learns of a transfer at edge
@@ -175,27 +212,40 @@ records are kept in runs/.
        high. If instead the queue advances on the registered copy, a
        response is dropped when ready falls. ``miss_ready`` has the same
        fault.
-     - The live ``resp_ready`` updates per-slice select flops that choose
-       between two output registers, so a response can leave at every edge.
-       The miss port's output register is loaded with the live
-       ``miss_ready``.
-     - ``test=backpressure``
+     - The live ``resp_ready`` toggles one select flop in each data slice
+       and advances a 2-bit read count. The select flops choose between two
+       output registers that are loaded only from registered state, so a
+       response can leave at every edge. The miss port's output register is
+       loaded with the live ``miss_ready``.
+     - ``test=backpressure``, the full-rate window after ``resp_ready``
+       returns (500 lookups in 500 cycles) and the window with
+       ``resp_ready`` high at every other edge (500 responses per 1,000
+       cycles), and the miss table full behind a stalled fabric.
+       ``test=workload``, the all-hit window (1,000 lookups in 1,000
+       cycles).
    * - DR-18
      - serious
      - A fill requested before a core reset is still in the fabric when the
        reset ends. The slice has reused its ID for a new miss, so the old
        fill answers the new miss with the wrong row.
-     - ``rst_n`` must stay low longer than the fabric's longest round trip
-       (1,024 cycles against 1,000), as an integration rule, and the channel,
-       being in the core reset domain, drops every old fill.
-     - ``test=core_reset``
+     - ``rst_n`` must stay low for at least 1,024 cycles, longer than the
+       fabric's longest round trip of 1,000, and the channel, being in the
+       core reset domain, drops every old fill. The length is a minimum
+       reset length of the interface and an integration rule.
+     - ``test=core_reset``, a fill with the 1,000-cycle round trip requested
+       just before a 1,024-cycle reset. The fabric model drops it inside
+       the reset, and the same key is then looked up twice and answered
+       with its own row.
    * - DR-19
      - moderate
      - ``rst_n`` pulses for three or four ``pclk`` periods during an APB
-       write. The
-       ``pclk`` side sees the reset and answers with ``apb_pslverr``, but it
-       still holds the request when the core leaves reset, and the core
-       performs the write.
-     - ``rst_n`` must stay low for at least five ``pclk`` periods, and the
-       core acts on a request only after seeing it low since its reset.
-     - ``test=reset_lengths``
+       write. The ``pclk`` side sees the reset and answers with
+       ``apb_pslverr``, but it still holds the request when the core leaves
+       reset, and the core performs the write.
+     - ``rst_n`` must stay low for at least five ``pclk`` periods, which the
+       1,024 cycles cover, and the core side of the bridge is armed only
+       after it has seen the request low since its reset.
+     - ``test=reset_lengths``, ``rst_n`` of 1,024 cycles in each cycle of
+       an APB write. The write ends with ``apb_pslverr``, or normally within
+       three ``pclk`` edges of the fall, and ``HALVE_PERIOD`` reads zero
+       after the reset. The arming rule is in the bridge.
