@@ -1,7 +1,9 @@
 Integration notes for the embedding cache slice
 ===============================================
 
-``erc_slice`` is a hard block of about 397 by 173 um in ASAP7. It is placed
+``erc_slice`` is a hard block of 400.032 by 173.880 um in ASAP7, as
+computed from the netlist of the latest placement. The outline follows the
+netlist until it is fixed at RTL freeze. The block is placed
 with its north edge against the gather-reduce tile that it serves, and it
 talks to the fabric through the tile's miss and fill channel. The ports and
 their behaviour are specified in Interface of the embedding cache slice, and
@@ -111,7 +113,7 @@ in the east. The LEF gives each pin's exact position.
    * - 1
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``
      - spread evenly, with the rest of this table, from the east end of the
-       memory row (about 217 um) to the east end of the core
+       memory row (about 219 um) to the east end of the core
    * - 2
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to
        ``apb_paddr[11]``, ``apb_pwdata[0]`` to ``apb_pwdata[31]``,
@@ -146,6 +148,12 @@ Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``, with
 ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain ``i``. Every link of
 a chain inverts the data. The memories are disabled while ``scan_en`` is
 high, and their contents are not reached by scan.
+
+In shift the tester may use 5 ns of each 10 ns period on ``scan_in`` and on
+``scan_out``, and every output is timed with a load of 10 fF. In functional
+mode the scan ports of chains 0 to 7 are timed with 625 ps outside and
+those of chain 8 with 5 ns. The derivation is in Specification of the
+embedding cache slice, section Scan.
 
 Hand-off views
 --------------

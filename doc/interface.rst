@@ -291,7 +291,9 @@ Throughput
 
 With ``resp_ready`` high and every lookup hitting, the slice takes and
 answers one lookup per cycle without a gap. With every lookup missing, it
-sustains ``MISS_ENTRIES`` misses for each fabric round trip.
+sustains ``MISS_ENTRIES`` misses for each fabric round trip plus the slice's
+own turnaround of about 18 cycles from a fill to the next miss request that
+reuses its entry.
 
 ``lkp_ready`` falls while a fill is being taken into the pipeline, while the
 response queue has no free credit (``resp_ready`` held low), during the
