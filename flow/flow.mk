@@ -13,7 +13,7 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_SETUP = flow/setup.tcl constraints/func.sdc
 OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route final flow-clean
+.PHONY: synth floorplan place cts route final gds flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -21,6 +21,7 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
 # A stage is redone when the contents of its inputs or the settings change, not their dates: each
 # stage depends on a stamp whose digest is rewritten only when it differs.
@@ -53,6 +54,9 @@ $(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 $(STAMPS)/6_final: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/final.tcl FORCE
 	$(stamp)
 
+$(STAMPS)/6_final_gds: $(FLOW_BUILD)/6_final.odb FORCE
+	$(stamp)
+
 $(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth
 	mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	yosys -q -l $(FLOW_LOGS)/1_synth.log -c flow/synth.tcl
@@ -71,6 +75,27 @@ $(FLOW_BUILD)/5_route.odb: $(STAMPS)/5_route
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
+
+# The layer map's LEF paths count from the DEF's folder: from anywhere else the stream loses its vias
+# with only a warning. The memories have no layout and stay empty cells.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds
+	mkdir -p $(FLOW_LOGS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_final_gds.log
+
+# picture of the final layout for the run records
+.PHONY: layout-picture
+layout-picture: $(FLOW_BUILD)/6_final.gds
+	klayout -zz -rd gds=$< -rd png=runs/layout.png -rd width=1000 -r scripts/layout_picture.py
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
