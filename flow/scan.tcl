@@ -256,3 +256,88 @@ proc buffer_high_fanout {limit fanout master_name} {
   foreach name $nets { buffer_by_location $name $fanout $master_name }
   puts "buffer_high_fanout: [llength $nets] nets over $limit loads"
 }
+
+# the flops of a chain in order, from its scan input, through any buffers on the links
+proc chain_flops {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while {1} {
+    set next {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} { lappend next $inst }
+        if {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
+          dict set seen [$inst getName] 1
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {[llength $next] > 1} { error "scan: chain $index forks at [[lindex $next 0] getName]" }
+    if {![llength $next]} break
+    set net [[[lindex $next 0] findITerm QN] getNet]
+    lappend flops [lindex $next 0]
+  }
+  return $flops
+}
+
+# Once the tree is built, each core chain keeps its flops and both ends and is linked again leaf by
+# leaf (clock_groups on the leaf nets), because the links between leaves are the ones that need hold
+# buffers. Buffers left without a load on the old links are removed.
+proc restitch_by_leaf {core_chains} {
+  set block [ord::get_db_block]
+  set relinked 0
+  for {set index 0} {$index < $core_chains} {incr index} {
+    set flops [chain_flops $index]
+    set previous {}
+    set last ""
+    foreach inst $flops {
+      if {$last ne ""} { dict set previous [$inst getName] $last }
+      set last $inst
+    }
+    set placed {}
+    foreach inst [lrange $flops 1 end-1] {
+      lassign [$inst getLocation] x y
+      lappend placed [list $x $y $inst]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set north [clock_groups [lrange $placed 0 [expr {$half - 1}]] -increasing]
+    set south [clock_groups [lrange $placed $half end] -decreasing]
+    set order [concat [lindex $flops 0] [lmap item [concat $north $south] {lindex $item 2}] [lindex $flops end]]
+    set last ""
+    foreach inst $order {
+      if {$last ne "" && [dict get $previous [$inst getName]] ne $last} {
+        set net [[$last findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "[$last getName].scan"]
+          [$last findITerm QN] connect $net
+        }
+        set input [$inst findITerm SI]
+        $input disconnect
+        $input connect $net
+        incr relinked
+      }
+      set last $inst
+    }
+  }
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr found
+    }
+    incr removed $found
+  }
+  puts "scan: $relinked links made again by leaf, $removed unloaded buffers removed"
+}
