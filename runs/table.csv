@@ -5,3 +5,5 @@ place-2,place,-0.169,-1.92,,,,35936
 place-3,place,0.0146,0.0,,,,35853
 place-3b,place,0.0462,0.0,,,,35836
 cts-1,cts,-0.0428,-0.196,-0.151,,,37539
+cts-2a,cts,0.0008,0.0,-0.0094,,,36653
+cts-2,cts,0.0028,0.0,0.0113,,,36634
