@@ -68,7 +68,7 @@ Result
 ------
 
 Checked on the committed run's database one corner at a time, on placement parasitics
-(``build/F2/check.tcl``, not part of the flow, and ``scripts/port_skew.tcl``):
+(a one-corner timing session outside the flow, and ``scripts/port_skew.tcl``):
 
 .. list-table::
    :header-rows: 1
