@@ -1,0 +1,49 @@
+source flow/setup.tcl
+read_stage 4_cts
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set reports $build/reports
+
+# global route on M2 to M7, clocks from M4
+# The lower layers are derated most, because M2 carries the rails and M2 and M3 carry the pin access.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt
+elapsed "global route"
+
+# Setup repair on the global routes. Hold is repaired in the clock tree stage: on the routes, with
+# every buffer rerouted, one pass over 1,256 endpoints had not ended after 15 minutes.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+check_placement -verbose
+elapsed "repair"
+
+# The kit's technology LEF has no antenna rules and its library no diode, so this finds nothing on
+# ASAP7. It stays in the flow so that a changed LEF is repaired and not passed unseen.
+repair_antennas -iterations 3
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# detailed route
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+elapsed "detailed route"
+
+# Fill cells go in after routing without decaps, whose M1 can break spacing to the routed wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db $build/5_route.odb
+report_design_area
