@@ -1,0 +1,25 @@
+source flow/setup.tcl
+read_stage 5_route
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set reports $build/reports
+
+check_placement -verbose
+check_macros
+check_supplies
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+elapsed "final database"
+
+# reports on extracted parasitics at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_final_setup.txt
+report_checks -corner fast -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_final_hold.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
