@@ -92,6 +92,15 @@ is the usual start on this kit:
    Short                0   1781     56    524     42    682     48    346     21    134      6     10
    eolKeepOut           0   8100      0    776      0   1118      0    196      0     24      0      0
 
-The later iterations were still running when this record was written. Their count, the filler
-placement, ``5_route.odb`` and the final stage are not recorded here yet, nor is the slack on
-routed parasitics.
+The kernel's out-of-memory killer stopped the router two minutes into the second iteration, with
+the router at 36.9 GB resident on the shared 47 GB machine:
+
+.. code-block:: text
+
+   Out of memory: Killed process 26500 (openroad.bin) total-vm:37653008kB, anon-rss:36879720kB
+   make: *** [flow/flow.mk:74: build/F3/5_route.odb] Killed
+
+No ``5_route.odb`` was written. The same run was started again unchanged. Its marker count,
+the filler placement, the final stage and the slack on routed parasitics are not recorded yet.
+A flat route of this size needs about 37 GB on 8 threads, so it must run while the machine's
+other jobs leave that much free.

@@ -1,8 +1,8 @@
 Sign-off, first run
 ===================
 
-The full sign-off of the first routed layout waits for the detailed route of the routing record
-(``build/F3``). Once it ends, the final stage, the stream and
+The full sign-off of the first routed layout has not run. The first detailed route of the routing
+record (``build/F3``) was killed for lack of memory, and it was started again. Once it ends, the final stage, the stream and
 ``signoff run signoff/erc_slice.toml -D stage=../F3/6_final -j 8 --out build/F3/signoff`` run
 unattended. The configuration names ``build/erc_slice`` for the GDS and the synthesized netlist,
 so the GDS is copied there first, and only while that folder holds no routed database of its own.
