@@ -57,7 +57,7 @@ Failure classes so far
    * - ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``
      - Net and instance names shared in the written netlist (fanout trees of the placement stage).
        Renamed in the final stage from now on.
-   * - ``equiv``
+   * - ``equiv``, ``rtl``
      - The scan chains stitched in placement are not declared under ``[[inserted]]``, so every scan
        flop's next state and every ``scan_out`` differ from the synthesized netlist.
    * - ``structure``
@@ -66,5 +66,5 @@ Failure classes so far
 Expected from the routed layout, from the stage reports and not yet seen by sign-off: ``slack``
 (hold about -150 ps at the fast corner on this tree, -203 ps on the global routes), ``clocks``
 (400 to 480 ps between the gated and free trees against the 30 ps port-register limit) and
-``routing`` if detailed routing leaves markers. ``rtl`` was still running on the preview when
-this record was written.
+``routing`` if detailed routing leaves markers. ``rtl`` fails for the same reason as ``equiv``
+(9 outputs and 13,251 of 13,302 registers differ from the RTL, 766 s).
