@@ -129,3 +129,15 @@ reason = "with 16 miss-table entries the two top bits of a miss ID are always ze
 what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a writable field above bit 15"
+
+# scan flops and chains are added by the flow, after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops to scan flops at the floorplan and stitches the nine chains after placement and again after the clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the test mode input is held by case analysis in both modes and selects no logic, since no flop has an asynchronous reset to bypass"
