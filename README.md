@@ -9,32 +9,49 @@ replace. It is implemented flat in ASAP7 for 800 MHz, with 8 data banks
 (`fakeram7_256x256`) and 12 two-port memories (`fakeregfile_128x64`) for
 tags and sketch.
 
-![Layout of erc_slice](runs/layout.png)
+![Layout of erc_slice after placement and the clock tree](runs/layout.png)
 
-The design is not signed off. The clock tree is not closed, and routing and
-the full sign-off have no recorded run yet. The testbench figures below are
-from commit `2c8f56e`, whose RTL is that of `9c53f55`. The physical figures
-are from the flow run on the RTL of commit `f3e2cf8`, and the two RTL changes
-after it have been placed only in trials.
+The picture shows the frozen RTL after placement and the clock tree (the
+clock tree record of the frozen RTL): the eight data banks in one row under
+the north band, the twelve tag and sketch memories on the south edge, and the
+power grid. It was drawn by `scripts/layout_picture.py` from a GDS streamed
+out of that database.
+
+The design is not signed off. The clock tree misses the port-register bound,
+detailed routing has not finished, and no whole sign-off run has been made;
+`signoff/pending` lists every open item with its figure. The RTL is frozen
+at commit `9c53f55`. The testbench figures below are from commit `2c8f56e`,
+whose RTL is that of `9c53f55`; the physical figures are from the flow run on
+that RTL (runs/cts-3.rst) unless the source says otherwise.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +46.2 ps after placement with ideal clocks, -42.8 ps after the first clock tree | [placement record](runs/place-3.rst), [clock tree record](runs/cts-1.rst) |
-| Hold at SS and FF, 8 ps uncertainty | no violation | -150.9 ps after the first clock tree, not closed; routed: not yet measured (sign-off) | [clock tree record](runs/cts-1.rst) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +37.2 ps after placement (ideal clocks), +11.6 ps after the clock tree (placement parasitics) | [clock tree on the frozen RTL](runs/cts-3.rst) |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +10.7 ps after the clock tree with 2,124 hold buffers (placement parasitics); -203 ps on the global routes of the first tree; routed: not yet measured | [clock tree on the frozen RTL](runs/cts-3.rst), [first routing](runs/route-1.rst) |
+| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 100.9 ps at SS, 41.1 ps at FF | [clock tree on the frozen RTL](runs/cts-3.rst) |
 | Hit throughput | 1,000 lookups per 1,000 cycles | 1,000 | testbench, `test=workload` |
 | Hit latency | at most 7 cycles | 6 | testbench, `test=workload` |
 | Miss throughput | 16 entries over the 400-cycle round trip, about 38 per 1,000 cycles | 36 per 1,000 cycles | testbench, `test=workload` |
 | Workload trace | equal to the trace recorded before restructuring | 5,938 transfers equal | trace comparison |
 | Testbench | every run passes, coverage at least 90%, mutants caught at least 85% | 10 of 10 runs pass, lines 100%, branches 99.6%, 28 of 30 mutants and 20 of 20 control mutants caught | `signoff run --only bench,coverage,mutants` |
-| SLVT share | at most 28% of cells | 1 of 60,272 cells | [placement record](runs/place-3.rst) |
-| Starting utilization | 52% | 51.9% at the floorplan, 53.4% after placement | [placement record](runs/place-3.rst) |
+| SLVT share | at most 28% of cells | 138 of 64,048 cells (0.2%) after the clock tree | [clock tree on the frozen RTL](runs/cts-3.rst) |
+| Starting utilization | 52% | 51.9% at the floorplan, 54.4% after the clock tree | [clock tree on the frozen RTL](runs/cts-3.rst) |
 | Static IR drop | at most 3% per rail (18.9 mV) | not yet measured (sign-off of the routed database) | |
-| DRC, LVS, antennas | no error class beyond a stock block's | not yet measured (routing and sign-off) | |
-| Cells | about 48,000 | 53,376 after synthesis, 60,272 after placement | [placement record](runs/place-3.rst) |
+| DRC, LVS, antennas | no error class beyond a stock block's | not yet measured: 29,512 router violations after the first detailed-routing iteration on the first tree | [first routing](runs/route-1.rst) |
+| Cells | about 48,000 | 53,427 after synthesis, 64,048 after the clock tree | [clock tree on the frozen RTL](runs/cts-3.rst) |
 | ECO revision | signed off with the base | not yet built | |
 
 Specification of the embedding cache slice, in `doc/`, derives each figure
 and names the run behind it.
+
+## RTL freeze
+
+The RTL is frozen at commit `9c53f55` (`MISS_ENTRIES` 16). From here an RTL
+change needs a reason from a report, a review or a failing test. Synthesis
+of the frozen RTL gives 9,107 um2 of cells, and with the 25,715 um2 of
+macros at 52% starting utilization and 2.3:1 the floorplan script makes the
+die 400.032 by 173.880 um (69,558 um2); the derivation is in the
+specification, section Floorplan.
 
 ## Layout of the repository
 
