@@ -12,7 +12,7 @@ include flow/flow.mk
 help:
 	@echo "make test      checks run on every change (lock, design, bench, trace, flow to global placement, early sign-off)"
 	@echo "make model     Murphi models of the protocol and the pipeline"
-	@echo "make signoff   every stage from a clean checkout to GDS, then the full sign-off"
+	@echo "make signoff   every stage from a clean checkout to GDS and the hand-off views, then the full sign-off"
 
 test:
 	bash scripts/ci_checks.sh
@@ -26,7 +26,7 @@ model:
 # every stage from a clean checkout to GDS, then the sign-off and the project's own checks;
 # the own checks run even when the sign-off fails, and either failure fails the target
 signoff:
-	$(MAKE) final gds
+	$(MAKE) final gds views
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -1125,16 +1125,15 @@ Own checks
    * - SLVT share (``scripts/vt_share.tcl``)
      - SLVT share of the standard cells and the utilization.
      - One SLVT cell of 60,272 and 53.4% after placement at ``f3e2cf8``.
-   * - port-register skew (``scripts/port_skew.tcl``)
-     - Insertion delay and spread of the port registers of each clock at
-       the slow and fast corners, held to the larger of 5% of the period and
-       30 ps.
-     - Passes on the placed database with ideal clocks (commit ``b10cd0d``).
-       With propagated clocks and no tree it fails, as it must. Not yet run
-       after a clock tree.
    * - trace comparison
      - The workload trace, as above.
      - Passes at ``2c8f56e``.
+
+The sign-off's clocks check holds the port registers' arrivals to the
+larger of 5% of the period and 30 ps of the mean on the extracted final
+layout, so the project has no check of its own for that bound.
+``scripts/port_skew.tcl`` reports the same figures for the clock tree stage,
+where only placement parasitics exist, as an aid to closing the tree.
 
 ``make signoff`` runs these on the final layout after the full sign-off. It
 has not yet run to the end, because the clock tree and routing are not

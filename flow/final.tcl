@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage 5_route
+read_stage 5_3_fix
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -27,6 +27,11 @@ puts "final: $renamed nets renamed apart from their instances"
 write_db $build/6_final.odb
 write_def $build/6_final.def
 elapsed "final database"
+
+# hand-off views for the chip: netlist without fill, abstract, the constraints as read
+write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $build/6_final.v
+write_abstract_lef -bloat_occupied_layers $build/$design.lef
+write_sdc $build/6_final.sdc
 
 # reports on extracted parasitics at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -3,23 +3,27 @@ FLOW_BUILD ?= build/$(DESIGN)
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_PARAMETERS ?=
 FLOW_THREADS ?= 8
+# Detailed routing has its own pinned count: its memory is set by the design, not the threads, and
+# it is the longest stage.
+FLOW_ROUTE_THREADS ?= 12
 FLOW_CLOCK_PS ?= 1250
 FLOW_QUICK ?= 0
 FLOW_TIMING_DRIVEN ?= 1
 
-export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
+export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_ROUTE_THREADS FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
 
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_SETUP = flow/setup.tcl constraints/func.sdc
 OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route final gds flow-clean
+.PHONY: synth floorplan place cts route fix final gds flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+fix: $(FLOW_BUILD)/5_3_fix.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -27,10 +31,13 @@ gds: $(FLOW_BUILD)/6_final.gds
 # stage depends on a stamp whose digest is rewritten only when it differs.
 FLOW_SETTINGS = $(DESIGN) $(FLOW_PARAMETERS) $(FLOW_QUICK) $(FLOW_TIMING_DRIVEN) $(FLOW_CLOCK_PS) $(FLOW_THREADS)
 STAMPS = $(FLOW_BUILD)/stamps
+# settings of one stage only (not a target-specific variable, which its prerequisites would inherit)
+STAGE_SETTINGS_5_route = :route $(FLOW_ROUTE_THREADS)
+STAGE_SETTINGS_5_3_fix = :route $(FLOW_ROUTE_THREADS)
 
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_SETTINGS)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo "$(FLOW_SETTINGS)$(STAGE_SETTINGS_$(@F))"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -51,7 +58,10 @@ $(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl FORCE
 $(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/6_final: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/final.tcl FORCE
+$(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/clock.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/6_final: $(FLOW_BUILD)/5_3_fix.odb $(FLOW_SETUP) flow/final.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/6_final_gds: $(FLOW_BUILD)/6_final.odb FORCE
@@ -71,7 +81,12 @@ $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/4_cts
 	$(OPENROAD) -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
 
 $(FLOW_BUILD)/5_route.odb: $(STAMPS)/5_route
-	$(OPENROAD) -log $(FLOW_LOGS)/5_route.log flow/route.tcl
+	FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
+	  -log $(FLOW_LOGS)/5_route.log flow/route.tcl
+
+$(FLOW_BUILD)/5_3_fix.odb: $(STAMPS)/5_3_fix
+	FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
+	  -log $(FLOW_LOGS)/5_3_fix.log flow/fix.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
@@ -91,6 +106,14 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_BUILD)/6_final.def \
 	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_final_gds.log
+
+# Liberty views, one corner a session
+.PHONY: views
+views: $(FLOW_BUILD)/$(DESIGN)_SS.lib $(FLOW_BUILD)/$(DESIGN)_FF.lib
+$(FLOW_BUILD)/$(DESIGN)_SS.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner_views.tcl constraints/func.sdc
+	VIEW_CORNER=slow $(OPENROAD) -log $(FLOW_LOGS)/views_slow.log flow/views.tcl
+$(FLOW_BUILD)/$(DESIGN)_FF.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner_views.tcl constraints/func.sdc
+	VIEW_CORNER=fast $(OPENROAD) -log $(FLOW_LOGS)/views_fast.log flow/views.tcl
 
 # picture of the final layout for the run records
 .PHONY: layout-picture

@@ -30,6 +30,9 @@ elapsed "repair"
 repair_antennas -iterations 3
 check_antennas -report_file $reports/5_route_antennas.rpt
 
+# database of the global routes, so that detailed-routing settings can be tried from here
+write_db $build/5_1_grt.odb
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

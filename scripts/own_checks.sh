@@ -39,9 +39,6 @@ step xcheck_reset_cut tests/cases/xcheck_reset_cut.sh "$build/1_synth.v"
 step floorplan odb_script "$final" scripts/check_floorplan.tcl
 step vt_share odb_script "$final" scripts/vt_share.tcl
 
-# insertion and skew at the port registers
-step port_skew odb_script "$final" scripts/port_skew.tcl
-
 # the workload's port trace
 step trace bash scripts/trace_compare.sh "$bench_log"
 

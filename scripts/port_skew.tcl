@@ -1,3 +1,7 @@
+# Report of the clock arrivals at the port registers of each clock, at the slow and fast corners, for
+# the clock-tree stage, where placement parasitics are all there is. Sign-off's clocks check judges
+# the same bound on the extracted final layout, so this is an aid to closing the tree, not a check:
+# it says whether each clock lies within the bound, and fails only when it cannot report.
 set database $::env(ODB)
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 set corners {slow fast}
@@ -12,10 +16,7 @@ if {![info exists ::env(PORT_SKEW_CORNER)]} {
     set results 0
     foreach line [split $output "\n"] {
       if {[regexp {^(port_skew|clock |  |FAIL)} $line]} { puts $line }
-      if {[regexp {^clock \S+ .* (PASS|FAIL)$} $line -> verdict]} {
-        incr results
-        if {$verdict ne "PASS"} { set failed 1 }
-      }
+      if {[regexp {^clock \S+ .* (within|beyond) the bound$} $line]} { incr results }
     }
     if {$status || $results == 0} {
       puts "FAIL the $corner corner session ended with status $status and $results results"
@@ -23,7 +24,7 @@ if {![info exists ::env(PORT_SKEW_CORNER)]} {
       set failed 1
     }
   }
-  puts [expr {$failed ? "port_skew: FAIL" : "port_skew: PASS"}]
+  puts [expr {$failed ? "port_skew: could not report" : "port_skew: reported"}]
   exit $failed
 }
 
@@ -32,18 +33,8 @@ set tag [dict get {slow SS fast FF} $corner]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-# views of one corner, memories by their typical view
-source $platform/liberty_suppressions.tcl
-suppress_message STA 1212
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+# views of one corner
+source flow/corner_views.tcl
 read_db $database
 set block [ord::get_db_block]
 
@@ -157,8 +148,8 @@ foreach clock [all_clocks] {
   set worst [expr {abs([lindex $earliest 0] - $mean) > abs([lindex $latest 0] - $mean) ? $earliest : $latest}]
   set deviation [expr {abs([lindex $worst 0] - $mean)}]
   set bound [expr {max(0.05 * $period, 30.0)}]
-  set verdict [expr {$deviation <= $bound ? "PASS" : "FAIL"}]
-  puts [format "clock %-4s %s  registers %5d  insertion %.1f / %.1f / %.1f ps (min / mean / max)  spread %.1f ps  worst %.1f ps from the mean  bound %.1f ps  %s" \
+  set verdict [expr {$deviation <= $bound ? "within" : "beyond"}]
+  puts [format "clock %-4s %s  registers %5d  insertion %.1f / %.1f / %.1f ps (min / mean / max)  spread %.1f ps  worst %.1f ps from the mean  bound %.1f ps, %s the bound" \
     $clock_name $corner $count [lindex $earliest 0] $mean [lindex $latest 0] \
     [expr {[lindex $latest 0] - [lindex $earliest 0]}] $deviation $bound $verdict]
   puts [format "  worst register %s at %.1f ps" [lindex $worst 1] [lindex $worst 0]]

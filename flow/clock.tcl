@@ -1,0 +1,210 @@
+# Clock-tree procedures of the stages after the tree: arrivals, the free tree's taps, and the
+# balancing of the port registers' branches. The first four are the clock tree stage's own
+# (flow/cts.tcl), which keeps its copies until its next rebuild so that its database stays valid.
+
+# latest rising arrival at a pin, in ps
+proc arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [$pin vertices] rise max]
+  if {$path eq "NULL" || $path eq ""} { return "" }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# a tree buffer behind a clock gate
+proc gated_buffer {inst} {
+  global gated_cache
+  set name [$inst getName]
+  if {[info exists gated_cache($name)]} { return $gated_cache($name) }
+  set result 0
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { set result 1 }
+    if {[string match BUF* $master]} { set result [gated_buffer $driver] }
+  }
+  set gated_cache($name) $result
+  return $result
+}
+
+# tree buffers outside the gated branches, with their output arrival
+proc find_taps {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set ::taps {}
+  foreach cell [get_cells -filter "ref_name=~BUF*"] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]] || [string match clkbuf_memory* [$inst getName]] || [gated_buffer $inst]} continue
+    lassign [$inst getLocation] x y
+    lappend ::taps [list $inst $x $y [arrival [get_pins -of_objects $cell -filter "direction==output"]]]
+  }
+}
+
+# Moves a clock pin to the tree net nearest the target arrival, from a model of the pin's delay
+# behind its net (a base and a slope for each um of wire), with nearer nets preferred.
+proc move_to_tap {iterm target x y base slope} {
+  set best ""
+  foreach tap $::taps {
+    lassign $tap inst tap_x tap_y tap_arrival
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
+    if {$distance > 150} continue
+    set score [expr {abs($tap_arrival + $base + $slope * $distance - $target) + 0.1 * $distance}]
+    if {$best eq "" || $score < [lindex $best 1]} { set best [list $inst $score $tap_arrival $distance] }
+  }
+  set net [[[lindex $best 0] findITerm Y] getNet]
+  if {[$iterm getNet] ne $net} {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+  }
+  return $best
+}
+
+
+# Registers on port paths: those that an input with a delay reaches, or that reach an output. Clocks,
+# resets and the two case-analysis ports have no delay. The memories are timed apart.
+proc port_register_pins {} {
+  set excluded {rst_n presetn scan_en scan_mode}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend excluded [get_full_name $source] }
+  }
+  set registers {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $excluded} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] { dict set registers [get_full_name [get_cells -of_objects $pin]] 1 }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {![get_property $pin is_port]} { dict set registers [get_full_name [get_cells -of_objects $pin]] 1 }
+    }
+  }
+  set pins {}
+  foreach name [dict keys $registers] {
+    set cell [get_cells $name]
+    if {[get_property $cell ref_name] in [list $::data_ram $::pair_ram]} continue
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
+# The head of a register's branch: the clock gate above it, or else the tree buffer that drives it.
+# Returns the head's clock input.
+proc branch_head {iterm} {
+  while 1 {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return [$driver findITerm CLK] }
+    if {![string match BUF* $master]} { return "" }
+    set iterm [$driver findITerm A]
+    if {![gated_buffer $driver]} { return $iterm }
+  }
+}
+
+# port-register arrivals by clock and by branch head: a dict clock -> head -> arrivals
+proc port_branches {} {
+  set result {}
+  foreach pin [port_register_pins] {
+    set head [branch_head [sta::sta_to_db_pin $pin]]
+    set value [arrival $pin]
+    set clocks [get_property $pin clocks]
+    if {$head eq "" || $value eq "" || [llength $clocks] != 1} continue
+    dict update result [get_property [lindex $clocks 0] name] heads { dict lappend heads $head $value }
+  }
+  return $result
+}
+
+proc average {values} {
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  return [expr {$sum / [llength $values]}]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Gated branches and the leaves of the free tree end at different depths, and the tree builder
+# balances them only coarsely. Each branch whose port registers arrive on average more than the
+# tolerance after the median port register of its clock has its head's input moved to an earlier
+# tree net, by the same model as the memory taps: the head's input is aimed at its present arrival
+# less the lateness, then aimed again twice from the delay found behind the chosen net. The taps
+# come in steps of 20 to 40 ps, so a head that ends early by more than the threshold gets a buffer
+# in front of it. The caller places the new buffers legally.
+proc balance_port_branches {tolerance {buffer_master BUFx4_ASAP7_75t_R} {buffer_threshold 15}} {
+  find_taps
+  set moves {}
+  dict for {clock heads} [port_branches] {
+    set all [concat {*}[dict values $heads]]
+    set reference [median $all]
+    puts [format "clock: %s before balancing, %d port registers, %.1f / %.1f / %.1f ps (min / median / max)" $clock \
+      [llength $all] [tcl::mathfunc::min {*}$all] $reference [tcl::mathfunc::max {*}$all]]
+    dict for {head values} $heads {
+      set late [expr {[average $values] - $reference}]
+      if {$late <= $tolerance} continue
+      set inst [$head getInst]
+      set pin [get_pins "[$inst getName]/[[$head getMTerm] getName]"]
+      lappend moves [list $head $pin [expr {[arrival $pin] - $late}] $late [llength $values]]
+    }
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach move $moves {
+      lassign $move head pin target late count
+      set inst [$head getInst]
+      lassign [$inst getLocation] x y
+      set base 2.0
+      if {$pass > 0} {
+        lassign [dict get $chosen $head] tap_inst tap_arrival distance
+        set base [expr {[arrival $pin] - $tap_arrival - 0.65 * $distance}]
+      }
+      # the head's own output is no tap
+      set saved $::taps
+      set ::taps [lsearch -all -inline -not -index 0 $::taps $inst]
+      lassign [move_to_tap $head $target $x $y $base 0.65] tap_inst score tap_arrival distance
+      set ::taps $saved
+      dict set chosen $head [list $tap_inst $tap_arrival $distance]
+      if {$pass == 0} {
+        puts [format "clock: %s, %d port registers %.1f ps late, input aimed at %.1f ps, on %s" [$inst getName] $count $late $target [$tap_inst getName]]
+      }
+    }
+    find_taps
+  }
+  # A head still early by more than a buffer's worth of half its delay gets one in front of it.
+  set block [ord::get_db_block]
+  set index 0
+  foreach move $moves {
+    lassign $move head pin target
+    set early [expr {$target - [arrival $pin]}]
+    if {$early <= $buffer_threshold} continue
+    set inst [$head getInst]
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] clkbuf_balance_$index]
+    set net [odb::dbNet_create $block clknet_balance_$index]
+    $net setSigType CLOCK
+    set tap_net [$head getNet]
+    $head disconnect
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $net
+    $head connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  find_taps
+  foreach move $moves {
+    lassign $move head pin target
+    puts [format "clock: %s input at %.1f ps, aimed at %.1f ps" [[$head getInst] getName] [arrival $pin] $target]
+  }
+  puts "clock: $index delay buffers in front of heads that came out early"
+  dict for {clock heads} [port_branches] {
+    set all [concat {*}[dict values $heads]]
+    set mean [average $all]
+    puts [format "clock: %s after balancing, %d port registers, %.1f / %.1f / %.1f ps (min / mean / max), %d branch heads moved" $clock \
+      [llength $all] [tcl::mathfunc::min {*}$all] $mean [tcl::mathfunc::max {*}$all] [llength $moves]]
+  }
+}

@@ -1,0 +1,13 @@
+# The kit's views of one corner (tag SS or FF), with the memories' typical view, for sessions that
+# load a single corner. Expects platform and lib_dir to be set.
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1212
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_256x256.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
