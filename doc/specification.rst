@@ -423,12 +423,21 @@ end at a memory input (about 1,000 ps of logic instead of 1,050 ps) and a
 gain of 50 ps on the paths that start at memory read data (about 930 ps
 instead of 880 ps).
 
-The tapped tree is being built and is not yet measured. Its record will be
-runs/cts-2.rst. The first clock tree runs used the stock tree with no memory
-tap (run record Clock tree, first runs). They
-left 415 to 480 ps of skew between the gated and free branches, and hold
-repair spent 14,501 buffers and still ended at -150.9 ps, with setup at
--42.8 ps.
+The tapped tree was built in the second and third clock tree records. On
+the frozen RTL it ended with setup +11.6 ps and hold +10.7 ps on placement
+parasitics after 2,124 hold buffers, against 14,501 buffers and -150.9 ps of
+hold for the stock tree of the first records.
+
+The tree builder balances each gated branch below its gate, but not the
+gates against the free leaves: on the frozen RTL the gates of data slices 2
+and 3 sat behind two delay buffers and their 384 port registers arrived
+about 80 ps after the rest, 100.9 ps from the mean at SS against the bound of
+62.5 ps. The closing stage after routing therefore moves the head of each
+late branch (its gate, or the free leaf) to an earlier net of the free tree,
+with a buffer in front of a head that lands more than 15 ps early, and
+repairs hold and setup afterwards. In a trial on the tree database this
+brought the worst port register to 37.0 ps from the mean at SS (run record
+Balancing the port registers' branches).
 
 Resets
 ------

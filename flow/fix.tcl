@@ -82,7 +82,7 @@ report_slacks "after repair"
 elapsed "repair"
 
 # the router keeps every wire it is given and routes the rest
-detailed_route -output_drc $reports/5_3_fix_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/5_3_fix_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -verbose 1
 elapsed "detailed route"
 
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -6,11 +6,13 @@ FLOW_THREADS ?= 8
 # Detailed routing has its own pinned count: its memory is set by the design, not the threads, and
 # it is the longest stage.
 FLOW_ROUTE_THREADS ?= 12
+# iterations of the detailed router, the router's own default unless a pass stops it early
+FLOW_ROUTE_ITERATIONS ?= 64
 FLOW_CLOCK_PS ?= 1250
 FLOW_QUICK ?= 0
 FLOW_TIMING_DRIVEN ?= 1
 
-export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_ROUTE_THREADS FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
+export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
 
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_SETUP = flow/setup.tcl constraints/func.sdc
@@ -32,8 +34,8 @@ gds: $(FLOW_BUILD)/6_final.gds
 FLOW_SETTINGS = $(DESIGN) $(FLOW_PARAMETERS) $(FLOW_QUICK) $(FLOW_TIMING_DRIVEN) $(FLOW_CLOCK_PS) $(FLOW_THREADS)
 STAMPS = $(FLOW_BUILD)/stamps
 # settings of one stage only (not a target-specific variable, which its prerequisites would inherit)
-STAGE_SETTINGS_5_route = :route $(FLOW_ROUTE_THREADS)
-STAGE_SETTINGS_5_3_fix = :route $(FLOW_ROUTE_THREADS)
+STAGE_SETTINGS_5_route = :route $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS)
+STAGE_SETTINGS_5_3_fix = :route $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS)
 
 define stamp
 	@mkdir -p $(@D)

@@ -38,8 +38,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# detailed route
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Detailed route. FLOW_ROUTE_ITERATIONS bounds the router's iterations, so that a first pass can
+# stop early with its violations reported; sign-off then counts what is left.
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -verbose 1
 elapsed "detailed route"
 
 # Fill cells go in after routing without decaps, whose M1 can break spacing to the routed wires.
