@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage 5_3_fix
+read_stage $::env(FLOW_FINAL_INPUT)
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]

@@ -8,11 +8,15 @@ FLOW_THREADS ?= 8
 FLOW_ROUTE_THREADS ?= 12
 # iterations of the detailed router, the router's own default unless a pass stops it early
 FLOW_ROUTE_ITERATIONS ?= 64
+# The closing stage (balancing of the port registers' branches, hold repair, incremental routing)
+# runs between routing and the final stage; a first pass can go without it.
+FLOW_FIX ?= 1
+FLOW_FINAL_INPUT = $(if $(filter 1,$(FLOW_FIX)),5_3_fix,5_route)
 FLOW_CLOCK_PS ?= 1250
 FLOW_QUICK ?= 0
 FLOW_TIMING_DRIVEN ?= 1
 
-export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
+export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_FINAL_INPUT FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
 
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_SETUP = flow/setup.tcl constraints/func.sdc
@@ -36,6 +40,7 @@ STAMPS = $(FLOW_BUILD)/stamps
 # settings of one stage only (not a target-specific variable, which its prerequisites would inherit)
 STAGE_SETTINGS_5_route = :route $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS)
 STAGE_SETTINGS_5_3_fix = :route $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS)
+STAGE_SETTINGS_6_final = :from $(FLOW_FINAL_INPUT)
 
 define stamp
 	@mkdir -p $(@D)
@@ -63,7 +68,7 @@ $(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 $(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/clock.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/6_final: $(FLOW_BUILD)/5_3_fix.odb $(FLOW_SETUP) flow/final.tcl FORCE
+$(STAMPS)/6_final: $(FLOW_BUILD)/$(FLOW_FINAL_INPUT).odb $(FLOW_SETUP) flow/final.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/6_final_gds: $(FLOW_BUILD)/6_final.odb FORCE
