@@ -29,7 +29,7 @@ write_def $build/6_final.def
 elapsed "final database"
 
 # hand-off views for the chip: netlist without fill, abstract, the constraints as read
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $build/6_final.v
+write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $build/6_final.v
 write_abstract_lef -bloat_occupied_layers $build/$design.lef
 write_sdc $build/6_final.sdc
 

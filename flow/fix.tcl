@@ -85,7 +85,7 @@ elapsed "repair"
 detailed_route -output_drc $reports/5_3_fix_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -verbose 1
 elapsed "detailed route"
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement $filler_cells
 check_placement -verbose
 check_macros
 global_connect

@@ -42,9 +42,12 @@ report_tns -digits 1
 # stop early with its violations reported; sign-off then counts what is left.
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -verbose 1
 elapsed "detailed route"
+# the routed database before fill, so that a failure after the router loses none of its work
+write_db $build/5_2_droute.odb
 
 # Fill cells go in after routing without decaps, whose M1 can break spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage has its own fillers, since the gap beside a cell takes that cell's implant.
+filler_placement $filler_cells
 check_placement -verbose
 global_connect
 check_supplies

@@ -10,6 +10,9 @@ set data_ram fakeram7_256x256
 set pair_ram fakeregfile_128x64
 set vts {R L SL}
 source flow/layers.tcl
+# filler cells of each threshold voltage
+set filler_cells {}
+foreach vt $vts { lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
 
 # views
 source $platform/liberty_suppressions.tcl
