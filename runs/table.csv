@@ -11,3 +11,4 @@ route-1,groute,0.0002,0.0,-0.203,0,,
 cts-3,cts,0.0116,0.0,0.0107,,,36510
 route-2,droute-iter0,0.0028,0.0,-0.0100,0,28724,
 route-3,droute-iter2,0.0028,0.0,-0.0100,0,3655,
+route-4,droute-iter1,0.0028,0.0,-0.0100,0,4862,

@@ -17,18 +17,20 @@ the north band, the twelve tag and sketch memories on the south edge, and the
 power grid. It was drawn by `scripts/layout_picture.py` from a GDS streamed
 out of that database.
 
-The design is not signed off. The clock tree misses the port-register bound,
-detailed routing has not finished, and no whole sign-off run has been made;
-`signoff/pending` lists every open item with its figure. The RTL is frozen
-at commit `9c53f55`. The testbench figures below are from commit `2c8f56e`,
-whose RTL is that of `9c53f55`; the physical figures are from the flow run on
-that RTL (runs/cts-3.rst) unless the source says otherwise.
+The design is not signed off. Detailed routing has not converged: a bounded
+pass ended at 4,862 router violations after two iterations, a third of them in
+the crowded miss table (runs/route-4.rst), and no whole sign-off run on a
+routed layout has been made; `signoff/pending` lists every open item with its
+figure. The RTL is frozen at commit `9c53f55`. The testbench figures below
+are from commit `2c8f56e`, whose RTL is that of `9c53f55`; the physical
+figures are from the flow run on that RTL (runs/cts-3.rst to runs/route-4.rst)
+unless the source says otherwise.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +37.2 ps after placement (ideal clocks), +11.6 ps after the clock tree (placement parasitics) | [clock tree on the frozen RTL](runs/cts-3.rst) |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +10.7 ps after the clock tree with 2,124 hold buffers (placement parasitics); -203 ps on the global routes of the first tree; routed: not yet measured | [clock tree on the frozen RTL](runs/cts-3.rst), [first routing](runs/route-1.rst) |
-| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 100.9 ps at SS, 41.1 ps at FF | [clock tree on the frozen RTL](runs/cts-3.rst) |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +10.7 ps after the clock tree with 2,124 hold buffers (placement parasitics); -10.0 ps on the global routes; routed: not yet measured | [clock tree on the frozen RTL](runs/cts-3.rst), [bounded routing pass](runs/route-4.rst) |
+| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 100.9 ps at SS, 41.1 ps at FF after the tree; 37.0 ps at SS in a balancing trial on the tree database (fast corner not read) | [clock tree on the frozen RTL](runs/cts-3.rst), [balancing trial](runs/cts-4.rst) |
 | Hit throughput | 1,000 lookups per 1,000 cycles | 1,000 | testbench, `test=workload` |
 | Hit latency | at most 7 cycles | 6 | testbench, `test=workload` |
 | Miss throughput | 16 entries over the 400-cycle round trip, about 38 per 1,000 cycles | 36 per 1,000 cycles | testbench, `test=workload` |
@@ -37,7 +39,7 @@ that RTL (runs/cts-3.rst) unless the source says otherwise.
 | SLVT share | at most 28% of cells | 138 of 64,048 cells (0.2%) after the clock tree | [clock tree on the frozen RTL](runs/cts-3.rst) |
 | Starting utilization | 52% | 51.9% at the floorplan, 54.4% after the clock tree | [clock tree on the frozen RTL](runs/cts-3.rst) |
 | Static IR drop | at most 3% per rail (18.9 mV) | not yet measured (sign-off of the routed database) | |
-| DRC, LVS, antennas | no error class beyond a stock block's | not yet measured: 29,512 router violations after the first detailed-routing iteration on the first tree | [first routing](runs/route-1.rst) |
+| DRC, LVS, antennas | no error class beyond a stock block's | not yet measured: 4,862 router violations after two detailed-routing iterations, mostly M2 end-of-line keep-outs | [bounded routing pass](runs/route-4.rst) |
 | Cells | about 48,000 | 53,427 after synthesis, 64,048 after the clock tree | [clock tree on the frozen RTL](runs/cts-3.rst) |
 | ECO revision | signed off with the base | not yet built | |
 
@@ -84,7 +86,7 @@ also needs Rumur (Debian package `rumur`) and a C compiler.
 | `make test` | the checks of every change, run by CI (`.ci/run`) |
 | `make bench` | the lock, design and testbench checks of the sign-off |
 | `make model` | the Murphi models and their seeded faults, outside CI |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, into `build/erc_slice/` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (branch balancing, hold repair, incremental routing) |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off and the project's own checks |
 
 `make test` runs `signoff run signoff/erc_slice.toml --only
