@@ -12,3 +12,5 @@ cts-3,cts,0.0116,0.0,0.0107,,,36510
 route-2,droute-iter0,0.0028,0.0,-0.0100,0,28724,
 route-3,droute-iter2,0.0028,0.0,-0.0100,0,3655,
 route-4,droute-iter1,0.0028,0.0,-0.0100,0,4862,
+place-4,cts,0.0006,0.0,0.0108,,,36487
+place-4b,cts,0.0003,0.0,-0.0018,,,36517
