@@ -426,18 +426,34 @@ instead of 880 ps).
 The tapped tree was built in the second and third clock tree records. On
 the frozen RTL it ended with setup +11.6 ps and hold +10.7 ps on placement
 parasitics after 2,124 hold buffers, against 14,501 buffers and -150.9 ps of
-hold for the stock tree of the first records.
+hold for the stock tree of the first records. With the small gated branches
+flattened (below) it ends with setup +1.4 ps and hold +11.2 ps after 1,890 hold
+buffers.
 
-The tree builder balances each gated branch below its gate, but not the
-gates against the free leaves: on the frozen RTL the gates of data slices 2
-and 3 sat behind two delay buffers and their 384 port registers arrived
-about 80 ps after the rest, 100.9 ps from the mean at SS against the bound of
-62.5 ps. The closing stage after routing therefore moves the head of each
-late branch (its gate, or the free leaf) to an earlier net of the free tree,
-with a buffer in front of a head that lands more than 15 ps early, and
-repairs hold and setup afterwards. In a trial on the tree database this
-brought the worst port register to 37.0 ps from the mean at SS (run record
-Balancing the port registers' branches).
+The tree builder gives each clock gate's output a tree of its own, a root
+buffer and at least two branch buffers of the root's strength, however few
+registers the gate has: on the frozen RTL 1,737 buffers stood below 404 gates
+with a median of 8 registers, and 499 of them in the miss table, where the
+bounded routing pass found a third of its violations. The tree stage
+therefore removes the tree below each gate with at most 32 registers, sizes
+the gate for its registers, and aims the gate's clock input at the free tree
+net that brings its registers to the median arrival of the others, with a
+buffer in front of a gate that lands more than 15 ps early. On the frozen RTL
+this flattened 299 gates, removed 911 buffers, and took the miss table's
+window from 61% to 49% density (run record Clock tree of the frozen RTL with
+small gated branches flattened).
+
+The builder balances each gated branch below its gate, but not the gates
+against the free leaves: on the first tree of the frozen RTL the gates of data
+slices 2 and 3 sat behind two delay buffers and their 384 port registers
+arrived about 80 ps after the rest, 100.9 ps from the mean at SS against the
+bound of 62.5 ps. The tree stage and the closing stage after routing
+therefore move the head of each late branch (its gate, or the free leaf) to
+an earlier net of the free tree, with a buffer in front of a head that lands
+more than 15 ps early; the closing stage repairs hold and setup afterwards.
+On the tree with flattened gates the worst port register of ``clk`` is
+69.0 ps from the mean at SS and 37.9 ps at FF on placement parasitics (same
+run record).
 
 Resets
 ------

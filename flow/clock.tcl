@@ -1,6 +1,6 @@
-# Clock-tree procedures of the stages after the tree: arrivals, the free tree's taps, and the
-# balancing of the port registers' branches. The first four are the clock tree stage's own
-# (flow/cts.tcl), which keeps its copies until its next rebuild so that its database stays valid.
+# Clock-tree procedures of the clock tree stage (flow/cts.tcl) and the closing stage (flow/fix.tcl):
+# arrivals, the free tree's taps, the flattening of small gated branches, and the balancing of
+# branch heads against the registers of the free tree.
 
 # latest rising arrival at a pin, in ps
 proc arrival {pin} {
@@ -36,7 +36,8 @@ proc find_taps {} {
     set inst [sta::sta_to_db_inst $cell]
     if {![regexp {^(clkbuf|delaybuf)} [$inst getName]] || [string match clkbuf_memory* [$inst getName]] || [gated_buffer $inst]} continue
     lassign [$inst getLocation] x y
-    lappend ::taps [list $inst $x $y [arrival [get_pins -of_objects $cell -filter "direction==output"]]]
+    set value [arrival [get_pins -of_objects $cell -filter "direction==output"]]
+    if {$value ne ""} { lappend ::taps [list $inst $x $y $value] }
   }
 }
 
@@ -129,14 +130,72 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# Aims each branch head's clock input at a target arrival, by the same model as the memory taps:
+# the input is moved to the tree net whose arrival plus a base and a slope for each um of wire comes
+# nearest the target, then moved again twice from the delay found behind the chosen net. The taps
+# come in steps of 20 to 40 ps, so a head that ends early by more than the threshold gets a buffer
+# in front of it. Moves is a list of {head-iterm sta-pin target}. The caller places the new buffers
+# legally. Returns the number of delay buffers.
+proc aim_heads {moves {buffer_master BUFx4_ASAP7_75t_R} {buffer_threshold 15}} {
+  aim_passes $moves
+  set block [ord::get_db_block]
+  set index [llength [$block getInsts]]
+  set buffered {}
+  foreach move $moves {
+    lassign $move head pin target
+    if {[arrival $pin] eq ""} continue
+    set early [expr {$target - [arrival $pin]}]
+    if {$early <= $buffer_threshold} continue
+    set inst [$head getInst]
+    lassign [$inst getLocation] x y
+    while {[$block findInst clkbuf_balance_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] clkbuf_balance_$index]
+    set net [odb::dbNet_create $block clknet_balance_$index]
+    $net setSigType CLOCK
+    set tap_net [$head getNet]
+    $head disconnect
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $net
+    $head connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffered [list $buffer $head $pin $target]
+  }
+  if {[llength $buffered]} { find_taps }
+  return [llength $buffered]
+}
+
+proc aim_passes {moves} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach move $moves {
+      lassign $move head pin target
+      if {[arrival $pin] eq ""} {
+        puts "clock: [get_full_name $pin] has no arrival and is left where it is"
+        continue
+      }
+      set inst [$head getInst]
+      lassign [$inst getLocation] x y
+      set base 2.0
+      if {$pass > 0 && [dict exists $chosen $head]} {
+        lassign [dict get $chosen $head] tap_inst tap_arrival distance
+        set base [expr {[arrival $pin] - $tap_arrival - 0.65 * $distance}]
+      }
+      # the head's own output is no tap
+      set saved $::taps
+      set ::taps [lsearch -all -inline -not -index 0 $::taps $inst]
+      lassign [move_to_tap $head $target $x $y $base 0.65] tap_inst score tap_arrival distance
+      set ::taps $saved
+      dict set chosen $head [list $tap_inst $tap_arrival $distance]
+    }
+    find_taps
+  }
+}
+
 # Gated branches and the leaves of the free tree end at different depths, and the tree builder
 # balances them only coarsely. Each branch whose port registers arrive on average more than the
-# tolerance after the median port register of its clock has its head's input moved to an earlier
-# tree net, by the same model as the memory taps: the head's input is aimed at its present arrival
-# less the lateness, then aimed again twice from the delay found behind the chosen net. The taps
-# come in steps of 20 to 40 ps, so a head that ends early by more than the threshold gets a buffer
-# in front of it. The caller places the new buffers legally.
-proc balance_port_branches {tolerance {buffer_master BUFx4_ASAP7_75t_R} {buffer_threshold 15}} {
+# tolerance after the median port register of its clock has its head's input aimed at its present
+# arrival less the lateness (aim_heads). Early branches stay: aiming them later overshot in trials.
+proc balance_port_branches {tolerance} {
   find_taps
   set moves {}
   dict for {clock heads} [port_branches] {
@@ -149,62 +208,126 @@ proc balance_port_branches {tolerance {buffer_master BUFx4_ASAP7_75t_R} {buffer_
       if {$late <= $tolerance} continue
       set inst [$head getInst]
       set pin [get_pins "[$inst getName]/[[$head getMTerm] getName]"]
-      lappend moves [list $head $pin [expr {[arrival $pin] - $late}] $late [llength $values]]
+      if {[arrival $pin] eq ""} continue
+      lappend moves [list $head $pin [expr {[arrival $pin] - $late}]]
+      puts [format "clock: %s, %d port registers %.1f ps late" [$inst getName] [llength $values] $late]
     }
   }
-  for {set pass 0} {$pass < 3} {incr pass} {
-    foreach move $moves {
-      lassign $move head pin target late count
-      set inst [$head getInst]
-      lassign [$inst getLocation] x y
-      set base 2.0
-      if {$pass > 0} {
-        lassign [dict get $chosen $head] tap_inst tap_arrival distance
-        set base [expr {[arrival $pin] - $tap_arrival - 0.65 * $distance}]
-      }
-      # the head's own output is no tap
-      set saved $::taps
-      set ::taps [lsearch -all -inline -not -index 0 $::taps $inst]
-      lassign [move_to_tap $head $target $x $y $base 0.65] tap_inst score tap_arrival distance
-      set ::taps $saved
-      dict set chosen $head [list $tap_inst $tap_arrival $distance]
-      if {$pass == 0} {
-        puts [format "clock: %s, %d port registers %.1f ps late, input aimed at %.1f ps, on %s" [$inst getName] $count $late $target [$tap_inst getName]]
-      }
-    }
-    find_taps
-  }
-  # A head still early by more than a buffer's worth of half its delay gets one in front of it.
-  set block [ord::get_db_block]
-  set index 0
+  set buffers [aim_heads $moves]
   foreach move $moves {
     lassign $move head pin target
-    set early [expr {$target - [arrival $pin]}]
-    if {$early <= $buffer_threshold} continue
-    set inst [$head getInst]
-    lassign [$inst getLocation] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] clkbuf_balance_$index]
-    set net [odb::dbNet_create $block clknet_balance_$index]
-    $net setSigType CLOCK
-    set tap_net [$head getNet]
-    $head disconnect
-    [$buffer findITerm A] connect $tap_net
-    [$buffer findITerm Y] connect $net
-    $head connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr index
+    puts "clock: [[$head getInst] getName] input at [arrival $pin] ps, aimed at [format %.1f $target] ps"
   }
-  find_taps
-  foreach move $moves {
-    lassign $move head pin target
-    puts [format "clock: %s input at %.1f ps, aimed at %.1f ps" [[$head getInst] getName] [arrival $pin] $target]
-  }
-  puts "clock: $index delay buffers in front of heads that came out early"
+  puts "clock: $buffers delay buffers in front of heads that came out early"
   dict for {clock heads} [port_branches] {
     set all [concat {*}[dict values $heads]]
     set mean [average $all]
     puts [format "clock: %s after balancing, %d port registers, %.1f / %.1f / %.1f ps (min / mean / max), %d branch heads moved" $clock \
       [llength $all] [tcl::mathfunc::min {*}$all] $mean [tcl::mathfunc::max {*}$all] [llength $moves]]
   }
+}
+
+# The tree builder gives every clock gate's output a tree of its own, a root buffer and two branch
+# buffers of the root's strength at the least, even for a gate with one register. Below a gate with
+# at most max_sinks registers that tree goes: its registers hang on the gate, which is sized for
+# them, and its buffers and their nets are removed. Returns the flattened gates.
+proc flatten_gated_branches {max_sinks} {
+  set block [ord::get_db_block]
+  set flattened {}
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    # the gate's tree: buffers with their output nets, and the sinks below them
+    set buffers {}
+    set nets {}
+    set sinks {}
+    set queue [list $gclk]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]] && [regexp {^(clkbuf|clkload|delaybuf)} [$load getName]]} {
+          lappend buffers $load
+          set out [[$load findITerm Y] getNet]
+          if {$out ne "NULL"} { lappend nets $out; lappend queue $out }
+        } elseif {$net ne $gclk} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {![llength $buffers] || [llength $sinks] > $max_sinks} continue
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $gclk
+    }
+    foreach buffer $buffers { odb::dbInst_destroy $buffer }
+    foreach net $nets { odb::dbNet_destroy $net }
+    incr removed [llength $buffers]
+    # drive for the registers now on the gate's own net
+    set count [llength [$gclk getITerms]]
+    set size [expr {$count <= 4 ? "x1" : $count <= 12 ? "x2" : $count <= 20 ? "x3" : $count <= 28 ? "x4" : "x5"}]
+    set master [[$inst getMaster] getName]
+    regsub {^ICGx[0-9]+} $master ICG$size master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend flattened $inst
+  }
+  puts "clock: [llength $flattened] gated branches flattened, $removed tree buffers removed"
+  return $flattened
+}
+
+# the clock pins on a gate's output net
+proc gate_sink_pins {inst} {
+  return [get_pins -of_objects [get_nets -of_objects [get_pins "[$inst getName]/GCLK"]] -filter "direction==input"]
+}
+
+# Flattened gates lose their tree's delay, so their registers come out early. Each gate's input is
+# aimed so that its registers arrive at the median arrival of the registers outside the flattened
+# branches (aim_heads).
+proc balance_flattened {gates} {
+  find_taps
+  set inside {}
+  foreach inst $gates {
+    foreach pin [gate_sink_pins $inst] { dict set inside [get_full_name $pin] 1 }
+  }
+  set others {}
+  foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
+    set cell [get_cells -of_objects $pin]
+    set ref [get_property $cell ref_name]
+    if {$ref in [list $::data_ram $::pair_ram] || [string match ICG* $ref]} continue
+    if {[dict exists $inside [get_full_name $pin]]} continue
+    set value [arrival $pin]
+    if {$value ne ""} { lappend others $value }
+  }
+  set reference [median $others]
+  set moves {}
+  set offsets {}
+  foreach inst $gates {
+    set values {}
+    foreach pin [gate_sink_pins $inst] {
+      set value [arrival $pin]
+      if {$value ne ""} { lappend values $value }
+    }
+    if {![llength $values]} continue
+    set late [expr {[average $values] - $reference}]
+    lappend offsets $late
+    set pin [get_pins "[$inst getName]/CLK"]
+    if {[arrival $pin] eq ""} continue
+    lappend moves [list [$inst findITerm CLK] $pin [expr {[arrival $pin] - $late}]]
+  }
+  puts [format "clock: %d flattened gates against a median of %.1f ps: %.1f to %.1f ps off before aiming" \
+    [llength $moves] $reference [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  set buffers [aim_heads $moves]
+  set offsets {}
+  foreach inst $gates {
+    foreach pin [gate_sink_pins $inst] {
+      set value [arrival $pin]
+      if {$value ne ""} { lappend offsets [expr {$value - $reference}] }
+    }
+  }
+  puts [format "clock: after aiming, %d registers behind flattened gates %.1f / %.1f / %.1f ps off the median (min / median / max), %d delay buffers" \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [median $offsets] [tcl::mathfunc::max {*}$offsets] $buffers]
 }

@@ -27,66 +27,18 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R 
   {*}[setting CTS_ARGS {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40}]
 set_propagated_clock [all_clocks]
 elapsed "clock tree"
+source flow/clock.tcl
+
+# Small gated branches lose the tree the builder gives them (three buffers of the root's strength
+# at the least, for a gate with 8 registers at the median), and their gates are aimed so that their
+# registers arrive with the free tree's.
+set flattened [flatten_gated_branches [setting FLATTEN_MAX_SINKS 32]]
 
 # scan links leaf by leaf
 restitch_by_leaf 8
 
-# latest rising arrival at a pin, in ps
-proc arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [$pin vertices] rise max]
-  if {$path eq "NULL" || $path eq ""} { return "" }
-  return [expr {[$path arrival] * 1e12}]
-}
-
-# a tree buffer behind a clock gate
-proc gated_buffer {inst} {
-  global gated_cache
-  set name [$inst getName]
-  if {[info exists gated_cache($name)]} { return $gated_cache($name) }
-  set result 0
-  set net [[$inst findITerm A] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} { set result 1 }
-    if {[string match BUF* $master]} { set result [gated_buffer $driver] }
-  }
-  set gated_cache($name) $result
-  return $result
-}
-
-# tree buffers outside the gated branches, with their output arrival
-proc find_taps {} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set ::taps {}
-  foreach cell [get_cells -filter "ref_name=~BUF*"] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]] || [string match clkbuf_memory* [$inst getName]] || [gated_buffer $inst]} continue
-    lassign [$inst getLocation] x y
-    lappend ::taps [list $inst $x $y [arrival [get_pins -of_objects $cell -filter "direction==output"]]]
-  }
-}
-
-# Moves a clock pin to the tree net nearest the target arrival, from a model of the pin's delay
-# behind its net (a base and a slope for each um of wire), with nearer nets preferred.
-proc move_to_tap {iterm target x y base slope} {
-  set best ""
-  foreach tap $::taps {
-    lassign $tap inst tap_x tap_y tap_arrival
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
-    if {$distance > 150} continue
-    set score [expr {abs($tap_arrival + $base + $slope * $distance - $target) + 0.1 * $distance}]
-    if {$best eq "" || $score < [lindex $best 1]} { set best [list $inst $score $tap_arrival $distance] }
-  }
-  set net [[[lindex $best 0] findITerm Y] getNet]
-  if {[$iterm getNet] ne $net} {
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    $iterm connect $net
-  }
-  return $best
-}
+balance_flattened $flattened
+elapsed "gated branches"
 
 # Each memory gets a buffer of its own by its clock pin, fed from a tree net that reaches it the
 # memory lead ahead of the mean arrival at the registers that drive its inputs. The lead covers
@@ -146,6 +98,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set memories $placed
 }
 elapsed "memory taps"
+
+# late port registers' branches against the median port register
+balance_port_branches [setting BALANCE_TOLERANCE 20]
+elapsed "port branches"
 
 detailed_placement
 

@@ -59,7 +59,7 @@ $(STAMPS)/2_floorplan: $(FLOW_BUILD)/1_synth.v $(FLOW_SETUP) flow/floorplan.tcl 
 $(STAMPS)/3_place: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SETUP) flow/place.tcl flow/scan.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl FORCE
+$(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl flow/clock.tcl flow/scan.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
