@@ -1160,10 +1160,11 @@ layout, so the project has no check of its own for that bound.
 ``scripts/port_skew.tcl`` reports the same figures for the clock tree stage,
 where only placement parasitics exist, as an aid to closing the tree.
 
-``make signoff`` runs these on the final layout after the full sign-off. It
-has not yet run to the end, because the clock tree and routing are not
-finished, so neither the sign-off's timing, power, IR, DRC and LVS checks nor
-the own checks on a routed database have results yet.
+``make signoff`` runs these on the final layout after the full sign-off. The
+first whole run was made on the layout of a bounded routing pass (sign-off
+record, first whole run): all own checks pass on it once fill cells are left
+out of the utilization, which the floorplan check first counted (90.5%
+against 54.0%).
 
 Model checking
 --------------

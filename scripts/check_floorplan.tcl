@@ -16,11 +16,12 @@ set aspect [expr {[$die dx] / double([$die dy])}]
 puts [format "outline %.3f x %.3f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
 if {abs($aspect - 2.3) > 0.02} { fault [format "aspect %.3f is not 2.3" $aspect] }
 
-# utilization of the core by cells, taps and macros
+# utilization of the core by cells, taps and macros; fill cells after routing are not counted
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} continue
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} { lappend macros $inst }
 }

@@ -14,6 +14,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  # fill cells after routing count neither as cells nor in the utilization
+  if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} continue
   set cell_area [expr {$cell_area + $area}]
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
   if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue

@@ -9,38 +9,39 @@ replace. It is implemented flat in ASAP7 for 800 MHz, with 8 data banks
 (`fakeram7_256x256`) and 12 two-port memories (`fakeregfile_128x64`) for
 tags and sketch.
 
-![Layout of erc_slice after placement and the clock tree](runs/layout.png)
+![Layout of erc_slice after the bounded routing pass](runs/layout.png)
 
-The picture shows the frozen RTL after placement and the clock tree (the
-clock tree record of the frozen RTL): the eight data banks in one row under
+The picture shows the final layout of the frozen RTL after the bounded routing
+pass (the first whole sign-off record): the eight data banks in one row under
 the north band, the twelve tag and sketch memories on the south edge, and the
-power grid. It was drawn by `scripts/layout_picture.py` from a GDS streamed
-out of that database.
+power grid. It was drawn by `scripts/layout_picture.py` from the GDS of that
+run.
 
-The design is not signed off. Detailed routing has not converged: a bounded
-pass ended at 4,862 router violations after two iterations, a third of them in
-the crowded miss table (runs/route-4.rst), and no whole sign-off run on a
-routed layout has been made; `signoff/pending` lists every open item with its
-figure. The RTL is frozen at commit `9c53f55`. The testbench figures below
-are from commit `2c8f56e`, whose RTL is that of `9c53f55`; the physical
-figures are from the flow run on that RTL (runs/cts-3.rst to runs/route-4.rst)
-unless the source says otherwise.
+The design is not signed off. A first whole sign-off ran on the layout of a
+bounded routing pass, two router iterations that left 7,037 violations, most of
+them in the miss table (runs/route-5.rst, runs/signoff-2.rst): setup is met
+at every corner and mode, and hold (-17.7 ps), port-register skew and clock
+slew, input slew on the scan enable tree, IR drop (11.9%), routing, DRC and LVS
+are open. `signoff/pending` lists every open item with its figure. The RTL is
+frozen at commit `9c53f55`. The testbench figures below are from commit
+`2c8f56e`, whose RTL is that of `9c53f55`; the physical figures are from the
+flow run on that RTL named in each row.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +37.2 ps after placement (ideal clocks), +11.6 ps after the clock tree (placement parasitics) | [clock tree on the frozen RTL](runs/cts-3.rst) |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +10.7 ps after the clock tree with 2,124 hold buffers (placement parasitics); -10.0 ps on the global routes; routed: not yet measured | [clock tree on the frozen RTL](runs/cts-3.rst), [bounded routing pass](runs/route-4.rst) |
-| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 100.9 ps at SS, 41.1 ps at FF after the tree; 37.0 ps at SS in a balancing trial on the tree database (fast corner not read) | [clock tree on the frozen RTL](runs/cts-3.rst), [balancing trial](runs/cts-4.rst) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +3.3 ps at SS on the extracted layout of the bounded routing pass (FF +256 ps, shift mode +4.3 ns) | [first whole sign-off](runs/signoff-2.rst) |
+| Hold at SS and FF, 8 ps uncertainty | no violation | -17.7 ps at FF, -17.5 ps at SS (17 to 56 of 30,281 endpoints, scan links in the miss table) on the extracted layout; the closing stage's hold repair did not run | [first whole sign-off](runs/signoff-2.rst) |
+| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 78.0 ps at SS (5 of 1,682 registers over) on the extracted layout; clock slew 111 ps at TT against 60 ps behind flattened gates | [first whole sign-off](runs/signoff-2.rst), [flattened gated branches](runs/cts-5.rst) |
 | Hit throughput | 1,000 lookups per 1,000 cycles | 1,000 | testbench, `test=workload` |
 | Hit latency | at most 7 cycles | 6 | testbench, `test=workload` |
 | Miss throughput | 16 entries over the 400-cycle round trip, about 38 per 1,000 cycles | 36 per 1,000 cycles | testbench, `test=workload` |
 | Workload trace | equal to the trace recorded before restructuring | 5,938 transfers equal | trace comparison |
 | Testbench | every run passes, coverage at least 90%, mutants caught at least 85% | 10 of 10 runs pass, lines 100%, branches 99.6%, 28 of 30 mutants and 20 of 20 control mutants caught | `signoff run --only bench,coverage,mutants` |
-| SLVT share | at most 28% of cells | 138 of 64,048 cells (0.2%) after the clock tree | [clock tree on the frozen RTL](runs/cts-3.rst) |
-| Starting utilization | 52% | 51.9% at the floorplan, 54.4% after the clock tree | [clock tree on the frozen RTL](runs/cts-3.rst) |
-| Static IR drop | at most 3% per rail (18.9 mV) | not yet measured (sign-off of the routed database) | |
-| DRC, LVS, antennas | no error class beyond a stock block's | not yet measured: 4,862 router violations after two detailed-routing iterations, mostly M2 end-of-line keep-outs | [bounded routing pass](runs/route-4.rst) |
-| Cells | about 48,000 | 53,427 after synthesis, 64,048 after the clock tree | [clock tree on the frozen RTL](runs/cts-3.rst) |
+| SLVT share | at most 28% of cells | 138 of 63,011 cells (0.2%) on the final layout | [first whole sign-off](runs/signoff-2.rst) |
+| Starting utilization | 52% | 51.9% at the floorplan, 54.0% on the final layout (fill cells not counted) | [first whole sign-off](runs/signoff-2.rst) |
+| Static IR drop | at most 3% per rail | 11.9% on VDD (83.5 mV), 11.6% on VSS (81.5 mV), at the south two-port memories | [first whole sign-off](runs/signoff-2.rst) |
+| DRC, LVS, antennas | no error class beyond a stock block's | 7,037 router violations after two iterations; DRC 346 markers in 11 rules beyond a stock block's (148 of 738 windows); LVS 276 shorts; antennas: the kit has no rules | [routing, flattened gated branches](runs/route-5.rst), [first whole sign-off](runs/signoff-2.rst) |
+| Cells | about 48,000 | 53,407 after synthesis, 63,011 on the final layout | [first whole sign-off](runs/signoff-2.rst) |
 | ECO revision | signed off with the base | not yet built | |
 
 Specification of the embedding cache slice, in `doc/`, derives each figure
@@ -68,7 +69,7 @@ specification, section Floorplan.
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, microarchitecture, integration notes and design review |
-| `runs/` | records of the runs that decided something, and the table of runs |
+| `runs/` | records of the runs that decided something, the table of runs, and `signoff.csv`, the figures that `signoff run --record` writes |
 | `tests/cases/` | inputs the project's checks use, among them the reference port trace |
 
 ## Tools
