@@ -441,7 +441,11 @@ net that brings its registers to the median arrival of the others, with a
 buffer in front of a gate that lands more than 15 ps early. On the frozen RTL
 this flattened 299 gates, removed 911 buffers, and took the miss table's
 window from 61% to 49% density (run record Clock tree of the frozen RTL with
-small gated branches flattened).
+small gated branches flattened). Each flattened gate is then sized up until
+the clock slew at its registers is at most 55 ps at the slow corner on
+placement parasitics, since sign-off bounds it at 60 ps at TT and sizes by
+register count alone left 111 ps at 396 registers on the first routed layout
+(same run record, Gate sizes by slew).
 
 The builder balances each gated branch below its gate, but not the gates
 against the free leaves: on the first tree of the frozen RTL the gates of data

@@ -216,7 +216,9 @@ proc balance_port_branches {tolerance} {
   set buffers [aim_heads $moves]
   foreach move $moves {
     lassign $move head pin target
-    puts "clock: [[$head getInst] getName] input at [arrival $pin] ps, aimed at [format %.1f $target] ps"
+    set value [arrival $pin]
+    if {$value ne ""} { set value [format %.1f $value] }
+    puts "clock: [[$head getInst] getName] input at $value ps, aimed at [format %.1f $target] ps"
   }
   puts "clock: $buffers delay buffers in front of heads that came out early"
   dict for {clock heads} [port_branches] {
@@ -277,6 +279,31 @@ proc flatten_gated_branches {max_sinks} {
   }
   puts "clock: [llength $flattened] gated branches flattened, $removed tree buffers removed"
   return $flattened
+}
+
+# The size chosen by register count does not meet the clock slew bound where the registers lie
+# spread: each flattened gate is sized up, one drive at a time, until the worst slew at its
+# registers is at most the target (ps, slow corner, placement parasitics).
+proc size_flattened {gates target} {
+  set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set resized 0
+  set worst 0.0
+  foreach inst $gates {
+    while 1 {
+      set slew 0.0
+      foreach pin [gate_sink_pins $inst] { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+      set master [[$inst getMaster] getName]
+      regexp {^(ICGx[0-9p]+(DC)?)_(.*)$} $master -> size dc suffix
+      set index [lsearch $sizes $size]
+      if {$slew <= $target || $index < 0 || $index == [llength $sizes] - 1} break
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]_$suffix]
+      incr resized
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  puts [format "clock: %d size steps on flattened gates, worst register clock slew %.1f ps (target %.1f ps)" $resized $worst $target]
 }
 
 # the clock pins on a gate's output net

@@ -33,6 +33,8 @@ source flow/clock.tcl
 # at the least, for a gate with 8 registers at the median), and their gates are aimed so that their
 # registers arrive with the free tree's.
 set flattened [flatten_gated_branches [setting FLATTEN_MAX_SINKS 32]]
+# sign-off bounds clock slew at 60 ps at TT; the target leaves room for the slow corner's estimate
+size_flattened $flattened [setting FLATTEN_SLEW_PS 55]
 
 # scan links leaf by leaf
 restitch_by_leaf 8

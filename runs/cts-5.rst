@@ -89,3 +89,31 @@ aiming early port branches later as well as late ones earlier, twice (port regis
 
 Open: the port registers of ``clk`` remain beyond the bound at SS on placement parasitics; the
 closing stage balances the late branches again on the routed database.
+
+Gate sizes by slew
+------------------
+
+The first whole sign-off (sign-off record, first whole run) found the clock slew at 396
+registers behind flattened gates over its bound (111.4 ps at TT against 60 ps): sizes chosen by
+register count are too weak where the registers lie spread. ``size_flattened`` now sizes each
+flattened gate up, one drive at a time (``ICGx1`` to ``ICGx8DC``), until the worst slew at its
+registers is at most 55 ps at the slow corner on placement parasitics. ``make cts
+FLOW_BUILD=build/S6`` on the same placement:
+
+.. code-block:: text
+
+   clock: 299 gated branches flattened, 911 tree buffers removed
+   clock: 472 size steps on flattened gates, worst register clock slew 55.0 ps (target 55.0 ps)
+   clock: after aiming, 2503 registers behind flattened gates -33.7 / 8.7 / 59.2 ps off the median (min / median / max), 89 delay buffers
+   clock: clk after balancing, 1682 port registers, 573.8 / 607.4 / 669.9 ps (min / mean / max), 28 branch heads moved
+   [INFO RSZ-0032] Inserted 1881 hold buffers.
+   worst slack max 0.2
+   worst slack min 9.3
+   Design area 36278 um^2 54% utilization.
+
+Read on the tree databases at the slow corner with placement parasitics (a scratch script reading
+``get_property slew_max`` at every register clock pin), the register clock pins over 60 ps fell
+from 1,920 (worst 149.0 ps, ``u_miss_table.g_next[25].tag[1]``) to 21 (worst 63.2 ps, a data
+slice's output register on the free tree). ``scripts/port_skew.tcl`` on the new tree: worst port
+register of ``clk`` 61.8 ps from the mean at SS and 31.8 ps at FF, both within 62.5 ps. This tree
+has not been routed; the sign-off figures above are from the tree before sizing.

@@ -17,3 +17,4 @@ place-4b,cts,0.0003,0.0,-0.0018,,,36517
 cts-5,cts,0.0014,0.0,0.0112,,,36265
 route-5,droute-iter1,0.0045,0.0,-0.0460,0,7037,36265
 signoff-2,final,0.0033,0.0,-0.0177,0,7037,36265
+cts-5b,cts,0.0002,0.0,0.0093,,,36278
