@@ -288,8 +288,19 @@ Halos and blockages
 Every macro has a halo of 2.16 um (eight rows) on each side. A soft
 placement blockage covers the halo and the first 3.24 um of each bank
 channel at both of its ends, so that cells stay out of the channel mouths
-where the buses turn. Macros use orientations R0 and MY only. Tap cells are
-placed every 25 um in each row, with the rows cut back round the macros.
+where the buses turn. The gap between two pairs of macros that stand
+back to back has no rows, since its 1.7 um between the halos would hold no
+register with its padding. Macros use orientations R0 and MY only. Tap
+cells are placed every 25 um in each row, with the rows cut back round the
+macros.
+
+Placement keeps one free site on each side of every cell, which global
+placement counts in its density and detailed placement enforces, because
+abutting cells in the miss table left the router without M1 and M2 pin
+access (run record Placement with padding and the router's derating).
+Global placement reads the same layer derating as global routing, so that its
+routability mode inflates the cells where the router will be short of
+tracks.
 
 Pins
 ~~~~
@@ -355,27 +366,36 @@ the M9 straps of the mesh.
      - straps
    * - M7
      - 0.544
-     - 8.64
-     - straps joining the core straps and the macro rings to the mesh
+     - 4.32
+     - straps joining the core straps and the memory grids to the mesh
    * - M8, M9
      - 1.6
-     - 21.6
+     - 10.8
      - mesh, M9 straps being the supply pins
    * - macro rings, M5 and M6
      - 0.504, 0.544
      -
-     - inside each macro's halo, with M5 straps of 0.12 um at 2.7 um over the
-       macro reaching its M4 supply pins
+     - inside each macro's halo
+   * - M5 over each macro
+     - 0.12
+     - 1.35
+     - down to the macro's M4 supply pins
+   * - M6 over each macro
+     - 0.288
+     - 2.7
+     - across the macro to its ring, under the M7 straps
 
-A macro ring meets the core grid only where an M7 strap crosses its M6
-sides, because the core's M5 and M6 straps stop at the halo. The M7 pitch is
-therefore held under the width of the smallest ring (the two-port memory's,
-9.85 um) less one strap. At a pitch of 10.8 um one two-port memory's VSS ring
-fell between two straps and the supply check failed (run record Floorplan,
-macro rings left off the grid). At 8.64 um every ring is connected, and the
-supply check has passed on every floorplan since. The V6 and V8 arrays use
-cut pitches of 0.078 and 0.114 um, because the default arrays break the
-deck's cut spacing. They have not yet been through DRC.
+The core's M5 and M6 straps stop at the halos. A macro's current rises from
+its M4 pin strips through the M5 and M6 straps over it to every M7 strap
+that crosses the macro or its ring, and from there to the M8 straps, which
+are at most 5.4 um away. With the M7 pitch at 4.32 um, under the width of
+the narrowest macro (the two-port memory's 8.36 um), each net has at least
+one M7 strap over every macro. The grid over the macros was set by the
+static drop: with the ring alone joined to an M7 strap at 8.64 um and a mesh
+at 21.6 um, each two-port memory's current came down one M7 strap and the
+drop reached 11.9% (run record Power grid over the memories). The V6 and V8
+arrays use cut pitches of 0.078 and 0.114 um, because the default arrays
+break the deck's cut spacing.
 
 Clocks
 ------
@@ -754,12 +774,17 @@ outside it and must be budgeted at the chip level.
      - 4.8 mA
      - 36 mW
 
-The macros draw 132 mW, about 210 mA at 0.63 V. Each data bank's 19 mA
-enters through its ring and the M5 straps over it, so every macro has a ring
-on M5 and M6 joined to the mesh at each M7 strap that crosses it. The
-cells' share of the load comes from the power of the sustained workload on
-the final netlist. The drop has not yet been measured, because it needs the
-routed database.
+The macros draw 132 mW by these estimates, about 210 mA at 0.63 V. The
+sign-off takes the memories' power from their Liberty at the sustained
+workload instead, which is higher: 14.3 mW a data bank and 7.4 mW a two-port
+memory at the typical corner, 204 mW in all of a block total of 220.8 mW
+(sign-off record, first whole run). The grid over the macros (section
+Routing and power grid) is sized for those figures. The cells' share of the
+load comes from the power of the same workload on the final netlist. The
+first whole sign-off measured 11.9% on ``VDD`` and 11.6% on ``VSS``, all of
+it beyond 3% at the memories, on the grid that joined each ring to the mesh
+through one M7 strap. The grid now in the flow has not yet been through the
+sign-off's drop analysis.
 
 Vt mix
 ~~~~~~

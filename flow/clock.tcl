@@ -43,14 +43,22 @@ proc find_taps {} {
 
 # Moves a clock pin to the tree net nearest the target arrival, from a model of the pin's delay
 # behind its net (a base and a slope for each um of wire), with nearer nets preferred.
+# A net below the moved pin's own cell is never a tap for it, since that would close a loop.
 proc move_to_tap {iterm target x y base slope} {
-  set best ""
+  set candidates {}
   foreach tap $::taps {
     lassign $tap inst tap_x tap_y tap_arrival
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
     if {$distance > 150} continue
     set score [expr {abs($tap_arrival + $base + $slope * $distance - $target) + 0.1 * $distance}]
-    if {$best eq "" || $score < [lindex $best 1]} { set best [list $inst $score $tap_arrival $distance] }
+    lappend candidates [list $inst $score $tap_arrival $distance]
+  }
+  set best ""
+  foreach candidate [lsort -real -index 1 $candidates] {
+    if {![below [lindex $candidate 0] [$iterm getInst]]} {
+      set best $candidate
+      break
+    }
   }
   set net [[[lindex $best 0] findITerm Y] getNet]
   if {[$iterm getNet] ne $net} {
@@ -60,6 +68,23 @@ proc move_to_tap {iterm target x y base slope} {
   return $best
 }
 
+
+# whether a tree cell is the given cell or lies below it
+proc below {inst head} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$inst eq $head} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set driver ""
+    foreach other [[$input getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set inst $driver
+  }
+  error "clock: the tree above [$inst getName] is deeper than 64 cells"
+}
 
 # Registers on port paths: those that an input with a delay reaches, or that reach an output. Clocks,
 # resets and the two case-analysis ports have no delay. The memories are timed apart.

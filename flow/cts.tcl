@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 read_stage 3_place
 set_dont_use $dont_use_cells
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set reports $build/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -105,13 +106,14 @@ elapsed "memory taps"
 balance_port_branches [setting BALANCE_TOLERANCE 20]
 elapsed "port branches"
 
-detailed_placement
+detailed_placement -max_displacement {60 60}
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again once the
 # tree is final (a later change to the tree moves the reference pin's arrival under them).
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+check_constraints
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -128,7 +130,7 @@ unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 12] -allow_setup_violations
 set_dont_use [get_lib_cells HB*]
 repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 check_macros
 global_connect

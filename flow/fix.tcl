@@ -59,9 +59,10 @@ global_route -start_incremental
 # balancing on placement estimates, as in the clock tree stage
 set_wire_rc -clock -layer M5
 balance_port_branches [setting BALANCE_TOLERANCE 20]
-detailed_placement
+detailed_placement -max_displacement {60 60}
 puts "fix: [destroy_changed $before] nets unrouted after balancing"
 global_route -end_incremental -congestion_report_file $reports/5_3_fix_congestion.rpt
+check_constraints
 elapsed "balance"
 
 # hold, then setup, on the global routes
@@ -73,7 +74,7 @@ unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 12] -allow_setup_violations
 set_dont_use [get_lib_cells HB*]
 repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 puts "fix: [destroy_changed $before] nets unrouted after repair"
 global_route -end_incremental -congestion_report_file $reports/5_3_fix_congestion_repair.rpt

@@ -188,7 +188,10 @@ spread_pins $south_pins [expr {$cluster_right + $macro_halo + 4.0}] [expr {$core
 
 check_macros
 
-# taps, with rows cut back round the macros
+# Taps, with rows cut back round the macros. The gap between two pairs of memories standing back
+# to back keeps 1.7 um of rows between the halos, too short for a register and its padding, so
+# those rows go.
+cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 3.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -11,9 +11,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 8.64 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -28,7 +28,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 foreach master [list $data_ram $pair_ram] {
   define_pdn_grid -name $master -macro -cells $master -halo {2.16 2.16 2.16 2.16}
   add_pdn_ring -grid $master -layers {M5 M6} -widths {0.504 0.544} -spacings {0.32 0.32} -core_offsets {0.24 0.24}
-  add_pdn_stripe -grid $master -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0 -extend_to_core_ring
+  add_pdn_stripe -grid $master -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5 -extend_to_core_ring
+  add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0 -extend_to_core_ring
   add_pdn_connect -grid $master -layers {M4 M5}
   add_pdn_connect -grid $master -layers {M5 M6}
   add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -5,6 +5,7 @@ set_dont_use $dont_use_cells
 set reports $build/reports
 
 # global placement
+set_layer_adjustments
 global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
 elapsed "global placement"
@@ -14,6 +15,10 @@ set high_fanout [expr {[info exists ::env(FLOW_HIGH_FANOUT)] ? $::env(FLOW_HIGH_
 # chains by location, then every endpoint must be constrained
 stitch_scan_chains 8
 check_constraints
+
+# a tie cell for each constant pin, before the large nets get their trees
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 buffer_high_fanout $high_fanout 24 BUFx4_ASAP7_75t_R
 
 # timing-driven placement from the placement above, once the large nets have their trees
@@ -28,9 +33,15 @@ elapsed "scan"
 if {!$::env(FLOW_QUICK)} {
   estimate_parasitics -placement
   buffer_ports -inputs -outputs
+  # The resizer passes over nets held constant by case analysis, so the scan enable tree is
+  # repaired with the test inputs free.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
-detailed_placement
+# A buffer that repair puts in the gap between two memories can be 42 um from a legal site.
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement -max_displacement {60 60}
 
 elapsed "electrical repair"
 
@@ -38,7 +49,7 @@ elapsed "electrical repair"
 if {!$::env(FLOW_QUICK)} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0 -repair_tns 100
-  detailed_placement
+  detailed_placement -max_displacement {60 60}
 }
 elapsed "timing repair"
 optimize_mirroring

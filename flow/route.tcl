@@ -4,23 +4,23 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set reports $build/reports
 
 # global route on M2 to M7, clocks from M4
-# The lower layers are derated most, because M2 carries the rails and M2 and M3 carry the pin access.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_layer_adjustments
 global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt
 elapsed "global route"
 
 # Setup repair on the global routes. Hold is repaired in the clock tree stage: on the routes, with
 # every buffer rerouted, one pass over 1,256 endpoints had not ended after 15 minutes.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
 global_route -start_incremental
-detailed_placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 check_placement -verbose
 elapsed "repair"
@@ -47,6 +47,7 @@ write_db $build/5_2_droute.odb
 
 # Fill cells go in after routing without decaps, whose M1 can break spacing to the routed wires.
 # Each threshold voltage has its own fillers, since the gap beside a cell takes that cell's implant.
+set_placement_padding -global -left 0 -right 0
 filler_placement $filler_cells
 check_placement -verbose
 global_connect

@@ -18,3 +18,5 @@ cts-5,cts,0.0014,0.0,0.0112,,,36265
 route-5,droute-iter1,0.0045,0.0,-0.0460,0,7037,36265
 signoff-2,final,0.0033,0.0,-0.0177,0,7037,36265
 cts-5b,cts,0.0002,0.0,0.0093,,,36278
+place-5,place,0.0225,0.0,,,,35784
+place-5,cts,0.0006,0.0,0.0120,,,36405
