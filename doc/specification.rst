@@ -471,13 +471,22 @@ The builder balances each gated branch below its gate, but not the gates
 against the free leaves: on the first tree of the frozen RTL the gates of data
 slices 2 and 3 sat behind two delay buffers and their 384 port registers
 arrived about 80 ps after the rest, 100.9 ps from the mean at SS against the
-bound of 62.5 ps. The tree stage and the closing stage after routing
-therefore move the head of each late branch (its gate, or the free leaf) to
-an earlier net of the free tree, with a buffer in front of a head that lands
-more than 15 ps early; the closing stage repairs hold and setup afterwards.
-On the tree with flattened gates the worst port register of ``clk`` is
-69.0 ps from the mean at SS and 37.9 ps at FF on placement parasitics (same
-run record).
+bound of 62.5 ps. The tree stage therefore moves the head of each late
+branch (its gate, or the free leaf) to an earlier net of the free tree, with
+a buffer in front of a head that lands more than 15 ps early. A tap below
+the moved cell itself is never taken, since that closes a loop. Early
+branches are not moved. On the tree of the padded placement the latest port
+register of ``clk`` is 57.0 ps after the mean at SS, and the earliest
+82.1 ps before it (``u_miss_table.g_next[108].tag[1]``, behind a flattened
+gate fed from a high tree net through one delay buffer), against 62.5 ps
+(run record Placement with padding and the router's derating).
+
+The closing stage after routing repairs hold on the extracted layout and
+routes the nets it touched. It no longer balances branches: on the global
+routes' estimate, which that balancing read, the bounded routing pass's
+layout showed hold at -46.0 ps where extraction gives -39.9 ps, and -75.0 ps
+after an incremental reroute with no edit at all (run record Routing of the
+padded placement).
 
 Resets
 ------

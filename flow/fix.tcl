@@ -5,16 +5,12 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set reports $build/reports
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 proc setting {name default} { expr {[info exists ::env($name)] ? $::env($name) : $default} }
-source flow/clock.tcl
 
-# Closing stage on the routed database, by ECO: the port registers' gated branches and late leaves
-# are moved to earlier tree nets, and hold is repaired on the global routes. Only the nets whose
-# pins changed, or whose cells moved, lose their wiring and are routed again.
+# Closing stage on the routed database, by ECO: hold is repaired on the extracted parasitics, and
+# only the nets whose pins changed, or whose cells moved, lose their wiring and are routed again.
 
-# each net's pins and their places, to find what the edits touched
+# each net's pins with their cells' masters and places, to find what the edits touched
 proc net_snapshot {} {
   set result {}
   foreach net [[ord::get_db_block] getNets] {
@@ -22,14 +18,13 @@ proc net_snapshot {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
     }
     dict set result [$net getName] [lsort $pins]
   }
   return $result
 }
 
-# wiring of every net that differs from the snapshot goes, before the incremental global route ends
 proc destroy_changed {before} {
   set block [ord::get_db_block]
   set count 0
@@ -52,35 +47,33 @@ proc report_slacks {label} {
   report_tns -digits 1
 }
 
+# Extraction runs in a session of its own, because it drops the router's patches from the
+# database that it reads.
+set ::env(EXTRACT_DB) $build/5_route.odb
+set ::env(EXTRACT_SPEF) $build/5_3_fix.spef
+exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+elapsed "extraction"
+
+# Hold on the extracted parasitics. The estimates of the global routes were no guide here: on the
+# bounded routing pass's layout they put hold at -46.0 ps, and at -75.0 ps after an incremental
+# reroute with no edit, where the extracted layout gives -39.9 ps.
 remove_fillers
+read_spef $build/5_3_fix.spef
+report_slacks "on the extracted layout"
 set before [net_snapshot]
-global_route -start_incremental
-
-# balancing on placement estimates, as in the clock tree stage
-set_wire_rc -clock -layer M5
-balance_port_branches [setting BALANCE_TOLERANCE 20]
-detailed_placement -max_displacement {60 60}
-puts "fix: [destroy_changed $before] nets unrouted after balancing"
-global_route -end_incremental -congestion_report_file $reports/5_3_fix_congestion.rpt
-check_constraints
-elapsed "balance"
-
-# hold, then setup, on the global routes
-estimate_parasitics -global_routing
-report_slacks "after balancing"
-set before [net_snapshot]
-global_route -start_incremental
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 12] -allow_setup_violations
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 5]
 set_dont_use [get_lib_cells HB*]
-repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 puts "fix: [destroy_changed $before] nets unrouted after repair"
-global_route -end_incremental -congestion_report_file $reports/5_3_fix_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_slacks "after repair"
+report_slacks "after repair, new nets without parasitics"
 elapsed "repair"
+
+# guides for the unrouted nets, under the routing stage's layers and derating
+set_layer_adjustments
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/5_3_fix_congestion.rpt
+elapsed "global route"
 
 # the router keeps every wire it is given and routes the rest
 detailed_route -output_drc $reports/5_3_fix_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -verbose 1

@@ -8,7 +8,7 @@ FLOW_THREADS ?= 8
 FLOW_ROUTE_THREADS ?= 12
 # iterations of the detailed router, the router's own default unless a pass stops it early
 FLOW_ROUTE_ITERATIONS ?= 64
-# The closing stage (balancing of the port registers' branches, hold repair, incremental routing)
+# The closing stage (hold repair on the extracted layout, then the router on the nets it touched)
 # runs between routing and the final stage; a first pass can go without it.
 FLOW_FIX ?= 1
 FLOW_FINAL_INPUT = $(if $(filter 1,$(FLOW_FIX)),5_3_fix,5_route)
@@ -65,7 +65,7 @@ $(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl flow/clock
 $(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/clock.tcl FORCE
+$(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/extract.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/6_final: $(FLOW_BUILD)/$(FLOW_FINAL_INPUT).odb $(FLOW_SETUP) flow/final.tcl FORCE
