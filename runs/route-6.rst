@@ -32,9 +32,30 @@ branches):
    * - 1
      - 7,037
      - 6,965
+   * - 2
+     -
+     - 5,438
+   * - 3
+     -
+     - 1,164
+   * - 4
+     -
+     - 489
+   * - 5
+     -
+     - 250
+   * - 6
+     -
+     - 135
+   * - 7
+     -
+     - 45
 
-Iteration 1 took 46.7 minutes and peaked at 40.5 GB. Padding and the derating in placement left the
-count of the first two iterations where it was. The layers after iteration 1: M2 end-of-line
+Iterations 1 to 7 took 46.7, 36.2, 33.2, 22.7, 19.3, 15.9 and 13.5 minutes, with a peak of
+40.6 GB. Padding
+and the derating in placement left the count of the first two iterations where it was; the bounded
+pass was stopped there, and the unbounded run shows the count falling by half or more from
+iteration 3 on. The layers after iteration 1: M2 end-of-line
 keep-out 1,968, M3 spacing 926, M2 spacing 548, M2 end-of-line 395, M4 end-of-line keep-out 403,
 M4 spacing 372, V3 cut spacing 243.
 
