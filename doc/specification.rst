@@ -475,11 +475,14 @@ bound of 62.5 ps. The tree stage therefore moves the head of each late
 branch (its gate, or the free leaf) to an earlier net of the free tree, with
 a buffer in front of a head that lands more than 15 ps early. A tap below
 the moved cell itself is never taken, since that closes a loop. Early
-branches are not moved. On the tree of the padded placement the latest port
-register of ``clk`` is 57.0 ps after the mean at SS, and the earliest
-82.1 ps before it (``u_miss_table.g_next[108].tag[1]``, behind a flattened
-gate fed from a high tree net through one delay buffer), against 62.5 ps
-(run record Placement with padding and the router's derating).
+branches are not aimed at later taps, which overshot in trials. Instead each
+head whose port registers arrive more than 20 ps before the mean gets
+``BUFx4`` delay buffers in front of it, measured again after each round. On
+the tree of the padded placement that took the earliest port register of
+``clk`` from 82.1 ps before the mean at SS to within 21 ps of it with ten
+buffers, and the worst port register to 59.0 ps (late) at SS and 43.7 ps at
+FF on placement parasitics (run record Delay buffers for early port
+branches).
 
 The closing stage after routing repairs hold on the extracted layout and
 routes the nets it touched. It no longer balances branches: on the global

@@ -254,6 +254,56 @@ proc balance_port_branches {tolerance} {
   }
 }
 
+# Branches whose port registers arrive on average more than the tolerance before the mean port
+# register of their clock get delay buffers in front of their head, a few at a time and measured
+# again after each round, since aiming them at later taps overshot in trials.
+proc delay_early_branches {tolerance rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set index 0
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set added 0
+    dict for {clock heads} [port_branches] {
+      set mean [average [concat {*}[dict values $heads]]]
+      dict for {head values} $heads {
+        set early [expr {$mean - [average $values]}]
+        if {$early <= $tolerance} continue
+        set count [expr {max(1, int(($early - $tolerance / 2.0) / 20.0))}]
+        set inst [$head getInst]
+        lassign [$inst getLocation] x y
+        for {set step 0} {$step < $count} {incr step} {
+          while {[$block findInst clkbuf_delay_$index] ne "NULL"} { incr index }
+          set buffer [odb::dbInst_create $block $master clkbuf_delay_$index]
+          set net [odb::dbNet_create $block clknet_delay_$index]
+          $net setSigType CLOCK
+          set tap_net [$head getNet]
+          $head disconnect
+          [$buffer findITerm A] connect $tap_net
+          [$buffer findITerm Y] connect $net
+          $head connect $net
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          incr added
+        }
+        puts [format "clock: round %d, %s with %d port registers %.1f ps early, %d delay buffers" $round [$inst getName] \
+          [llength $values] $early $count]
+      }
+    }
+    incr total $added
+    if {!$added} break
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {clock heads} [port_branches] {
+    set all [concat {*}[dict values $heads]]
+    puts [format "clock: %s after delaying, %d port registers, %.1f / %.1f / %.1f ps (min / mean / max), %d delay buffers" $clock \
+      [llength $all] [tcl::mathfunc::min {*}$all] [average $all] [tcl::mathfunc::max {*}$all] $total]
+  }
+}
+
 # The tree builder gives every clock gate's output a tree of its own, a root buffer and two branch
 # buffers of the root's strength at the least, even for a gate with one register. Below a gate with
 # at most max_sinks registers that tree goes: its registers hang on the gate, which is sized for

@@ -102,8 +102,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 elapsed "memory taps"
 
-# late port registers' branches against the median port register
+# late port registers' branches against the median port register, then early ones against the mean
 balance_port_branches [setting BALANCE_TOLERANCE 20]
+delay_early_branches [setting BALANCE_TOLERANCE 20] 4
 elapsed "port branches"
 
 detailed_placement -max_displacement {60 60}
