@@ -479,7 +479,7 @@ branches are not aimed at later taps, which overshot in trials. Instead each
 head whose port registers arrive more than 20 ps before the mean gets
 ``BUFx4`` delay buffers in front of it, measured again after each round. On
 the tree of the padded placement that took the earliest port register of
-``clk`` from 82.1 ps before the mean at SS to within 21 ps of it with ten
+``clk`` from 82.1 ps before the mean at SS to 21.4 ps before it with ten
 buffers, and the worst port register to 59.0 ps (late) at SS and 43.7 ps at
 FF on placement parasitics (run record Delay buffers for early port
 branches).
