@@ -6,8 +6,10 @@ FLOW_THREADS ?= 8
 # Detailed routing has its own pinned count: its memory is set by the design, not the threads, and
 # it is the longest stage.
 FLOW_ROUTE_THREADS ?= 12
-# iterations of the detailed router, the router's own default unless a pass stops it early
-FLOW_ROUTE_ITERATIONS ?= 64
+# Iterations of the detailed router (0 to this one). On the padded placement the count fell to 30
+# by iteration 8 and iteration 9 left the same 30, so the pass ends there and the closing stage and
+# sign-off take what is left.
+FLOW_ROUTE_ITERATIONS ?= 8
 # The closing stage (hold repair on the extracted layout, then the router on the nets it touched)
 # runs between routing and the final stage; a first pass can go without it.
 FLOW_FIX ?= 1

@@ -50,9 +50,29 @@ branches):
    * - 7
      -
      - 45
+   * - 8
+     -
+     - 30
+   * - 9
+     -
+     - 30
 
-Iterations 1 to 7 took 46.7, 36.2, 33.2, 22.7, 19.3, 15.9 and 13.5 minutes, with a peak of
-40.6 GB. Padding
+Iterations 1 to 9 took 46.7, 36.2, 33.2, 22.7, 19.3, 15.9, 13.5, 30.9 and 34.1 minutes, with a
+peak of 40.6 GB. Iterations 8 and 9 ended on the same 30 markers with the same wire length
+(759,958 um), at about 1.2 cores busy of 12:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 30.
+   Viol/Layer          M2     M3     M4
+   Metal Spacing       16      5      1
+   Short                6      2      0
+   [INFO DRT-0267] cpu time = 00:38:33, elapsed time = 00:34:03, memory = 35735.11 (MB), peak = 40566.50 (MB)
+
+The router writes its database and marker report only when it ends, and this run had no bound.
+It was stopped in iteration 10 (28 markers at 60%), so it left no routed database. The flow now
+bounds the router at iteration 8 (``FLOW_ROUTE_ITERATIONS``), which on this placement ends on those
+30 markers after about 4.2 hours. Padding
 and the derating in placement left the count of the first two iterations where it was; the bounded
 pass was stopped there, and the unbounded run shows the count falling by half or more from
 iteration 3 on. The layers after iteration 1: M2 end-of-line

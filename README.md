@@ -22,7 +22,14 @@ bounded routing pass, two router iterations that left 7,037 violations, most of
 them in the miss table (runs/route-5.rst, runs/signoff-2.rst): setup is met
 at every corner and mode, and hold (-17.7 ps), port-register skew and clock
 slew, input slew on the scan enable tree, IR drop (11.9%), routing, DRC and LVS
-are open. `signoff/pending` lists every open item with its figure. The RTL is
+are open. Since then the flow has a denser grid over the memories, padded
+placement read with the router's derating, tie cells and scan-enable repair,
+delay buffers for early port branches, and hold repair on the extracted
+layout (runs/grid-1.rst, runs/place-5.rst, runs/cts-6.rst, runs/route-6.rst).
+An unbounded routing run of the padded placement fell to 30 violations by its
+ninth iteration and stayed there; it left no database, and none of these
+changes has been signed off yet. `signoff/pending` lists every open item with
+its figure. The RTL is
 frozen at commit `9c53f55`. The testbench figures below are from commit
 `2c8f56e`, whose RTL is that of `9c53f55`; the physical figures are from the
 flow run on that RTL named in each row.
@@ -40,7 +47,7 @@ flow run on that RTL named in each row.
 | SLVT share | at most 28% of cells | 138 of 63,011 cells (0.2%) on the final layout | [first whole sign-off](runs/signoff-2.rst) |
 | Starting utilization | 52% | 51.9% at the floorplan, 54.0% on the final layout (fill cells not counted) | [first whole sign-off](runs/signoff-2.rst) |
 | Static IR drop | at most 3% per rail | 11.9% on VDD (83.5 mV), 11.6% on VSS (81.5 mV), at the south two-port memories | [first whole sign-off](runs/signoff-2.rst) |
-| DRC, LVS, antennas | no error class beyond a stock block's | 7,037 router violations after two iterations; DRC 346 markers in 11 rules beyond a stock block's (148 of 738 windows); LVS 276 shorts; antennas: the kit has no rules | [routing, flattened gated branches](runs/route-5.rst), [first whole sign-off](runs/signoff-2.rst) |
+| DRC, LVS, antennas | no error class beyond a stock block's | 7,037 router violations after two iterations (30 after nine on the padded placement, no database, [routing of the padded placement](runs/route-6.rst)); DRC 346 markers in 11 rules beyond a stock block's (148 of 738 windows); LVS 276 shorts; antennas: the kit has no rules | [routing, flattened gated branches](runs/route-5.rst), [first whole sign-off](runs/signoff-2.rst) |
 | Cells | about 48,000 | 53,407 after synthesis, 63,011 on the final layout | [first whole sign-off](runs/signoff-2.rst) |
 | ECO revision | signed off with the base | not yet built | |
 
