@@ -5,8 +5,8 @@ Run
 ---
 
 ``make route`` on the padded placement and its tree (placement record Placement with padding and
-the router's derating), ``FLOW_ROUTE_THREADS`` 12, iterations unbounded (the router's 64), log
-``build/erc_slice/logs/5_route.log``. Global routing and its repair:
+the router's derating), ``FLOW_ROUTE_THREADS`` 12, iterations unbounded (the router's 64), logs
+``build/erc_slice/logs/5_route.log`` and ``make_route.out`` beside it. Global routing and its repair:
 
 .. code-block:: text
 
@@ -57,9 +57,14 @@ branches):
      -
      - 30
 
+Padding and the derating in placement left the count of the first two iterations where it was;
+the bounded pass had been stopped there, and this run shows the count falling by half or more from
+iteration 3 on. The layers after iteration 1: M2 end-of-line keep-out 1,968, M3 spacing 926, M2
+spacing 548, M2 end-of-line 395, M4 end-of-line keep-out 403, M4 spacing 372, V3 cut spacing 243.
+
 Iterations 1 to 9 took 46.7, 36.2, 33.2, 22.7, 19.3, 15.9, 13.5, 30.9 and 34.1 minutes, with a
 peak of 40.6 GB. Iterations 8 and 9 ended on the same 30 markers with the same wire length
-(759,958 um), at about 1.2 cores busy of 12:
+(759,958 um), with about one core of the 12 busy:
 
 .. code-block:: text
 
@@ -70,21 +75,18 @@ peak of 40.6 GB. Iterations 8 and 9 ended on the same 30 markers with the same w
    [INFO DRT-0267] cpu time = 00:38:33, elapsed time = 00:34:03, memory = 35735.11 (MB), peak = 40566.50 (MB)
 
 The router writes its database and marker report only when it ends, and this run had no bound.
-It was stopped in iteration 10 (28 markers at 60%), so it left no routed database. The flow now
-bounds the router at iteration 8 (``FLOW_ROUTE_ITERATIONS``), which on this placement ends on those
-30 markers after about 4.2 hours. Padding
-and the derating in placement left the count of the first two iterations where it was; the bounded
-pass was stopped there, and the unbounded run shows the count falling by half or more from
-iteration 3 on. The layers after iteration 1: M2 end-of-line
-keep-out 1,968, M3 spacing 926, M2 spacing 548, M2 end-of-line 395, M4 end-of-line keep-out 403,
-M4 spacing 372, V3 cut spacing 243.
+It was stopped in iteration 10 (28 markers at 60%), so it left no routed database, and the
+markers' places were not read. The flow now bounds the router at iteration 8
+(``FLOW_ROUTE_ITERATIONS``), which on this placement would end on those 30 markers after about
+4.2 hours.
 
 Closing stage trials
 --------------------
 
 The closing stage (``flow/fix.tcl``) had not run before. It was tried on the layout of the bounded
 routing pass (``build/erc_slice_r5``, its routed database before fill), stopped before the router,
-at two threads beside the routing run:
+at two threads beside the routing run. The extracted figures are from that layout's final database
+with the SPEF of the first whole sign-off's final stage:
 
 .. code-block:: text
 
