@@ -21,4 +21,4 @@ cts-5b,cts,0.0002,0.0,0.0093,,,36278
 place-5,place,0.0225,0.0,,,,35784
 place-5,cts,0.0006,0.0,0.0120,,,36405
 cts-6,cts,0.0004,0.0,0.0109,,,36407
-route-6,droute-iter9,0.0000,0.0,-0.0381,0,30,
+route-6,droute-iter9,-0.0000,0.0,-0.0381,0,30,
