@@ -295,12 +295,14 @@ cells are placed every 25 um in each row, with the rows cut back round the
 macros.
 
 Placement keeps one free site on each side of every cell, which global
-placement counts in its density and detailed placement enforces, because
-abutting cells in the miss table left the router without M1 and M2 pin
-access (run record Placement with padding and the router's derating).
-Global placement reads the same layer derating as global routing, so that its
+placement counts in its density and detailed placement enforces, to leave M1
+and M2 pin access between abutting cells such as the miss table's registers
+(run record Placement with padding and the router's derating). Global
+placement reads the same layer derating as global routing, so that its
 routability mode inflates the cells where the router will be short of
-tracks.
+tracks. The router's first two iterations found as many violations on this
+placement as without padding, and the count then fell to 30 (run record
+Routing of the padded placement).
 
 Pins
 ~~~~
