@@ -91,5 +91,6 @@ global routing and the tree built again, log ``build/erc_slice/logs/4_cts.log``:
 
 ``port_skew.tcl`` on that tree: the worst port register of ``clk`` is 82.1 ps early at SS
 (``u_miss_table.g_next[108].tag[1]``, 533.3 ps against a mean of 615.4 ps) and 46.9 ps at FF,
-against 62.5 ps. The balancing moves late branches only, so this miss stands. Global routing on
+against 62.5 ps. The balancing moved late branches only; the tree stage now delays early ones too
+(tree record Delay buffers for early port branches). Global routing on
 it: no overflow, M2 at 33% and M3 at 32% of their derated capacity.
