@@ -344,6 +344,10 @@ proc flatten_gated_branches {max_sinks} {
     foreach buffer $buffers { odb::dbInst_destroy $buffer }
     foreach net $nets { odb::dbNet_destroy $net }
     incr removed [llength $buffers]
+    # The gate's net was the root of the removed tree and kept the builder's double-spacing rule.
+    # Now a short leaf net, it takes the default rule: in the miss table, where 256 such nets lie
+    # among the entries' compare logic, 98 of the router's 127 remaining markers lay on such nets.
+    $gclk setNonDefaultRule NULL
     # drive for the registers now on the gate's own net
     set count [llength [$gclk getITerms]]
     set size [expr {$count <= 4 ? "x1" : $count <= 12 ? "x2" : $count <= 20 ? "x3" : $count <= 28 ? "x4" : "x5"}]

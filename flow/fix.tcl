@@ -58,15 +58,83 @@ elapsed "extraction"
 # bounded routing pass's layout they put hold at -46.0 ps, and at -75.0 ps after an incremental
 # reroute with no edit, where the extracted layout gives -39.9 ps.
 remove_fillers
-read_spef $build/5_3_fix.spef
+# one extraction serves both corners (the kit has one rules file), read for each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_fix.spef
+}
 report_slacks "on the extracted layout"
 set before [net_snapshot]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 5]
 set_dont_use [get_lib_cells HB*]
+# Only new and resized cells are legalized: every other cell is locked while the placer runs, so
+# that no routed net around them loses its wiring.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "fix: [llength $locked] cells locked, [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}] free to move"
 detailed_placement -max_displacement {60 60}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 puts "fix: [destroy_changed $before] nets unrouted after repair"
+
+# The signal nets at the routing stage's remaining markers lose their wiring too, so that the
+# router takes them afresh instead of repairing the same spots again.
+proc destroy_marked {report} {
+  set block [ord::get_db_block]
+  set names {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+        lappend names $name
+      }
+    }
+  }
+  close $stream
+  set count 0
+  set cleared 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "fix: net $name of the routing stage's markers is not in the database"
+    }
+    # A leaf clock net (no buffer among its loads) loses the tree builder's double-spacing rule,
+    # as in the tree stage's flattened branches.
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      set leaf 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 0
+        }
+      }
+      if {$leaf} {
+        $net setNonDefaultRule NULL
+        incr cleared
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "fix: $cleared leaf clock nets at markers take the default rule"
+  return $count
+}
+puts "fix: [destroy_marked $reports/5_route_drc.rpt] nets at the routing stage's markers unrouted"
 report_slacks "after repair, new nets without parasitics"
 elapsed "repair"
 

@@ -12,8 +12,7 @@ set_layer_adjustments
 global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt
 elapsed "global route"
 
-# Setup repair on the global routes. Hold is repaired in the clock tree stage: on the routes, with
-# every buffer rerouted, one pass over 1,256 endpoints had not ended after 15 minutes.
+# Setup repair on the global routes, inside incremental mode, so that the placer's moves are routed.
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -24,6 +23,22 @@ detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 check_placement -verbose
 elapsed "repair"
+
+# Hold on the global routes, outside incremental mode, where the resizer routes each net that it
+# changes; the placer's moves are then routed incrementally. Inside incremental mode one pass over
+# 1,256 endpoints had not ended after 15 minutes. On the tree with delay buffers this took hold on
+# the global routes from -39.6 to -5.6 ps with 3 buffers in two minutes (routing record Routing of
+# the tree with delay buffers). After the router the closing stage repairs what is left on the
+# extracted layout.
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells HB*]
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_hold.rpt
+check_placement -verbose
+elapsed "hold repair"
 
 # The kit's technology LEF has no antenna rules and its library no diode, so this finds nothing on
 # ASAP7. It stays in the flow so that a changed LEF is repaired and not passed unseen.
