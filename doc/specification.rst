@@ -469,6 +469,13 @@ placement parasitics, since sign-off bounds it at 60 ps at TT and sizes by
 register count alone left 111 ps at 396 registers on the first routed layout
 (same run record, Gate sizes by slew).
 
+A flattened gate's net was the root of the removed tree, and the builder
+gives every root net its double-spacing rule. The tree stage therefore gives
+each flattened gate's net the default rule: on the tree with delay buffers
+272 such nets kept the double spacing, and 98 of the router's 127 remaining
+markers lay on them, among the miss table's compare and select logic (run
+record Routing of the tree with delay buffers).
+
 The builder balances each gated branch below its gate, but not the gates
 against the free leaves: on the first tree of the frozen RTL the gates of data
 slices 2 and 3 sat behind two delay buffers and their 384 port registers
@@ -484,10 +491,19 @@ the tree of the padded placement that took the earliest port register of
 ``clk`` from 82.1 ps before the mean at SS to 21.4 ps before it with ten
 buffers, and the worst port register to 59.0 ps (late) at SS and 43.7 ps at
 FF on placement parasitics (run record Delay buffers for early port
-branches).
+branches). On the routed layout of that tree the sign-off found every port
+register within the bound at every corner, and five register clock pins over
+the clock slew bound, the worst a port register that the balancing had moved
+onto an upper tree net (sign-off record, second whole run): a tap is chosen
+by its arrival and distance alone, not by the slew on its net.
 
-The closing stage after routing repairs hold on the extracted layout and
-routes the nets it touched. It no longer balances branches: on the global
+The routing stage repairs hold on the global routes before the router, so
+that the buffers are routed with the rest: on the tree with delay buffers
+that took hold on the global routes from -39.6 to -5.6 ps with three buffers
+(run record Routing of the tree with delay buffers). The closing stage after
+routing repairs hold on the extracted layout and routes the nets it touched;
+it has not yet run to its end, since its router ran track assignment over
+every net of the block. It no longer balances branches: on the global
 routes' estimate, which that balancing read, the bounded routing pass's
 layout showed hold at -46.0 ps where extraction gives -39.9 ps, and -75.0 ps
 after an incremental reroute with no edit at all (run record Routing of the
@@ -797,8 +813,9 @@ Routing and power grid) is sized for those figures. The cells' share of the
 load comes from the power of the same workload on the final netlist. The
 first whole sign-off measured 11.9% on ``VDD`` and 11.6% on ``VSS``, all of
 it beyond 3% at the memories, on the grid that joined each ring to the mesh
-through one M7 strap. The grid now in the flow has not yet been through the
-sign-off's drop analysis.
+through one M7 strap. On the grid now in the flow the second whole sign-off
+measured 0.80% (5.6 mV) on ``VDD`` and 2.36% (16.5 mV) on ``VSS`` (sign-off
+record, second whole run).
 
 Vt mix
 ~~~~~~

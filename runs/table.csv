@@ -22,3 +22,6 @@ place-5,place,0.0225,0.0,,,,35784
 place-5,cts,0.0006,0.0,0.0120,,,36405
 cts-6,cts,0.0004,0.0,0.0109,,,36407
 route-6,droute-iter9,-0.0000,0.0,-0.0381,0,30,
+route-7,groute,-0.0024,-0.0024,-0.0396,0,,
+route-7,droute-iter8,,,,0,127,36425
+signoff-3,final,0.0553,0.0,-0.0482,0,127,36425
