@@ -25,3 +25,5 @@ route-6,droute-iter9,-0.0000,0.0,-0.0381,0,30,
 route-7,groute,-0.0024,-0.0024,-0.0396,0,,
 route-7,droute-iter8,,,,0,127,36425
 signoff-3,final,0.0553,0.0,-0.0482,0,127,36425
+route-8,groute,0.0153,0.0,0.0007,0,,
+route-8,droute-iter1,,,,0,3881,
