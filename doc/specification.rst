@@ -493,9 +493,9 @@ buffers, and the worst port register to 59.0 ps (late) at SS and 43.7 ps at
 FF on placement parasitics (run record Delay buffers for early port
 branches). On the routed layout of that tree the sign-off found every port
 register within the bound at every corner, and five register clock pins over
-the clock slew bound, the worst a port register that the balancing had moved
-onto an upper tree net (sign-off record, second whole run): a tap is chosen
-by its arrival and distance alone, not by the slew on its net.
+the clock slew bound: a port register on an upper tree net, and four
+registers on a flattened gate's net in the miss table (sign-off record,
+second whole run).
 
 The routing stage repairs hold on the global routes before the router, so
 that the buffers are routed with the rest: on the tree with delay buffers

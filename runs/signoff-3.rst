@@ -108,11 +108,13 @@ Diagnosis of the open items
    closing stage did not run: its router ran track assignment over every net, and was stopped by
    the out-of-memory killer beside this run. The routing stage now repairs hold on the global
    routes before the router.
-3. Clock slew at 5 register clock pins: the worst, ``g_slice[6].u_data_slice.response_data[21]``,
-   is a port register that the balancing moved onto an upper tree net, ``clknet_5_31_0_clk_regs``
-   (a ``BUFx8`` driving two leaf buffers, a load cell and that register), whose far loads see
-   221 ps at the slowest corner on this layout's SPEF (a query of the final database). The other
-   four pins were not read. Balancing chooses a tap by arrival and distance alone.
+3. Clock slew at 5 register clock pins. A query of the final database with its SPEF, at the slow
+   corner, found two kinds. ``g_slice[6].u_data_slice.response_data[21]`` (170.9 ps at SS) hangs
+   on an upper tree net, ``clknet_5_31_0_clk_regs`` (a ``BUFx8`` driving two leaf buffers, a load
+   cell and that register), whose far loads see 221 ps; the tree with the default rule on
+   flattened gates has it on the same net, and which step of the tree stage put it there was not
+   traced. Four registers of ``u_miss_table.g_next[237]`` (75.0 to 79.5 ps at SS) hang on their
+   flattened gate's net in the miss table, which kept the double-spacing rule on this layout.
 4. Slew at 92 pins at SS, 58 of them the D pins of the miss table's tag registers
    (``g_next[*].tag[*]``), worst 0.388 ns against 0.32 ns.
 5. IR drop now meets 3% on both rails with the grid of the power grid record (0.80% and 2.36%,
