@@ -1224,7 +1224,9 @@ where only placement parasitics exist, as an aid to closing the tree.
 first whole run was made on the layout of a bounded routing pass (sign-off
 record, first whole run): all own checks pass on it once fill cells are left
 out of the utilization, which the floorplan check first counted (90.5%
-against 54.0%).
+against 54.0%). On the layout of the second whole run all eight pass: nine
+chains of 13,264 flops shift, the utilization is 54.3%, and 142 of 65,526
+cells are SLVT (sign-off record, second whole run).
 
 Model checking
 --------------
