@@ -78,12 +78,46 @@ Router
    * - 1
      - 6,847 (42.5 min)
      - 3,881 (18.7 min)
+   * - 2
+     - 5,443 (38.8 min)
+     - 2,693 (11.6 min)
+   * - 3
+     - 1,100 (36.2 min)
+     - 54 (6.0 min)
+   * - 4
+     - 543 (24.0 min)
+     - 8 (1.1 min)
+   * - 5
+     - 277 (24.1 min)
+     - 7
+   * - 6
+     - 202 (23.6 min)
+     - 7
+   * - 7
+     - 143 (20.5 min)
+     - 1 (0.7 min)
+   * - 8
+     - 127 (26.4 min)
+     - 1
 
 Metal spacing markers after iteration 0 fell on M2 from 2,013 to 552, on M3 from 2,884 to 1,172
-and on M4 from 1,298 to 561; M2 end-of-line keep-out from 10,047 to 8,586.
+and on M4 from 1,298 to 561; M2 end-of-line keep-out from 10,047 to 8,586. The router took 53
+minutes in all, against 4.4 hours, with a peak of 38.8 GB (40.9 before), and ended on one marker
+(wire length 752,504 um):
 
-The run was still in the router when this record was written; the iterations after 1 are not
-in it. Peak so far 38.1 GB.
+.. code-block:: text
+
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 09:10:33, elapsed time = 00:53:04, memory = 33567.62 (MB), peak = 38758.33 (MB)
+   elapsed: detailed route at 3619 s
+
+   violation type: Metal Spacing
+           srcs: inst:g_slice\[5\].u_data_slice.u_bank.u_ram net:g_slice\[5\].u_data_slice.bank_read_words\[255\]
+           bbox = (249.1960, 107.6160) - (249.2640, 107.6400) on Layer M4
+
+The marker lies at the left edge of data bank 5 (x 249.264 um), between the bank and the wire to
+its read-data pin 255, on M4, the layer of the bank's pins. The 272 double-spaced nets of the
+flattened gates were thus the cause of both the router's run time and its stalled markers.
 
 Closing stage
 -------------

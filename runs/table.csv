@@ -26,4 +26,4 @@ route-7,groute,-0.0024,-0.0024,-0.0396,0,,
 route-7,droute-iter8,,,,0,127,36425
 signoff-3,final,0.0553,0.0,-0.0482,0,127,36425
 route-8,groute,0.0153,0.0,0.0007,0,,
-route-8,droute-iter1,,,,0,3881,
+route-8,droute-iter8,,,,0,1,36440
