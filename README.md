@@ -9,43 +9,39 @@ replace. It is implemented flat in ASAP7 for 800 MHz, with 8 data banks
 (`fakeram7_256x256`) and 12 two-port memories (`fakeregfile_128x64`) for
 tags and sketch.
 
-![Layout of erc_slice after the second whole sign-off](runs/layout.png)
+![Layout of erc_slice after the third whole sign-off](runs/layout.png)
 
-The picture shows the final layout of the frozen RTL in the second whole
+The picture shows the final layout of the frozen RTL in the third whole
 sign-off record: the eight data banks in one row under the north band, the
 twelve tag and sketch memories on the south edge, and the power grid. It was
 drawn by `scripts/layout_picture.py` from the GDS of that run.
 
-The design is not signed off. The second whole sign-off ran on the padded
-placement, the tree with delay buffers for early port branches and a routing
-run bounded at its eighth iteration, which left 127 router markers, all in the
-miss table (runs/route-7.rst, runs/signoff-3.rst). Setup, port-register skew
-and static IR drop (0.80% on VDD, 2.36% on VSS) are met. Open are hold
-(-48.2 ps at FF), clock slew at 5 register clock pins, slew at 92 data pins,
-and the router's markers with the 4 DRC markers and 11 LVS shorts at them.
-98 of the 127 markers lie on the nets of flattened clock gates, which kept the
-tree builder's double-spacing rule: the tree stage now gives them the default
-rule, and the routing stage now repairs hold on the global routes; neither has
-been routed yet. `signoff/pending` lists every open item with its figure. The
-RTL is frozen at commit `9c53f55`. The testbench figures below are from commit
-`2c8f56e`, whose RTL is that of `9c53f55`; the physical figures are from the
-flow run on that RTL named in each row.
+The design is not signed off. The third whole sign-off ran on the padded
+placement, the tree whose flattened clock gates' nets take the default routing
+rule, hold repaired on the global routes, and a routing run that ended on one
+router marker in 53 minutes (runs/route-8.rst, runs/signoff-4.rst). Setup,
+port-register skew, static IR drop, DRC and LVS are met. Open are hold at FF
+(-9.3 ps at 7 endpoints), clock slew at one register clock pin, slew at 52
+data pins at SS, and @@ROUTING@@. `signoff/pending` lists every open item
+with its figure. The RTL is frozen at commit `9c53f55`. The testbench figures
+below are from commit `2c8f56e`, whose RTL is that of `9c53f55`; the physical
+figures are from the flow run on that RTL named in each row.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +55.3 ps at SS (FF +271 ps, shift mode +4.28 ns) | [second whole sign-off](runs/signoff-3.rst) |
-| Hold at SS and FF, 8 ps uncertainty | no violation | -48.2 ps at FF (91 of 30,281 endpoints, scan links in the miss table), -44.0 ps at SS (9, an input port); no hold repair after the tree ran on this layout | [second whole sign-off](runs/signoff-3.rst) |
-| Port registers near the clock's mean arrival | within 62.5 ps at every corner | met at every corner; clock slew 153.6 ps at TT against 60 ps at 5 of 13,271 register clock pins | [second whole sign-off](runs/signoff-3.rst) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +39.8 ps at SS (FF +274 ps, shift mode +4.28 ns) | [third whole sign-off](runs/signoff-4.rst) |
+| Hold at SS and FF, 8 ps uncertainty | no violation | -9.3 ps at FF (7 of 30,281 endpoints); met at SS (+10.1 ps) and TT | [third whole sign-off](runs/signoff-4.rst) |
+| Port registers near the clock's mean arrival | within 62.5 ps at every corner | met at every corner; clock slew 90.8 ps at TT against 60 ps at 1 of 13,271 register clock pins | [third whole sign-off](runs/signoff-4.rst) |
 | Hit throughput | 1,000 lookups per 1,000 cycles | 1,000 | testbench, `test=workload` |
 | Hit latency | at most 7 cycles | 6 | testbench, `test=workload` |
 | Miss throughput | 16 entries over the 400-cycle round trip, about 38 per 1,000 cycles | 36 per 1,000 cycles | testbench, `test=workload` |
 | Workload trace | equal to the trace recorded before restructuring | 5,938 transfers equal | trace comparison |
 | Testbench | every run passes, coverage at least 90%, mutants caught at least 85% | 10 of 10 runs pass, lines 100%, branches 99.6%, 28 of 30 mutants and 20 of 20 control mutants caught | `signoff run --only bench,coverage,mutants` |
-| SLVT share | at most 28% of cells | 142 of 65,526 cells (0.2%) on the final layout | [second whole sign-off](runs/signoff-3.rst) |
-| Starting utilization | 52% | 51.9% at the floorplan, 54.3% on the final layout (fill cells not counted) | [second whole sign-off](runs/signoff-3.rst) |
-| Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.36% on VSS (16.5 mV) | [second whole sign-off](runs/signoff-3.rst) |
-| DRC, LVS, antennas | no error class beyond a stock block's | 127 router markers after eight iterations, all in the miss table; DRC 4 markers in 2 rules beyond a stock block's (148 of 738 windows); LVS 11 shorts; antennas: the kit has no rules | [routing of the tree with delay buffers](runs/route-7.rst), [second whole sign-off](runs/signoff-3.rst) |
-| Cells | about 48,000 | 53,407 after synthesis, 65,526 on the final layout | [second whole sign-off](runs/signoff-3.rst) |
+| SLVT share | at most 28% of cells | 137 of 65,675 cells (0.2%) on the final layout | [third whole sign-off](runs/signoff-4.rst) |
+| Starting utilization | 52% | 51.9% at the floorplan, 54.3% on the final layout (fill cells not counted) | [third whole sign-off](runs/signoff-4.rst) |
+| Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.92% on VSS (20.5 mV) | [third whole sign-off](runs/signoff-4.rst) |
+| DRC, LVS, antennas | no error class beyond a stock block's | one router marker after eight iterations (M4 spacing at data bank 5's read-data pin 255); DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [routing with the default rule on flattened gates](runs/route-8.rst), [third whole sign-off](runs/signoff-4.rst) |
+| Cells | about 48,000 | 53,407 after synthesis, 65,675 on the final layout | [third whole sign-off](runs/signoff-4.rst) |
 | ECO revision | signed off with the base | not yet built | |
 
 Specification of the embedding cache slice, in `doc/`, derives each figure
