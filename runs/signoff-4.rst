@@ -15,7 +15,16 @@ repository's root:
    signoff run signoff/erc_slice.toml --out build/signoff/erc_slice -j 12 --record
    bash scripts/own_checks.sh
 
-@@RESULT@@
+The sign-off took 35 minutes (the routing check 2,011 s, at the end). Its result line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL erc_slice (not signed off): 22 passed; failed: drc, lvs; open: routing, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``drc`` and ``lvs`` failed only on their pending rows, written for the second run's layout: both
+pass on this layout, and the rows are removed. The open checks are real misses, each with its row
+in ``signoff/pending``.
 
 Checks
 ------
@@ -34,7 +43,9 @@ Checks
        second whole run, and both rows are removed. DRC ran on 148 of the die's 738 windows.
    * - clocks
      - open: clock slew at 1 register clock pin (below); port-register skew met at every corner
-@@MORE@@
+   * - routing
+     - open: 1 marker, M4 spacing between ``g_slice[5].u_data_slice.bank_read_words[255]`` and data
+       bank 5 at (249.230, 107.628) um, the router's one remaining marker
    * - slack
      - open: hold missed at FF only (below); setup met everywhere, hold met at SS and TT
    * - electrical
@@ -65,7 +76,7 @@ Electrical:
    slew/func/TT: 90.755 ps (at most 60), g_slice[6].u_data_slice.response_data[21]$_DFF_P_/CLK; 1 of 13271 pins over
    ir/VDD: worst drop 5.58 mV, 0.80 %
    ir/VSS: worst drop 20.5 mV, 2.92 %
-@@FIGURES@@
+   figures: cell_area_um2=10482 wire_length_um=7.525e+05 power_mw=221.28 setup_slack_ns=0.039837 hold_slack_ns=-0.009321
 
 Own checks
 ----------

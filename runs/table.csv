@@ -27,3 +27,4 @@ route-7,droute-iter8,,,,0,127,36425
 signoff-3,final,0.0553,0.0,-0.0482,0,127,36425
 route-8,groute,0.0153,0.0,0.0007,0,,
 route-8,droute-iter8,,,,0,1,36440
+signoff-4,final,0.0398,0.0,-0.0093,0,1,36440

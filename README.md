@@ -22,7 +22,7 @@ rule, hold repaired on the global routes, and a routing run that ended on one
 router marker in 53 minutes (runs/route-8.rst, runs/signoff-4.rst). Setup,
 port-register skew, static IR drop, DRC and LVS are met. Open are hold at FF
 (-9.3 ps at 7 endpoints), clock slew at one register clock pin, slew at 52
-data pins at SS, and @@ROUTING@@. `signoff/pending` lists every open item
+data pins at SS, and one routing marker (M4 spacing at data bank 5's read-data pin 255). `signoff/pending` lists every open item
 with its figure. The RTL is frozen at commit `9c53f55`. The testbench figures
 below are from commit `2c8f56e`, whose RTL is that of `9c53f55`; the physical
 figures are from the flow run on that RTL named in each row.
