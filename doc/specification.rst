@@ -474,7 +474,10 @@ gives every root net its double-spacing rule. The tree stage therefore gives
 each flattened gate's net the default rule: on the tree with delay buffers
 272 such nets kept the double spacing, and 98 of the router's 127 remaining
 markers lay on them, among the miss table's compare and select logic (run
-record Routing of the tree with delay buffers).
+record Routing of the tree with delay buffers). With the default rule the
+router ended on one marker in 53 minutes, against 127 in 4.4 hours (run
+record Routing with the default rule on flattened gates and hold repair at
+global routing).
 
 The builder balances each gated branch below its gate, but not the gates
 against the free leaves: on the first tree of the frozen RTL the gates of data
@@ -815,7 +818,8 @@ first whole sign-off measured 11.9% on ``VDD`` and 11.6% on ``VSS``, all of
 it beyond 3% at the memories, on the grid that joined each ring to the mesh
 through one M7 strap. On the grid now in the flow the second whole sign-off
 measured 0.80% (5.6 mV) on ``VDD`` and 2.36% (16.5 mV) on ``VSS`` (sign-off
-record, second whole run).
+record, second whole run), and the third 0.80% and 2.92% (20.5 mV) (sign-off
+record, third whole run).
 
 Vt mix
 ~~~~~~
