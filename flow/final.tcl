@@ -9,18 +9,8 @@ check_placement -verbose
 check_macros
 check_supplies
 
-# Verilog keeps nets and instances in one namespace, and the placement's fanout trees give each
-# buffer and its output net the same name, which stops Yosys on the written netlist. Such a net
-# takes a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename "${name}_net"
-    incr renamed
-  }
-}
+source flow/names.tcl
+set renamed [rename_nets_apart]
 puts "final: $renamed nets renamed apart from their instances"
 
 # The database and DEF are written before extraction, which drops the router's patches.

@@ -1,44 +1,20 @@
 source flow/setup.tcl
 read_stage 5_route
+source flow/names.tcl
+puts "fix: [rename_nets_apart] nets renamed apart from their instances"
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set reports $build/reports
+source flow/clock.tcl
 proc setting {name default} { expr {[info exists ::env($name)] ? $::env($name) : $default} }
 
-# Closing stage on the routed database, by ECO: hold is repaired on the extracted parasitics, and
-# only the nets whose pins changed, or whose cells moved, lose their wiring and are routed again.
-
-# each net's pins with their cells' masters and places, to find what the edits touched
-proc net_snapshot {} {
-  set result {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set result [$net getName] [lsort $pins]
-  }
-  return $result
-}
-
-proc destroy_changed {before} {
-  set block [ord::get_db_block]
-  set count 0
-  dict for {name pins} [net_snapshot] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
+# Closing stage on the routed database: clock pins, slew and hold are repaired on the extracted
+# parasitics, only new and resized cells are legalized, and the design is then routed again from
+# fresh global routes. An ECO route that kept the untouched wires did not serve: the router ran
+# track assignment over every net all the same (358,989 vertical wires), and stopped four minutes
+# into its first iteration with DRT-1231 (no access point) at a scan-enable pin beside a new cell.
 
 proc report_slacks {label} {
   puts "fix: $label"
@@ -54,7 +30,7 @@ set ::env(EXTRACT_SPEF) $build/5_3_fix.spef
 exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 elapsed "extraction"
 
-# Hold on the extracted parasitics. The estimates of the global routes were no guide here: on the
+# Repair on the extracted parasitics. The estimates of the global routes were no guide here: on the
 # bounded routing pass's layout they put hold at -46.0 ps, and at -75.0 ps after an incremental
 # reroute with no edit, where the extracted layout gives -39.9 ps.
 remove_fillers
@@ -63,35 +39,91 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_fix.spef
 }
 report_slacks "on the extracted layout"
-set before [net_snapshot]
-set masters {}
+set cells_before {}
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# A register clock pin on a net that also drives tree buffers sits on an upper tree net, whose long
+# wire gives it a slow edge: on the third whole run's layout such a port register saw 90.8 ps at TT
+# against 60 ps. Each such pin over the limit at the slow corner gets a clock buffer of its own,
+# placed at the register.
+proc buffer_slow_clock_pins {limit_ps} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set upper 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} { set upper 1 }
+    }
+    if {!$upper} continue
+    set inst [$iterm getInst]
+    set before_ps [arrival $pin]
+    while {[$block findInst clkbuf_fix_$count] ne "NULL"} { incr count }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name clkbuf_fix_$count -net_name clknet_fix_$count
+    # the command may append a number to the names that it is given: the new net is the pin's
+    set new_net [$iterm getNet]
+    set buffer ""
+    foreach other [$new_net getITerms] {
+      if {[$other isOutputSignal]} { set buffer [$other getInst] }
+    }
+    if {$new_net eq $net || $buffer eq ""} {
+      error "fix: no clock buffer was inserted at [get_full_name $pin]"
+    }
+    $new_net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "fix: clock pin %s at %.1f ps on upper tree net %s gets buffer %s (arrival %.1f ps before)" \
+      [get_full_name $pin] $slew [$net getName] [$buffer getName] $before_ps]
+    incr count
+  }
+  return $count
+}
+# Sign-off's limit is 60 ps at TT, and 106.9 ps at SS was 90.8 ps at TT, so 70 ps at SS is about
+# 59.5 ps at TT. A lower bound buffered port registers that met the limit: on the third whole run's
+# layout, a bound of 65 ps at SS took two port registers at 608.8 ps, 56.5 ps after the mean port
+# register against a bound of 62.5 ps, and a buffer's delay would have put them over.
+puts "fix: [buffer_slow_clock_pins [setting FIX_CLOCK_SLEW_PS 70]] register clock pins buffered"
+
+# Slew and capacitance on the extracted parasitics, with the scan enables free as in the routing
+# stage; the long one-load nets of the third whole run (0.383 ns against 0.32 ns) were estimated
+# within the limit on the global routes.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 5]
+# The margin covers the second routing below, which changes every wire a little (the sign-off
+# tool's closing notes give slack within 7 ps after such a reroute on a smaller block).
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
 set_dont_use [get_lib_cells HB*]
 # Only new and resized cells are legalized: every other cell is locked while the placer runs, so
-# that no routed net around them loses its wiring.
+# that the placement, and the timing that was extracted from it, stay as they were.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-puts "fix: [llength $locked] cells locked, [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}] free to move"
+set free [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $cells_before]}]
+puts "fix: [llength $locked] placed cells locked, [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}] others ($free new)"
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement -max_displacement {60 60}
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "fix: [destroy_changed $before] nets unrouted after repair"
 
-# The signal nets at the routing stage's remaining markers lose their wiring too, so that the
-# router takes them afresh instead of repairing the same spots again.
-proc destroy_marked {report} {
+# A leaf clock net at one of the routing stage's markers (no buffer among its loads) loses the tree
+# builder's double-spacing rule, as in the tree stage's flattened branches.
+proc clear_marked_leaf_rules {report} {
   set block [ord::get_db_block]
   set names {}
   set stream [open $report]
@@ -104,46 +136,50 @@ proc destroy_marked {report} {
     }
   }
   close $stream
-  set count 0
   set cleared 0
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet "${name}_net"] }
     if {$net eq "NULL"} {
       error "fix: net $name of the routing stage's markers is not in the database"
     }
-    # A leaf clock net (no buffer among its loads) loses the tree builder's double-spacing rule,
-    # as in the tree stage's flattened branches.
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      set leaf 1
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set leaf 0
-        }
-      }
-      if {$leaf} {
-        $net setNonDefaultRule NULL
-        incr cleared
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
+    if {$leaf} {
+      $net setNonDefaultRule NULL
+      incr cleared
     }
   }
-  puts "fix: $cleared leaf clock nets at markers take the default rule"
-  return $count
+  puts "fix: [llength [lsort -unique $names]] nets at the routing stage's markers, $cleared leaf clock nets among them take the default rule"
 }
-puts "fix: [destroy_marked $reports/5_route_drc.rpt] nets at the routing stage's markers unrouted"
+clear_marked_leaf_rules $reports/5_route_drc.rpt
+
+# every signal net loses its wiring
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "fix: $unrouted signal nets unrouted"
 report_slacks "after repair, new nets without parasitics"
 elapsed "repair"
 
-# guides for the unrouted nets, under the routing stage's layers and derating
+# global and detailed routing as in the routing stage
 set_layer_adjustments
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/5_3_fix_congestion.rpt
+global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/5_3_fix_congestion.rpt
 elapsed "global route"
+estimate_parasitics -global_routing
+report_slacks "on the new global routes"
 
-# the router keeps every wire it is given and routes the rest
 detailed_route -output_drc $reports/5_3_fix_drc.rpt -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -verbose 1
 elapsed "detailed route"
 

@@ -10,8 +10,8 @@ FLOW_ROUTE_THREADS ?= 12
 # by iteration 8 and iteration 9 left the same 30, so the pass ends there and the closing stage and
 # sign-off take what is left.
 FLOW_ROUTE_ITERATIONS ?= 8
-# The closing stage (hold repair on the extracted layout, then the router on the nets it touched)
-# runs between routing and the final stage; a first pass can go without it.
+# The closing stage (clock-pin, slew and hold repair on the extracted layout, then global and
+# detailed routing again) runs between routing and the final stage; a first pass can go without it.
 FLOW_FIX ?= 1
 FLOW_FINAL_INPUT = $(if $(filter 1,$(FLOW_FIX)),5_3_fix,5_route)
 FLOW_CLOCK_PS ?= 1250
@@ -67,10 +67,10 @@ $(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl flow/clock
 $(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/extract.tcl FORCE
+$(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/clock.tcl flow/extract.tcl flow/names.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/6_final: $(FLOW_BUILD)/$(FLOW_FINAL_INPUT).odb $(FLOW_SETUP) flow/final.tcl FORCE
+$(STAMPS)/6_final: $(FLOW_BUILD)/$(FLOW_FINAL_INPUT).odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/6_final_gds: $(FLOW_BUILD)/6_final.odb FORCE
