@@ -504,13 +504,23 @@ The routing stage repairs hold on the global routes before the router, so
 that the buffers are routed with the rest: on the tree with delay buffers
 that took hold on the global routes from -39.6 to -5.6 ps with three buffers
 (run record Routing of the tree with delay buffers). The closing stage after
-routing repairs hold on the extracted layout and routes the nets it touched;
-it has not yet run to its end, since its router ran track assignment over
-every net of the block. It no longer balances branches: on the global
-routes' estimate, which that balancing read, the bounded routing pass's
-layout showed hold at -46.0 ps where extraction gives -39.9 ps, and -75.0 ps
-after an incremental reroute with no edit at all (run record Routing of the
-padded placement).
+routing repairs on the extracted layout and then routes the block again. It
+gives each register clock pin on an upper tree net that sees more than 70 ps
+at SS (about 59.5 ps at TT, against sign-off's 60 ps) a clock buffer of its
+own, repairs slew with a 10% margin and hold with a 10 ps margin, legalizes
+only the new and resized cells, unroutes every signal net, and runs global
+and detailed routing as the routing stage does. An ECO route that kept the
+untouched wires did not serve: the router ran track assignment over every net
+all the same and stopped in its first iteration on a pin without access point
+(DRT-1231). On the third whole run's layout the stage buffered one clock pin,
+put in 29 slew and 122 hold buffers (hold from -9.3 to +10.0 ps on the old
+parasitics), and its router ended with no violation after iteration 7, in 55
+minutes (run record Closing stage: repair on the extracted layout and a
+second routing). The stage no longer balances branches: on the global routes'
+estimate, which that balancing read, the bounded routing pass's layout showed
+hold at -46.0 ps where extraction gives -39.9 ps, and -75.0 ps after an
+incremental reroute with no edit at all (run record Routing of the padded
+placement).
 
 Resets
 ------

@@ -34,6 +34,12 @@ elapsed "extraction"
 # bounded routing pass's layout they put hold at -46.0 ps, and at -75.0 ps after an incremental
 # reroute with no edit, where the extracted layout gives -39.9 ps.
 remove_fillers
+# The placement estimate goes first, so that the resizer can estimate the nets that it makes;
+# the SPEF then replaces it on every extracted net. Without it the resizer warned EST-0027 and
+# took each new net as bare pins: on the third whole run's layout a BUFx2 that slew repair put in
+# front of a 158 um one-load net reached 0.460 ns at its load after the second routing, against
+# 0.32 ns.
+estimate_parasitics -placement
 # one extraction serves both corners (the kit has one rules file), read for each corner
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_fix.spef
@@ -92,14 +98,16 @@ puts "fix: [buffer_slow_clock_pins [setting FIX_CLOCK_SLEW_PS 70]] register cloc
 
 # Slew and capacitance on the extracted parasitics, with the scan enables free as in the routing
 # stage; the long one-load nets of the third whole run (0.383 ns against 0.32 ns) were estimated
-# within the limit on the global routes.
+# within the limit on the global routes. The margins cover the second routing and the placement
+# estimate of the new nets: with 10% margins, 30 pins were over the limit at SS after the second
+# routing, and on one such net the placement estimate gave 259 ps where extraction gave 460 ps.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 unset_dont_use [get_lib_cells HB*]
-# The margin covers the second routing below, which changes every wire a little (the sign-off
-# tool's closing notes give slack within 7 ps after such a reroute on a smaller block).
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+# The margin covers the second routing below, which changes every wire a little: with a margin of
+# 10 ps, two endpoints missed hold at FF by up to 2.5 ps after it.
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 20]
 set_dont_use [get_lib_cells HB*]
 # Only new and resized cells are legalized: every other cell is locked while the placer runs, so
 # that the placement, and the timing that was extracted from it, stay as they were.

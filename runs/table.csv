@@ -28,3 +28,7 @@ signoff-3,final,0.0553,0.0,-0.0482,0,127,36425
 route-8,groute,0.0153,0.0,0.0007,0,,
 route-8,droute-iter8,,,,0,1,36440
 signoff-4,final,0.0398,0.0,-0.0093,0,1,36440
+route-9,fix-extracted,0.0438,0.0,-0.0093,,,
+route-9,fix-groute,-0.0273,-0.0273,-0.0050,0,,
+route-9,fix-droute-iter7,,,,0,0,36456
+signoff-5,final,0.0292,0.0,-0.0025,0,0,36456

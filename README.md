@@ -16,32 +16,34 @@ sign-off record: the eight data banks in one row under the north band, the
 twelve tag and sketch memories on the south edge, and the power grid. It was
 drawn by `scripts/layout_picture.py` from the GDS of that run.
 
-The design is not signed off. The third whole sign-off ran on the padded
-placement, the tree whose flattened clock gates' nets take the default routing
-rule, hold repaired on the global routes, and a routing run that ended on one
-router marker in 53 minutes (runs/route-8.rst, runs/signoff-4.rst). Setup,
-port-register skew, static IR drop, DRC and LVS are met. Open are hold at FF
-(-9.3 ps at 7 endpoints), clock slew at one register clock pin, slew at 52
-data pins at SS, and one routing marker (M4 spacing at data bank 5's read-data pin 255). `signoff/pending` lists every open item
-with its figure. The RTL is frozen at commit `9c53f55`. The testbench figures
-below are from commit `2c8f56e`, whose RTL is that of `9c53f55`; the physical
-figures are from the flow run on that RTL named in each row.
+The design is not signed off. The fourth whole sign-off ran on the layout of
+the closing stage: the third run's layout repaired on its extracted
+parasitics (one clock pin buffered, 29 slew and 122 hold buffers) and routed
+again with no router violation (routing record Closing stage: repair on the
+extracted layout and a second routing; sign-off record Sign-off, fourth whole
+run). Setup,
+port-register skew, clock slew, static IR drop, routing, DRC and LVS are met.
+Open are hold at FF (-2.5 ps at 2 endpoints) and slew at 30 data pins at SS.
+`signoff/pending` lists every open item with its figure. The RTL is frozen at
+commit `9c53f55`. The testbench figures below are from commit `2c8f56e`, whose
+RTL is that of `9c53f55`; the physical figures are from the flow run on that
+RTL named in each row.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +39.8 ps at SS (FF +274 ps, shift mode +4.28 ns) | [third whole sign-off](runs/signoff-4.rst) |
-| Hold at SS and FF, 8 ps uncertainty | no violation | -9.3 ps at FF (7 of 30,281 endpoints); met at SS (+10.1 ps) and TT | [third whole sign-off](runs/signoff-4.rst) |
-| Port registers near the clock's mean arrival | within 62.5 ps at every corner | met at every corner; clock slew 90.8 ps at TT against 60 ps at 1 of 13,271 register clock pins | [third whole sign-off](runs/signoff-4.rst) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +29.2 ps at SS (FF +229 ps, shift mode +4.28 ns) | [fourth whole sign-off](runs/signoff-5.rst) |
+| Hold at SS and FF, 8 ps uncertainty | no violation | -2.5 ps at FF (2 of 30,281 endpoints); met at SS (+5.7 ps) and TT | [fourth whole sign-off](runs/signoff-5.rst) |
+| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 54.0 ps at SS, 30.4 ps at TT, 23.8 ps at FF; clock slew 53.5 ps at TT against 60 ps | [fourth whole sign-off](runs/signoff-5.rst) |
 | Hit throughput | 1,000 lookups per 1,000 cycles | 1,000 | testbench, `test=workload` |
 | Hit latency | at most 7 cycles | 6 | testbench, `test=workload` |
 | Miss throughput | 16 entries over the 400-cycle round trip, about 38 per 1,000 cycles | 36 per 1,000 cycles | testbench, `test=workload` |
 | Workload trace | equal to the trace recorded before restructuring | 5,938 transfers equal | trace comparison |
 | Testbench | every run passes, coverage at least 90%, mutants caught at least 85% | 10 of 10 runs pass, lines 100%, branches 99.6%, 28 of 30 mutants and 20 of 20 control mutants caught | `signoff run --only bench,coverage,mutants` |
-| SLVT share | at most 28% of cells | 137 of 65,675 cells (0.2%) on the final layout | [third whole sign-off](runs/signoff-4.rst) |
-| Starting utilization | 52% | 51.9% at the floorplan, 54.3% on the final layout (fill cells not counted) | [third whole sign-off](runs/signoff-4.rst) |
-| Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.92% on VSS (20.5 mV) | [third whole sign-off](runs/signoff-4.rst) |
-| DRC, LVS, antennas | no error class beyond a stock block's | one router marker after eight iterations (M4 spacing at data bank 5's read-data pin 255); DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [routing with the default rule on flattened gates](runs/route-8.rst), [third whole sign-off](runs/signoff-4.rst) |
-| Cells | about 48,000 | 53,407 after synthesis, 65,675 on the final layout | [third whole sign-off](runs/signoff-4.rst) |
+| SLVT share | at most 28% of cells | 144 of 65,827 cells (0.2%) on the final layout | [fourth whole sign-off](runs/signoff-5.rst) |
+| Starting utilization | 52% | 51.9% at the floorplan, 54.3% on the final layout (fill cells not counted) | [fourth whole sign-off](runs/signoff-5.rst) |
+| Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.93% on VSS (20.5 mV) | [fourth whole sign-off](runs/signoff-5.rst) |
+| DRC, LVS, antennas | no error class beyond a stock block's | routing check clean (no router violation after the closing stage's routing); DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [closing stage](runs/route-9.rst), [fourth whole sign-off](runs/signoff-5.rst) |
+| Cells | about 48,000 | 53,407 after synthesis, 65,827 on the final layout | [fourth whole sign-off](runs/signoff-5.rst) |
 | ECO revision | signed off with the base | not yet built | |
 
 Specification of the embedding cache slice, in `doc/`, derives each figure
@@ -87,7 +89,7 @@ also needs Rumur (Debian package `rumur`) and a C compiler.
 | `make test` | the checks of every change, run by CI (`.ci/run`) |
 | `make bench` | the lock, design and testbench checks of the sign-off |
 | `make model` | the Murphi models and their seeded faults, outside CI |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (hold repair on the extracted layout, then the router on the nets it touched) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (clock-pin, slew and hold repair on the extracted layout, then global and detailed routing again) |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off and the project's own checks |
 
 `make test` runs `signoff run signoff/erc_slice.toml --only
