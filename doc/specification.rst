@@ -507,16 +507,25 @@ that took hold on the global routes from -39.6 to -5.6 ps with three buffers
 routing repairs on the extracted layout and then routes the block again. It
 gives each register clock pin on an upper tree net that sees more than 70 ps
 at SS (about 59.5 ps at TT, against sign-off's 60 ps) a clock buffer of its
-own, repairs slew with a 10% margin and hold with a 10 ps margin, legalizes
-only the new and resized cells, unroutes every signal net, and runs global
-and detailed routing as the routing stage does. An ECO route that kept the
+own. It estimates the placement parasitics before it reads the SPEF, so that
+the resizer can estimate the nets that it makes, and repairs slew with a 30%
+margin, capacitance with 20% and hold with a 20 ps margin. It legalizes only
+the new and resized cells, unroutes every signal net, and runs global and
+detailed routing as the routing stage does. An ECO route that kept the
 untouched wires did not serve: the router ran track assignment over every net
 all the same and stopped in its first iteration on a pin without access point
-(DRT-1231). On the third whole run's layout the stage buffered one clock pin,
-put in 29 slew and 122 hold buffers (hold from -9.3 to +10.0 ps on the old
-parasitics), and its router ended with no violation after iteration 7, in 55
-minutes (run record Closing stage: repair on the extracted layout and a
-second routing). The stage no longer balances branches: on the global routes'
+(DRT-1231). The margins come from the stage's first run on the third whole
+run's layout. It used margins of 10% and 10 ps and read no placement
+estimate, and after its second routing 30 pins missed slew at SS (worst
+0.460 ns behind a ``BUFx2`` that the resizer had sized on bare pins) and two
+endpoints missed hold at FF by up to 2.5 ps (sign-off record Sign-off, fourth
+whole run). With the margins, on the same layout, the stage put in one clock
+buffer, 172 slew buffers and 423 hold buffers, and its router ended on one
+marker after iteration 8 (run record Closing stage: repair on the extracted
+layout and a second routing). Its sign-off met hold and setup at every
+corner (setup +6.8 ps at SS, with a hold delay cell on the worst path) and
+left slew at 4 pins at SS and the one marker (sign-off record, fifth whole
+run). The stage no longer balances branches: on the global routes'
 estimate, which that balancing read, the bounded routing pass's layout showed
 hold at -46.0 ps where extraction gives -39.9 ps, and -75.0 ps after an
 incremental reroute with no edit at all (run record Routing of the padded
@@ -828,8 +837,11 @@ first whole sign-off measured 11.9% on ``VDD`` and 11.6% on ``VSS``, all of
 it beyond 3% at the memories, on the grid that joined each ring to the mesh
 through one M7 strap. On the grid now in the flow the second whole sign-off
 measured 0.80% (5.6 mV) on ``VDD`` and 2.36% (16.5 mV) on ``VSS`` (sign-off
-record, second whole run), and the third 0.80% and 2.92% (20.5 mV) (sign-off
-record, third whole run).
+record, second whole run), the third 0.80% and 2.92% (20.5 mV) (sign-off
+record, third whole run), and the fifth 0.80% and 2.99% (20.9 mV), at the
+root clock buffer ``clkbuf_0_clk_regs`` (sign-off record, fifth whole run).
+The ``VSS`` figure rose with the cells that the routing and closing stages
+add, and stands 0.01 points under the bound.
 
 Vt mix
 ~~~~~~

@@ -144,5 +144,48 @@ Router
    Design area 36456 um^2 54% utilization.
 
 The stage took 61 minutes in all at 12 threads, with a peak of 40.3 GB, and ended with no
-router violation. The whole sign-off of this layout is the sign-off record Fourth whole
-sign-off.
+router violation. The whole sign-off of this layout is the sign-off record Sign-off, fourth whole
+run.
+
+Second run, with margins
+------------------------
+
+The fourth whole sign-off found 30 slew misses at SS and hold -2.5 ps at FF on that layout. The
+stage, with the flow of commit ``c8a317d``, now estimates the placement parasitics before it reads
+the SPEF, and repairs slew with margins of 30% (slew) and 20% (capacitance) and hold with a margin
+of 20 ps. It ran again on the same routed database of the routing stage:
+
+.. code-block:: text
+
+   fix: 1 register clock pins buffered
+   [INFO RSZ-0034] Found 173 slew violations.
+   [INFO RSZ-0039] Resized 43 instances.
+   [INFO RSZ-0038] Inserted 172 buffers in 131 nets.
+   [INFO RSZ-0046] Found 878 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 423 hold buffers.
+   fix: 65632 placed cells locked, 9254 others (877 new)
+   fix: after repair, new nets without parasitics
+   worst slack max 32.5
+   worst slack min 20.0
+   fix: on the new global routes
+   worst slack max -39.2
+   worst slack min -22.6
+
+``EST-0027`` no longer appears. The stage counts 877 more cells than before the repair, against
+596 buffers reported by the resizer; the difference was not looked into. Global routing: no
+overflow, demand 21.12% (1,310,339).
+
+Router, after iterations 0 to 8: 25,170 (13.7 min), 3,619 (17.4 min), 2,461 (9.9 min), 55
+(4.9 min), 9, 8, 8, 1, 1; 48 minutes in all, peak 39.2 GB, wire length 754,999 um, 841,781 vias.
+The stage took 54 minutes. The one marker:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: inst:g_slice\[7\].u_data_slice.u_bank.u_ram net:g_slice\[7\].u_data_slice.bank_read_words\[170\]
+           bbox = (335.5960, 95.0400) - (335.6640, 95.0640) on Layer M4
+
+It is of the same kind as the routing stage's one marker of the third whole run (data bank 5,
+pin 255): M4 spacing at a data bank's left edge, between the bank and the wire to one of its
+read-data pins. The whole sign-off of this layout is the sign-off record Sign-off, fifth whole
+run.

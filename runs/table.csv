@@ -32,3 +32,7 @@ route-9,fix-extracted,0.0438,0.0,-0.0093,,,
 route-9,fix-groute,-0.0273,-0.0273,-0.0050,0,,
 route-9,fix-droute-iter7,,,,0,0,36456
 signoff-5,final,0.0292,0.0,-0.0025,0,0,36456
+route-9b,fix-extracted,0.0438,0.0,-0.0093,,,
+route-9b,fix-groute,-0.0392,-0.0392,-0.0226,0,,
+route-9b,fix-droute-iter8,,,,0,1,36547
+signoff-6,final,0.0068,0.0,0.0088,0,1,36547

@@ -9,21 +9,21 @@ replace. It is implemented flat in ASAP7 for 800 MHz, with 8 data banks
 (`fakeram7_256x256`) and 12 two-port memories (`fakeregfile_128x64`) for
 tags and sketch.
 
-![Layout of erc_slice after the third whole sign-off](runs/layout.png)
+![Layout of erc_slice after the fifth whole sign-off](runs/layout.png)
 
-The picture shows the final layout of the frozen RTL in the third whole
+The picture shows the final layout of the frozen RTL in the fifth whole
 sign-off record: the eight data banks in one row under the north band, the
 twelve tag and sketch memories on the south edge, and the power grid. It was
 drawn by `scripts/layout_picture.py` from the GDS of that run.
 
-The design is not signed off. The fourth whole sign-off ran on the layout of
+The design is not signed off. The fifth whole sign-off ran on the layout of
 the closing stage: the third run's layout repaired on its extracted
-parasitics (one clock pin buffered, 29 slew and 122 hold buffers) and routed
-again with no router violation (routing record Closing stage: repair on the
-extracted layout and a second routing; sign-off record Sign-off, fourth whole
-run). Setup,
-port-register skew, clock slew, static IR drop, routing, DRC and LVS are met.
-Open are hold at FF (-2.5 ps at 2 endpoints) and slew at 30 data pins at SS.
+parasitics (one clock pin buffered, 172 slew and 423 hold buffers at margins
+of 30% and 20 ps) and routed again (routing record Closing stage: repair on
+the extracted layout and a second routing; sign-off record Sign-off, fifth
+whole run). Setup, hold, port-register skew, clock slew, static IR drop, DRC
+and LVS are met. Open are one router marker (M4 spacing at data bank 7's
+read-data pin 170) and slew at 4 pins at SS.
 `signoff/pending` lists every open item with its figure. The RTL is frozen at
 commit `9c53f55`. The testbench figures below are from commit `2c8f56e`, whose
 RTL is that of `9c53f55`; the physical figures are from the flow run on that
@@ -31,19 +31,19 @@ RTL named in each row.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +29.2 ps at SS (FF +229 ps, shift mode +4.28 ns) | [fourth whole sign-off](runs/signoff-5.rst) |
-| Hold at SS and FF, 8 ps uncertainty | no violation | -2.5 ps at FF (2 of 30,281 endpoints); met at SS (+5.7 ps) and TT | [fourth whole sign-off](runs/signoff-5.rst) |
-| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 54.0 ps at SS, 30.4 ps at TT, 23.8 ps at FF; clock slew 53.5 ps at TT against 60 ps | [fourth whole sign-off](runs/signoff-5.rst) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +6.8 ps at SS (TT +183 ps, FF +256 ps, shift mode +4.28 ns) | [fifth whole sign-off](runs/signoff-6.rst) |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +8.8 ps at FF, +14.9 ps at SS, +18.9 ps at TT | [fifth whole sign-off](runs/signoff-6.rst) |
+| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 52.3 ps at SS, 35.9 ps at TT, 29.6 ps at FF; clock slew 54.1 ps at TT against 60 ps | [fifth whole sign-off](runs/signoff-6.rst) |
 | Hit throughput | 1,000 lookups per 1,000 cycles | 1,000 | testbench, `test=workload` |
 | Hit latency | at most 7 cycles | 6 | testbench, `test=workload` |
 | Miss throughput | 16 entries over the 400-cycle round trip, about 38 per 1,000 cycles | 36 per 1,000 cycles | testbench, `test=workload` |
 | Workload trace | equal to the trace recorded before restructuring | 5,938 transfers equal | trace comparison |
 | Testbench | every run passes, coverage at least 90%, mutants caught at least 85% | 10 of 10 runs pass, lines 100%, branches 99.6%, 28 of 30 mutants and 20 of 20 control mutants caught | `signoff run --only bench,coverage,mutants` |
-| SLVT share | at most 28% of cells | 144 of 65,827 cells (0.2%) on the final layout | [fourth whole sign-off](runs/signoff-5.rst) |
-| Starting utilization | 52% | 51.9% at the floorplan, 54.3% on the final layout (fill cells not counted) | [fourth whole sign-off](runs/signoff-5.rst) |
-| Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.93% on VSS (20.5 mV) | [fourth whole sign-off](runs/signoff-5.rst) |
-| DRC, LVS, antennas | no error class beyond a stock block's | routing check clean (no router violation after the closing stage's routing); DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [closing stage](runs/route-9.rst), [fourth whole sign-off](runs/signoff-5.rst) |
-| Cells | about 48,000 | 53,407 after synthesis, 65,827 on the final layout | [fourth whole sign-off](runs/signoff-5.rst) |
+| SLVT share | at most 28% of cells | 145 of 66,552 cells (0.2%) on the final layout | [fifth whole sign-off](runs/signoff-6.rst) |
+| Starting utilization | 52% | 51.9% at the floorplan, 54.5% on the final layout (fill cells not counted) | [fifth whole sign-off](runs/signoff-6.rst) |
+| Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.99% on VSS (20.9 mV) | [fifth whole sign-off](runs/signoff-6.rst) |
+| DRC, LVS, antennas | no error class beyond a stock block's | one router marker after the closing stage's routing (M4 spacing at data bank 7's read-data pin 170); DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [closing stage](runs/route-9.rst), [fifth whole sign-off](runs/signoff-6.rst) |
+| Cells | about 48,000 | 53,407 after synthesis, 66,552 on the final layout | [fifth whole sign-off](runs/signoff-6.rst) |
 | ECO revision | signed off with the base | not yet built | |
 
 Specification of the embedding cache slice, in `doc/`, derives each figure
