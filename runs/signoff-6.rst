@@ -134,3 +134,19 @@ Failure classes left, in order of size:
    than on the layout that the repair read.
 3. Margins close to their bounds: setup +6.8 ps at SS, with a hold delay cell on the worst path,
    and IR drop 2.99% on VSS.
+
+Run with ``--record``
+---------------------
+
+The repeated run (``-j 12 --record``, 33 minutes, the routing check ended at 1,978 s) gave the same
+check results and wrote this layout's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL erc_slice (not signed off): 25 passed; failed: routing, slack; open: electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It started before ``signoff/pending`` was rewritten for this layout, so it read the fourth run's
+rows: ``slack`` failed only on the stale hold row (``nothing fails under the pending row``), and
+``routing`` had no row for its marker. The rows now in ``signoff/pending`` remove the hold row
+and list the marker; no whole run has yet read them.
