@@ -148,5 +148,19 @@ check results and wrote this layout's figures to ``runs/signoff.csv``:
 
 It started before ``signoff/pending`` was rewritten for this layout, so it read the fourth run's
 rows: ``slack`` failed only on the stale hold row (``nothing fails under the pending row``), and
-``routing`` had no row for its marker. The rows now in ``signoff/pending`` remove the hold row
-and list the marker; no whole run has yet read them.
+``routing`` had no row for its marker.
+
+Run with this layout's pending rows
+-----------------------------------
+
+A third run on the same layout (``signoff run signoff/erc_slice.toml --out
+build/signoff/erc_slice -j 4``, commit ``1d645a0``, 47 minutes at four cores beside the CI run)
+read the rows now in ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN erc_slice (not signed off): 27 passed; open: routing, electrical; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
+Every check that fails is on the pending list: the router's one marker (``routing``) and slew at 4
+pins at SS (``electrical``). ``record`` passed against the figures of the ``--record`` run.

@@ -23,7 +23,8 @@ of 30% and 20 ps) and routed again (routing record Closing stage: repair on
 the extracted layout and a second routing; sign-off record Sign-off, fifth
 whole run). Setup, hold, port-register skew, clock slew, static IR drop, DRC
 and LVS are met. Open are one router marker (M4 spacing at data bank 7's
-read-data pin 170) and slew at 4 pins at SS.
+read-data pin 170) and slew at 4 pins at SS; with those two rows pending the
+verdict is SIGNOFF OPEN, 27 checks passed.
 `signoff/pending` lists every open item with its figure. The RTL is frozen at
 commit `9c53f55`. The testbench figures below are from commit `2c8f56e`, whose
 RTL is that of `9c53f55`; the physical figures are from the flow run on that
