@@ -90,7 +90,7 @@ also needs Rumur (Debian package `rumur`) and a C compiler.
 | `make test` | the checks of every change, run by CI (`.ci/run`) |
 | `make bench` | the lock, design and testbench checks of the sign-off |
 | `make model` | the Murphi models and their seeded faults, outside CI |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (clock-pin, slew and hold repair on the extracted layout, then global and detailed routing again) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `eco`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (clock-pin, slew and hold repair on the extracted layout, then global and detailed routing again); `eco` is the timing ECO stage on the closing stage's routed database (slew and hold repair on its extraction, detailed routing again on the database's guides, then threshold-voltage swaps for the slew that the new routing leaves) |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off and the project's own checks |
 
 `make test` runs `signoff run signoff/erc_slice.toml --only
