@@ -531,6 +531,25 @@ hold at -46.0 ps where extraction gives -39.9 ps, and -75.0 ps after an
 incremental reroute with no edit at all (run record Routing of the padded
 placement).
 
+The ECO stage after the closing stage repairs what the closing stage's second
+routing leaves, on the extraction of that routing. It repairs slew and
+capacitance with 10% margins and hold with a 5 ps margin (and a 5 ps setup
+margin, so that no delay cell goes onto a path near its setup limit),
+legalizes only the new cells, gives the changed nets guides by incremental
+global routing, and routes every net again on the guides that the database
+holds, so that every untouched net keeps the topology that was extracted.
+After the router it extracts the new routing and gives the driver of any net
+still over its slew limit the SLVT flavor of its cell, which needs no routing.
+Keeping the untouched wires did not serve: the router stopped on pins without
+access points (DRT-1231) of nets that the edits had not touched, in five
+attempts. Via keep-outs at the memories' pin edges, tried against the bank
+marker, left seven such markers in place of one. On the fifth whole
+sign-off's layout the stage put in 12 slew buffers on 13 nets, its router
+ended with no violation after iteration 7, and no swap was needed (run record
+ECO stage: repair on the extraction of the closing stage's routing). The
+sixth whole sign-off of that layout passed every check, with setup +6.9 ps at
+SS and hold +8.9 ps at FF (sign-off record, sixth whole run).
+
 Resets
 ------
 
@@ -838,10 +857,11 @@ it beyond 3% at the memories, on the grid that joined each ring to the mesh
 through one M7 strap. On the grid now in the flow the second whole sign-off
 measured 0.80% (5.6 mV) on ``VDD`` and 2.36% (16.5 mV) on ``VSS`` (sign-off
 record, second whole run), the third 0.80% and 2.92% (20.5 mV) (sign-off
-record, third whole run), and the fifth 0.80% and 2.99% (20.9 mV), at the
-root clock buffer ``clkbuf_0_clk_regs`` (sign-off record, fifth whole run).
-The ``VSS`` figure rose with the cells that the routing and closing stages
-add, and stands 0.01 points under the bound.
+record, third whole run), the fifth 0.80% and 2.99% (20.9 mV), at the
+root clock buffer ``clkbuf_0_clk_regs`` (sign-off record, fifth whole run),
+and the sixth 0.80% and 2.99% (21.0 mV) at the same buffer (sign-off record,
+sixth whole run). The ``VSS`` figure rose with the cells that the routing and
+closing stages add, and stands 0.01 points under the bound.
 
 Vt mix
 ~~~~~~

@@ -36,3 +36,7 @@ route-9b,fix-extracted,0.0438,0.0,-0.0093,,,
 route-9b,fix-groute,-0.0392,-0.0392,-0.0226,0,,
 route-9b,fix-droute-iter8,,,,0,1,36547
 signoff-6,final,0.0068,0.0,0.0088,0,1,36547
+route-10,eco-extracted,0.0068,0.0,0.0088,,,
+route-10,eco-droute-iter7,,,,,0,36550
+route-10,eco-swap-extracted,0.0069,0.0,0.0089,,0,36550
+signoff-7,final,0.0069,0.0,0.0089,,0,36550

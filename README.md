@@ -9,42 +9,41 @@ replace. It is implemented flat in ASAP7 for 800 MHz, with 8 data banks
 (`fakeram7_256x256`) and 12 two-port memories (`fakeregfile_128x64`) for
 tags and sketch.
 
-![Layout of erc_slice after the fifth whole sign-off](runs/layout.png)
+![Layout of erc_slice after the sixth whole sign-off](runs/layout.png)
 
-The picture shows the final layout of the frozen RTL in the fifth whole
+The picture shows the final layout of the frozen RTL in the sixth whole
 sign-off record: the eight data banks in one row under the north band, the
 twelve tag and sketch memories on the south edge, and the power grid. It was
 drawn by `scripts/layout_picture.py` from the GDS of that run.
 
-The design is not signed off. The fifth whole sign-off ran on the layout of
-the closing stage: the third run's layout repaired on its extracted
-parasitics (one clock pin buffered, 172 slew and 423 hold buffers at margins
-of 30% and 20 ps) and routed again (routing record Closing stage: repair on
-the extracted layout and a second routing; sign-off record Sign-off, fifth
-whole run). Setup, hold, port-register skew, clock slew, static IR drop, DRC
-and LVS are met. Open are one router marker (M4 spacing at data bank 7's
-read-data pin 170) and slew at 4 pins at SS; with those two rows pending the
-verdict is SIGNOFF OPEN, 27 checks passed.
-`signoff/pending` lists every open item with its figure. The RTL is frozen at
+The base revision is signed off: the sixth whole sign-off gives SIGNOFF PASS,
+28 checks passed, with no pending row (sign-off record Sign-off, sixth whole
+run). It ran on the layout of the ECO stage: the closing stage's layout with
+12 slew buffers put in on the extraction of its routing and the block routed
+again on that routing's guides, with no router violation left (routing record
+ECO stage: repair on the extraction of the closing stage's routing). The
+margins nearest their bounds are IR drop on `VSS` (2.99% against 3%) and
+setup at SS (+6.9 ps). The ECO revision is not yet built.
+`signoff/pending` lists every open item with its figure, and is empty. The RTL is frozen at
 commit `9c53f55`. The testbench figures below are from commit `2c8f56e`, whose
 RTL is that of `9c53f55`; the physical figures are from the flow run on that
 RTL named in each row.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +6.8 ps at SS (TT +183 ps, FF +256 ps, shift mode +4.28 ns) | [fifth whole sign-off](runs/signoff-6.rst) |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +8.8 ps at FF, +14.9 ps at SS, +18.9 ps at TT | [fifth whole sign-off](runs/signoff-6.rst) |
-| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 52.3 ps at SS, 35.9 ps at TT, 29.6 ps at FF; clock slew 54.1 ps at TT against 60 ps | [fifth whole sign-off](runs/signoff-6.rst) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +6.9 ps at SS (TT +182 ps, FF +258 ps, shift mode +4.28 ns) | [sixth whole sign-off](runs/signoff-7.rst) |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +8.9 ps at FF, +16.7 ps at SS, +18.7 ps at TT | [sixth whole sign-off](runs/signoff-7.rst) |
+| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 53.5 ps at SS, 36.9 ps at TT, 30.1 ps at FF; clock slew 52.8 ps at TT against 60 ps | [sixth whole sign-off](runs/signoff-7.rst) |
 | Hit throughput | 1,000 lookups per 1,000 cycles | 1,000 | testbench, `test=workload` |
 | Hit latency | at most 7 cycles | 6 | testbench, `test=workload` |
 | Miss throughput | 16 entries over the 400-cycle round trip, about 38 per 1,000 cycles | 36 per 1,000 cycles | testbench, `test=workload` |
 | Workload trace | equal to the trace recorded before restructuring | 5,938 transfers equal | trace comparison |
 | Testbench | every run passes, coverage at least 90%, mutants caught at least 85% | 10 of 10 runs pass, lines 100%, branches 99.6%, 28 of 30 mutants and 20 of 20 control mutants caught | `signoff run --only bench,coverage,mutants` |
-| SLVT share | at most 28% of cells | 145 of 66,552 cells (0.2%) on the final layout | [fifth whole sign-off](runs/signoff-6.rst) |
-| Starting utilization | 52% | 51.9% at the floorplan, 54.5% on the final layout (fill cells not counted) | [fifth whole sign-off](runs/signoff-6.rst) |
-| Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.99% on VSS (20.9 mV) | [fifth whole sign-off](runs/signoff-6.rst) |
-| DRC, LVS, antennas | no error class beyond a stock block's | one router marker after the closing stage's routing (M4 spacing at data bank 7's read-data pin 170); DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [closing stage](runs/route-9.rst), [fifth whole sign-off](runs/signoff-6.rst) |
-| Cells | about 48,000 | 53,407 after synthesis, 66,552 on the final layout | [fifth whole sign-off](runs/signoff-6.rst) |
+| SLVT share | at most 28% of cells | 145 of 66,564 cells (0.2%) on the final layout | [sixth whole sign-off](runs/signoff-7.rst) |
+| Starting utilization | 52% | 51.9% at the floorplan, 54.5% on the final layout (fill cells not counted) | [sixth whole sign-off](runs/signoff-7.rst) |
+| Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.99% on VSS (21.0 mV) | [sixth whole sign-off](runs/signoff-7.rst) |
+| DRC, LVS, antennas | no error class beyond a stock block's | router: no violation after the ECO stage's routing; DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [ECO stage](runs/route-10.rst), [sixth whole sign-off](runs/signoff-7.rst) |
+| Cells | about 48,000 | 53,407 after synthesis, 66,564 on the final layout | [sixth whole sign-off](runs/signoff-7.rst) |
 | ECO revision | signed off with the base | not yet built | |
 
 Specification of the embedding cache slice, in `doc/`, derives each figure
