@@ -1189,6 +1189,10 @@ at 65,535. They catch 28 of 30 mutants, against a bar of 85%, and 20 of 20
 control mutants. Earlier runs of the check, recorded with the testbench
 commits, caught 25 to 28 of 30. The two survivors are a memory enable held on
 under ``scan_en``, which no run checks, and an owed-count write address bit.
+The sixth whole sign-off, at commit ``add5990`` with the same RTL and
+testbench, caught 29 of 30: the check set the ``scan_en`` mutant aside, and
+the owed-count write address bit survived again (sign-off record, sixth whole
+run).
 
 .. list-table:: Figures of the testbench at commit ``2c8f56e``
    :header-rows: 1

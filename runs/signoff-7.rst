@@ -38,7 +38,9 @@ Checks
        corners, placement, grid, power, mutants, rtl, ir, drc, lvs, macros, clocks,
        constrained, exceptions, sdc, goals, slack, electrical, routing
      - pass (bench 14 of 14; gatesim 20 of 20; coverage: lines 100%, branches 99.6%; mutants
-       96.7%, control mutants 100%). DRC ran on 148 of the die's 738 windows.
+       29 of 30 caught, one other proved equivalent, one set aside (``rtl/erc_data_ram.sv:14``,
+       ``!scan_en`` stuck at 1), survivor 23 (owed-count write address bit) as listed before;
+       control mutants 20 of 20). DRC ran on 148 of the die's 738 windows.
    * - routing
      - pass: 0 violations, 0 shorts, 0 of 69,289 signal nets open, 0 nets above M7
    * - electrical

@@ -25,7 +25,7 @@ ECO stage: repair on the extraction of the closing stage's routing). The
 margins nearest their bounds are IR drop on `VSS` (2.99% against 3%) and
 setup at SS (+6.9 ps). The ECO revision is not yet built.
 `signoff/pending` lists every open item with its figure, and is empty. The RTL is frozen at
-commit `9c53f55`. The testbench figures below are from commit `2c8f56e`, whose
+commit `9c53f55`. The throughput, latency and trace figures below are from commit `2c8f56e`, whose
 RTL is that of `9c53f55`; the physical figures are from the flow run on that
 RTL named in each row.
 
@@ -38,7 +38,7 @@ RTL named in each row.
 | Hit latency | at most 7 cycles | 6 | testbench, `test=workload` |
 | Miss throughput | 16 entries over the 400-cycle round trip, about 38 per 1,000 cycles | 36 per 1,000 cycles | testbench, `test=workload` |
 | Workload trace | equal to the trace recorded before restructuring | 5,938 transfers equal | trace comparison |
-| Testbench | every run passes, coverage at least 90%, mutants caught at least 85% | 10 of 10 runs pass, lines 100%, branches 99.6%, 28 of 30 mutants and 20 of 20 control mutants caught | `signoff run --only bench,coverage,mutants` |
+| Testbench | every run passes, coverage at least 90%, mutants caught at least 85% | 10 of 10 runs pass, lines 100%, branches 99.6%, 29 of 30 mutants (one other proved equivalent, one set aside) and 20 of 20 control mutants caught | [sixth whole sign-off](runs/signoff-7.rst) |
 | SLVT share | at most 28% of cells | 145 of 66,564 cells (0.2%) on the final layout | [sixth whole sign-off](runs/signoff-7.rst) |
 | Starting utilization | 52% | 51.9% at the floorplan, 54.5% on the final layout (fill cells not counted) | [sixth whole sign-off](runs/signoff-7.rst) |
 | Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.99% on VSS (21.0 mV) | [sixth whole sign-off](runs/signoff-7.rst) |
