@@ -93,3 +93,9 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
+
+# outline fixed at rtl freeze: 400.032 x 173.880 um, 52% starting utilization at 2.3:1
+[[goal]]
+figure = "die_area_um2"
+min = 69500
+max = 69600
