@@ -25,8 +25,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Every macro gets a ring on M5 and M6 inside its halo, and M5 straps over it that reach its M4 pins.
 # The ring meets the core grid at the M7 straps that cross it, so the M7 pitch stays under the
 # width of the smallest ring less one strap.
+# The rows stop at the macros' halo, so under the banks the last row's VSS rail lies on the halo's
+# edge. With the grid's halo equal to the rows' halo, the core straps stopped one rail short and
+# that rail got no via along the whole bank row. The grid's halo is one row shorter above and below.
+set row_site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {[$row_site getHeight] / double([$block getDbUnitsPerMicron])}]
+set grid_halo_y [expr {$macro_halo - $row_height}]
 foreach master [list $data_ram $pair_ram] {
-  define_pdn_grid -name $master -macro -cells $master -halo {2.16 2.16 2.16 2.16}
+  define_pdn_grid -name $master -macro -cells $master -halo [list $macro_halo $grid_halo_y $macro_halo $grid_halo_y]
   add_pdn_ring -grid $master -layers {M5 M6} -widths {0.504 0.544} -spacings {0.32 0.32} -core_offsets {0.24 0.24}
   add_pdn_stripe -grid $master -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5 -extend_to_core_ring
   add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0 -extend_to_core_ring
