@@ -511,7 +511,7 @@ own. It estimates the placement parasitics before it reads the SPEF, so that
 the resizer can estimate the nets that it makes, and repairs slew with a 30%
 margin, capacitance with 20% and hold with a 20 ps margin. It legalizes only
 the new and resized cells, unroutes every signal net, and runs global and
-detailed routing as the routing stage does. An ECO route that kept the
+detailed routing as the routing stage does. A repair route that kept the
 untouched wires did not serve: the router ran track assignment over every net
 all the same and stopped in its first iteration on a pin without access point
 (DRT-1231). The margins come from the stage's first run on the third whole
@@ -531,7 +531,7 @@ hold at -46.0 ps where extraction gives -39.9 ps, and -75.0 ps after an
 incremental reroute with no edit at all (run record Routing of the padded
 placement).
 
-The ECO stage after the closing stage repairs what the closing stage's second
+The post-route repair stage (``make repair``) after the closing stage repairs what the closing stage's second
 routing leaves, on the extraction of that routing. It repairs slew and
 capacitance with 10% margins and hold with a 5 ps margin (and a 5 ps setup
 margin, so that no delay cell goes onto a path near its setup limit),
@@ -546,7 +546,7 @@ attempts. Via keep-outs at the memories' pin edges, tried against the bank
 marker, left seven such markers in place of one. On the fifth whole
 sign-off's layout the stage put in 12 slew buffers on 13 nets, its router
 ended with no violation after iteration 7, and no swap was needed (run record
-ECO stage: repair on the extraction of the closing stage's routing). The
+Post-route repair stage: repair on the extraction of the closing stage's routing). The
 sixth whole sign-off of that layout passed every check, with setup +6.9 ps at
 SS and hold +8.9 ps at FF (sign-off record, sixth whole run).
 

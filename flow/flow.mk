@@ -10,27 +10,28 @@ FLOW_ROUTE_THREADS ?= 12
 # by iteration 8 and iteration 9 left the same 30, so the pass ends there and the closing stage and
 # sign-off take what is left.
 FLOW_ROUTE_ITERATIONS ?= 8
-# The ECO stage's router goes two iterations further: both routings of the closing stage ended on
-# one marker that iterations 7 and 8 left as it was, and such late iterations take under a minute.
-FLOW_ECO_ROUTE_ITERATIONS ?= 10
+# The post-route repair stage's router goes two iterations further: both routings of the closing
+# stage ended on one marker that iterations 7 and 8 left as it was, and such late iterations take
+# under a minute.
+FLOW_REPAIR_ROUTE_ITERATIONS ?= 10
 # The closing stage (clock-pin, slew and hold repair on the extracted layout, then global and
 # detailed routing again) runs between routing and the final stage; a first pass can go without it.
 FLOW_FIX ?= 1
-# The ECO stage repairs what the closing stage's second routing left, on the extraction of that
-# routing, and routes only the nets that it changes.
-FLOW_ECO ?= 1
-FLOW_FINAL_INPUT = $(if $(filter 1,$(FLOW_FIX)),$(if $(filter 1,$(FLOW_ECO)),5_4_eco,5_3_fix),5_route)
+# The post-route repair stage repairs what the closing stage's second routing left, on the
+# extraction of that routing, and routes only the nets that it changes.
+FLOW_REPAIR ?= 1
+FLOW_FINAL_INPUT = $(if $(filter 1,$(FLOW_FIX)),$(if $(filter 1,$(FLOW_REPAIR)),5_4_repair,5_3_fix),5_route)
 FLOW_CLOCK_PS ?= 1250
 FLOW_QUICK ?= 0
 FLOW_TIMING_DRIVEN ?= 1
 
-export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_ECO_ROUTE_ITERATIONS FLOW_FINAL_INPUT FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
+export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_REPAIR_ROUTE_ITERATIONS FLOW_FINAL_INPUT FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
 
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_SETUP = flow/setup.tcl constraints/func.sdc
 OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route fix eco final gds flow-clean
+.PHONY: synth floorplan place cts route fix repair final gds flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -38,7 +39,7 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 fix: $(FLOW_BUILD)/5_3_fix.odb
-eco: $(FLOW_BUILD)/5_4_eco.odb
+repair: $(FLOW_BUILD)/5_4_repair.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -49,7 +50,7 @@ STAMPS = $(FLOW_BUILD)/stamps
 # settings of one stage only (not a target-specific variable, which its prerequisites would inherit)
 STAGE_SETTINGS_5_route = :route $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS)
 STAGE_SETTINGS_5_3_fix = :route $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS)
-STAGE_SETTINGS_5_4_eco = :route $(FLOW_ROUTE_THREADS) $(FLOW_ECO_ROUTE_ITERATIONS)
+STAGE_SETTINGS_5_4_repair = :route $(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_ROUTE_ITERATIONS)
 STAGE_SETTINGS_6_final = :from $(FLOW_FINAL_INPUT)
 
 define stamp
@@ -78,7 +79,7 @@ $(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
 $(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/clock.tcl flow/extract.tcl flow/names.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/5_4_eco: $(FLOW_BUILD)/5_3_fix.odb $(FLOW_SETUP) flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_swap.tcl flow/extract.tcl flow/names.tcl FORCE
+$(STAMPS)/5_4_repair: $(FLOW_BUILD)/5_3_fix.odb $(FLOW_SETUP) flow/repair.tcl flow/repair_route.tcl flow/repair_route.sh flow/repair_swap.tcl flow/extract.tcl flow/names.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/6_final: $(FLOW_BUILD)/$(FLOW_FINAL_INPUT).odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE
@@ -108,12 +109,12 @@ $(FLOW_BUILD)/5_3_fix.odb: $(STAMPS)/5_3_fix
 	FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
 	  -log $(FLOW_LOGS)/5_3_fix.log flow/fix.tcl
 
-# edits in one session, detailed routing in sessions of their own (flow/eco_route.sh), then the
+# edits in one session, detailed routing in sessions of their own (flow/repair_route.sh), then the
 # threshold-voltage swaps on the new routing's extraction
-$(FLOW_BUILD)/5_4_eco.odb: $(STAMPS)/5_4_eco
-	$(OPENROAD) -log $(FLOW_LOGS)/5_4_eco.log flow/eco.tcl
-	sh flow/eco_route.sh $(FLOW_BUILD) $(FLOW_ROUTE_THREADS)
-	$(OPENROAD) -log $(FLOW_LOGS)/5_4_eco_swap.log flow/eco_swap.tcl
+$(FLOW_BUILD)/5_4_repair.odb: $(STAMPS)/5_4_repair
+	$(OPENROAD) -log $(FLOW_LOGS)/5_4_repair.log flow/repair.tcl
+	sh flow/repair_route.sh $(FLOW_BUILD) $(FLOW_ROUTE_THREADS)
+	$(OPENROAD) -log $(FLOW_LOGS)/5_4_repair_swap.log flow/repair_swap.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/final.tcl

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_stage 5_3_fix
 source flow/names.tcl
-puts "eco: [rename_nets_apart] nets renamed apart from their instances"
+puts "repair: [rename_nets_apart] nets renamed apart from their instances"
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -9,20 +9,20 @@ set_dont_use $dont_use_cells
 set reports $build/reports
 proc setting {name default} { expr {[info exists ::env($name)] ? $::env($name) : $default} }
 
-# ECO stage on the closing stage's routed database, for what its second routing left: slew and
-# hold are repaired on the extraction of that routing, and the design is routed again on the
-# guides that the database holds, so that every net that the edits do not change keeps the
-# topology that was extracted. Detailed routing runs in sessions of its own (flow/eco_route.sh),
+# Post-route repair on the closing stage's routed database, for what its second routing left:
+# slew and hold are repaired on the extraction of that routing, and the design is routed again on
+# the guides that the database holds, so that every net that the edits do not change keeps the
+# topology that was extracted. Detailed routing runs in sessions of its own (flow/repair_route.sh),
 # so that this session's memory is free while it runs; slew that the new routing leaves is then
-# mended by threshold-voltage swaps on its extraction (flow/eco_swap.tcl), which need no routing.
+# mended by threshold-voltage swaps on its extraction (flow/repair_swap.tcl), which need no routing.
 #
-# An ECO route that kept the untouched wires did not serve: the router stopped four times with
+# A repair route that kept the untouched wires did not serve: the router stopped four times with
 # DRT-1231 (a pin without access point) on flop pins of nets that the edits had not touched, in
 # its first three iterations and with 346 to 880 violations, with fresh guides for every net and
-# with the database's own guides alike (routing record ECO stage).
+# with the database's own guides alike (routing record Post-route repair stage).
 
 proc report_slacks {label} {
-  puts "eco: $label"
+  puts "repair: $label"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
@@ -46,14 +46,14 @@ proc net_snapshot {} {
 # Extraction runs in a session of its own, because it drops the router's patches from the
 # database that it reads.
 set ::env(EXTRACT_DB) $build/5_3_fix.odb
-set ::env(EXTRACT_SPEF) $build/5_4_eco.spef
+set ::env(EXTRACT_SPEF) $build/5_4_repair.spef
 exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 elapsed "extraction"
 
 remove_fillers
 # Incremental global routing from the guides that the database holds: only the nets that the edits
 # change get new guides, and every other net keeps the guides that its wires were routed on. With
-# fresh guides for every net, the router (flow/eco_route.tcl) stopped four times with DRT-1231 (a
+# fresh guides for every net, the router (flow/repair_route.tcl) stopped four times with DRT-1231 (a
 # pin without access point) on nets that the edits had not touched, after 630 to 880 violations in
 # its first iterations.
 set_layer_adjustments
@@ -62,7 +62,7 @@ global_route -start_incremental
 # extracted net. One extraction serves both corners (the kit has one rules file).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_4_eco.spef
+  read_spef -corner $corner $build/5_4_repair.spef
 }
 report_slacks "on the extracted layout"
 report_check_types -max_slew -max_capacitance -violators -corner slow
@@ -78,14 +78,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 # routing of the new nets; the other nets are routed again on their own guides, and the swaps after
 # routing take what that leaves.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin [setting ECO_SLEW_MARGIN 10] -cap_margin [setting ECO_CAP_MARGIN 10]
+repair_design -slew_margin [setting REPAIR_SLEW_MARGIN 10] -cap_margin [setting REPAIR_CAP_MARGIN 10]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_slacks "after slew repair"
 # Hold, for what the slew repair moved; the setup margin keeps delay cells off the paths that are
 # near their setup limit (on the fifth whole sign-off's layout the worst setup path at SS, +6.8 ps,
 # carried a hold delay cell of the closing stage).
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 5] -setup_margin [setting ECO_SETUP_MARGIN 5]
+repair_timing -hold -hold_margin [setting REPAIR_HOLD_MARGIN 5] -setup_margin [setting REPAIR_SETUP_MARGIN 5]
 set_dont_use [get_lib_cells HB*]
 
 # Only new and resized cells are legalized; every other cell is locked while the placer runs.
@@ -98,7 +98,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend locked $inst
 }
 set count [llength [[ord::get_db_block] getInsts]]
-puts "eco: [llength $locked] placed cells locked, [expr {$count - [llength $locked]}] others ([expr {$count - [dict size $cells_before]}] new)"
+puts "repair: [llength $locked] placed cells locked, [expr {$count - [llength $locked]}] others ([expr {$count - [dict size $cells_before]}] new)"
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement -max_displacement {60 60}
 set_placement_padding -global -left 0 -right 0
@@ -113,7 +113,7 @@ set changed 0
 dict for {name pins} [net_snapshot] {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} { incr changed }
 }
-puts "eco: $changed nets changed"
+puts "repair: $changed nets changed"
 
 # every signal net loses its wires and is routed again on its guides
 set unrouted 0
@@ -125,9 +125,9 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "eco: $unrouted signal nets unrouted"
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion_incremental.rpt
+puts "repair: $unrouted signal nets unrouted"
+global_route -end_incremental -congestion_report_file $reports/5_4_repair_congestion_incremental.rpt
 report_slacks "after repair, new nets without parasitics"
 elapsed "repair"
 
-write_db $build/5_4_eco_grt.odb
+write_db $build/5_4_repair_grt.odb

@@ -1,8 +1,13 @@
-ECO stage: repair on the extraction of the closing stage's routing
-===================================================================
+Post-route repair stage: repair on the extraction of the closing stage's routing
+================================================================================
 
 Run
 ---
+
+The stage was named the ECO stage at commit ``add5990`` and is now the post-route repair stage
+(``make repair``, ``flow/repair.tcl``, ``flow/repair_route.tcl``, ``flow/repair_route.sh``,
+``flow/repair_swap.tcl``, database ``5_4_repair``), so that ECO names only the functional change.
+The log lines below keep the stage's old prefix.
 
 ``make eco`` with the flow of commit ``add5990`` (``flow/eco.tcl``, ``flow/eco_route.tcl``,
 ``flow/eco_route.sh``, ``flow/eco_swap.tcl``), on the closing stage's routed database of the
@@ -72,8 +77,8 @@ Repair
 Earlier attempts in this record
 -------------------------------
 
-ECO routing that kept the untouched wires, fresh guides for every net
-  The first version of the stage ran global routing afresh for every net, unrouted only the
+Repair routing that kept the untouched wires, fresh guides for every net
+                                                                        
   changed nets (15 of the 26 had wires) and the marker's net, and let the router keep every other
   wire. The router stopped with ``DRT-1231`` (a pin without access point) four times in a row,
   each time on a flop pin of a net that the edits had not touched. The script then unrouted that
@@ -93,8 +98,8 @@ ECO routing that kept the untouched wires, fresh guides for every net
   not next to any of the 12 new cells (the nearest is about 5 um away); the fourth was not looked
   at. The fifth attempt was stopped.
 
-ECO routing that kept the untouched wires, the database's guides
-  With incremental global routing from the database's guides, so that every untouched wire lay in
+Repair routing that kept the untouched wires, the database's guides
+                                                                   
   its own guides, the router stopped in iteration 0 on the first attempt's pin again
   (``word[37]/SE``), and the run was stopped.
 

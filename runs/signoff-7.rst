@@ -1,21 +1,21 @@
 Sign-off, sixth whole run
 =========================
 
-The whole sign-off of the layout of the ECO stage (routing record ECO stage: repair on the
-extraction of the closing stage's routing): the layout of the fifth whole sign-off with 12 slew
+The whole sign-off of the layout of the post-route repair stage (routing record Post-route repair
+stage: repair on the extraction of the closing stage's routing): the layout of the fifth whole sign-off with 12 slew
 buffers put in on the extraction of its routing, and the block routed again on that routing's
 guides (router: no violation after iteration 7; no threshold-voltage swap needed). The flow is
 that of commit ``add5990``. Commands, from the repository's root:
 
 .. code-block:: text
 
-   make eco
+   make eco            # now make repair
    make final gds views
    signoff run signoff/erc_slice.toml --out build/signoff/erc_slice -j 10 --record
    bash scripts/own_checks.sh
 
-These are the steps of ``make signoff`` (final stage, GDS and views from the ECO stage's
-database, the sign-off and the project's own checks), with the sign-off run given ``-j 10`` and
+These are the steps of ``make signoff`` (final stage, GDS and views from the post-route
+repair stage's database, the sign-off and the project's own checks), with the sign-off run given ``-j 10`` and
 ``--record``, so that it also writes this layout's figures to ``runs/signoff.csv``.
 ``signoff/pending`` was emptied before the run, since both of its rows were expected to pass on
 this layout. The sign-off took 31 minutes (the routing check ended at 1,809 s), beside the CI run
@@ -67,7 +67,7 @@ Timing, worst path of each mode and corner (the check items; paths in ``timing/M
    outputs: setup +0.0775 ns at SS (miss_id[3]), hold +0.0428 ns at FF (resp_data[188])
 
 The worst setup path at SS is the one of the fifth whole run, with the closing stage's
-``HB4xp67`` delay cell ``hold12610`` on it; the ECO stage's hold repair, with a setup margin of
+``HB4xp67`` delay cell ``hold12610`` on it; the post-route repair stage's hold repair, with a setup margin of
 5 ps, added no delay cell.
 
 Clocks, electrical and power:
@@ -106,7 +106,7 @@ and taps, 25,715 um2 of macros, 67,097 um2 of core; fill cells not counted), the
 Against the fifth whole run
 ---------------------------
 
-The ECO stage took the router's one marker to none and slew at SS from 4 pins (worst 0.4105 ns)
+The post-route repair stage took the router's one marker to none and slew at SS from 4 pins (worst 0.4105 ns)
 to none (worst 0.2744 ns); setup (+6.8 to +6.9 ps at SS), hold (+8.8 to +8.9 ps at FF), clocks,
 IR drop, DRC and LVS stayed within their bounds, and 12 cells were added. No check fails, and
 ``signoff/pending`` has no row.

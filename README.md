@@ -18,10 +18,10 @@ drawn by `scripts/layout_picture.py` from the GDS of that run.
 
 The base revision is signed off: the sixth whole sign-off gives SIGNOFF PASS,
 28 checks passed, with no pending row (sign-off record Sign-off, sixth whole
-run). It ran on the layout of the ECO stage: the closing stage's layout with
+run). It ran on the layout of the post-route repair stage: the closing stage's layout with
 12 slew buffers put in on the extraction of its routing and the block routed
 again on that routing's guides, with no router violation left (routing record
-ECO stage: repair on the extraction of the closing stage's routing). The
+Post-route repair stage: repair on the extraction of the closing stage's routing). The
 margins nearest their bounds are IR drop on `VSS` (2.99% against 3%) and
 setup at SS (+6.9 ps). The ECO revision is not yet built.
 `signoff/pending` lists every open item with its figure, and is empty. The RTL is frozen at
@@ -42,7 +42,7 @@ RTL named in each row.
 | SLVT share | at most 28% of cells | 145 of 66,564 cells (0.2%) on the final layout | [sixth whole sign-off](runs/signoff-7.rst) |
 | Starting utilization | 52% | 51.9% at the floorplan, 54.5% on the final layout (fill cells not counted) | [sixth whole sign-off](runs/signoff-7.rst) |
 | Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.99% on VSS (21.0 mV) | [sixth whole sign-off](runs/signoff-7.rst) |
-| DRC, LVS, antennas | no error class beyond a stock block's | router: no violation after the ECO stage's routing; DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [ECO stage](runs/route-10.rst), [sixth whole sign-off](runs/signoff-7.rst) |
+| DRC, LVS, antennas | no error class beyond a stock block's | router: no violation after the post-route repair stage's routing; DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [post-route repair stage](runs/route-10.rst), [sixth whole sign-off](runs/signoff-7.rst) |
 | Cells | about 48,000 | 53,407 after synthesis, 66,564 on the final layout | [sixth whole sign-off](runs/signoff-7.rst) |
 | ECO revision | signed off with the base | not yet built | |
 
@@ -89,7 +89,7 @@ also needs Rumur (Debian package `rumur`) and a C compiler.
 | `make test` | the checks of every change, run by CI (`.ci/run`) |
 | `make bench` | the lock, design and testbench checks of the sign-off |
 | `make model` | the Murphi models and their seeded faults, outside CI |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `eco`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (clock-pin, slew and hold repair on the extracted layout, then global and detailed routing again); `eco` is the timing ECO stage on the closing stage's routed database (slew and hold repair on its extraction, detailed routing again on the database's guides, then threshold-voltage swaps for the slew that the new routing leaves) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `repair`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (clock-pin, slew and hold repair on the extracted layout, then global and detailed routing again); `repair` is the post-route repair stage on the closing stage's routed database (slew and hold repair on its extraction, detailed routing again on the database's guides, then threshold-voltage swaps for the slew that the new routing leaves) |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off and the project's own checks |
 
 `make test` runs `signoff run signoff/erc_slice.toml --only
