@@ -2,10 +2,10 @@ source flow/setup.tcl
 read_db $build/5_4_repair_grt.odb
 set reports $build/reports
 
-# Detailed routing of the post-route repair stage (flow/repair.tcl), run by flow/repair_route.sh, on the guides that
-# the database holds. Should the router stop with DRT-1231 (a pin without access point), the
-# script adds the pin to REPAIR_PINS_FILE and runs this session again, and the nets of the pins named
-# there lose any wires before routing.
+# Detailed routing of the post-route repair stage (flow/repair.tcl), run by flow/repair_route.sh,
+# on the guides that the database holds. Should the router stop with DRT-1231 (a pin without
+# access point), the script adds the pin to REPAIR_PINS_FILE and runs this session again, and the
+# nets of the pins named there lose any wires before routing.
 set block [ord::get_db_block]
 set pins {}
 if {[file exists $::env(REPAIR_PINS_FILE)]} {
