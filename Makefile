@@ -6,6 +6,7 @@ THREADS ?= 8
 export THREADS
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: help test bench model signoff signoff-run own-checks
 
