@@ -1157,8 +1157,9 @@ Testbench runs
        the count (DR-14), halving between two sets, counter saturation, a
        pending victim, random same-set bursts, counted victims in each row
        after an admission and a refusal, a sweep of the pseudo-LRU
-       replacement over every set, and a sweep of the owed halvings over
-       every sketch word.
+       replacement over every set, a sweep of the owed halvings over
+       every sketch word, and halvings owed by one word of every row across
+       a core reset.
    * - ``test=fills``
      - Fills with free, unsent and out-of-range IDs, a fill at the edge of
        its own miss request, a fill with the ID that a lookup at the same
@@ -1193,6 +1194,23 @@ The sixth whole sign-off, at commit ``add5990`` with the same RTL and
 testbench, caught 29 of 30: the check set the ``scan_en`` mutant aside, and
 the owed-count write address bit survived again (sign-off record, sixth whole
 run).
+
+The owed-count survivor inverts the row bit of the reset write of one owed
+count (row 3, word 43), so that this count keeps its value through a core
+reset. The ``test=hazards`` run therefore leaves two halvings owed by word 43
+of every row when ``rst_n`` falls, and decides admissions on that word before
+and after the reset. Before the reset a candidate at 2 is admitted only over
+a victim whose counter there was halved from 4 to 1, so halvings raised in
+another row fail the run, as a copy of the sketch with that fault showed. No
+run can catch the survivor itself. The clearing pass writes every counter of
+the word to zero, a zero counter reads as zero whatever halvings it owes, and
+the first lookup that reads the word writes it back with its owed count
+cleared, so the stale count never reaches a port. With this case,
+``signoff run signoff/erc_slice.toml --only lock,design,bench,coverage,mutants``
+passes all ten runs, covers 664 of 664 lines and 266 of 267 branches, and
+catches 29 of 30 mutants and 20 of 20 control mutants. One mutant is proved
+equivalent, the ``scan_en`` mutant is set aside, and the reset write of the
+owed count survives.
 
 .. list-table:: Figures of the testbench at commit ``2c8f56e``
    :header-rows: 1

@@ -2376,6 +2376,174 @@ module erc_slice_tb;
     owed_pass(probe_row, probe_word, second_key);
   endtask
 
+  // owed halvings across a core reset
+
+  function automatic bit writes_word(bit [31:0] key, int word);
+    for (int r = 0; r < ROWS; r++)
+      if (word_of(r, key) == word)
+        return 1;
+    return 0;
+  endfunction
+
+  // a key in the upper half of the sets that shares the victim's counter in row and no other counter of avoid
+  function automatic bit reset_helper(bit [31:0] victim, int row, bit [31:0] avoid [$], output bit [31:0] helper);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      bit good;
+      tools.want_none();
+      tools.want_set_bits(7, 1, 8'h80);
+      tools.want_index_bits(row, 0, 11, model.index_of(row, victim));
+      good = tools.solve_key(helper);
+      for (int i = 0; good && i < avoid.size(); i++)
+        for (int r = 0; r < ROWS; r++)
+          if (r != row && model.index_of(r, helper) == model.index_of(r, avoid[i]))
+            good = 0;
+      if (good)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // each candidate is refused at a tie of 1, admitted at 2 and then hits
+  task automatic owed_reset_decisions(bit [31:0] candidates [$], string name);
+    int first;
+    int wrong;
+    wrong = 0;
+    first = lookups_issued;
+    look(candidates);
+    drain(8);
+    foreach (candidates[i])
+      if (log_outcome[first + i] != OUTCOME_MISS || log_admitted[first + i])
+        wrong++;
+    first = lookups_issued;
+    look(candidates);
+    drain(8);
+    foreach (candidates[i])
+      if (log_outcome[first + i] != OUTCOME_MISS || !log_admitted[first + i])
+        wrong++;
+    first = lookups_issued;
+    look(candidates);
+    drain(8);
+    foreach (candidates[i])
+      if (log_outcome[first + i] != OUTCOME_HIT)
+        wrong++;
+    expect_scenario(wrong == 0, {name, ": candidates refused at 1 and admitted at 2"});
+    check_statistics();
+  endtask
+
+  // victim V[r] holds the only counted counter of the given word in row r, and is its set's next victim. Two
+  // halvings leave that word owing them in every row, and no lookup writes it again before rst_n falls. Before
+  // the reset, a candidate at 2 beats V[r] only if its counter there (4) was halved to 1 while its other
+  // counters (12) went to 3. After the clearing pass the same keys count from zero, and a candidate at 2 beats
+  // V[r] only if no owed halving outlived the reset.
+  task automatic owed_reset_case(int word);
+    bit [31:0] avoid [$];
+    bit [31:0] victims [$];
+    bit [31:0] lines [$];
+    bit [31:0] candidates [$];
+    bit [31:0] helpers [ROWS][ROWS];
+    bit [31:0] halving_key;
+    bit [7:0] sets [ROWS];
+    int first;
+    int halvings;
+    int wrong;
+    core_reset();
+
+    // victims in the lower half of the sets, then three lines and a candidate in each victim's set
+    for (int r = 0; r < ROWS; r++) begin
+      bit [31:0] key;
+      bit found;
+      found = 0;
+      for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+        sets[r] = 8'(16 * r + 16 + attempt % 16);
+        tools.want_none();
+        tools.want_set_bits(0, 8, sets[r]);
+        tools.want_index_bits(r, 4, 7, 11'(word << 4));
+        found = tools.solve_key(key);
+        for (int i = 0; found && i < avoid.size(); i++)
+          for (int q = 0; q < ROWS; q++)
+            if (model.index_of(q, key) == model.index_of(q, avoid[i]))
+              found = 0;
+      end
+      if (!found)
+        abort_run("bench: no victim key for the owed reset case");
+      victims.push_back(key);
+      avoid.push_back(key);
+    end
+    for (int r = 0; r < ROWS; r++)
+      for (int i = 0; i < 3; i++) begin
+        lines.push_back(find_key(sets[r], -1, 0, avoid, 1));
+        avoid.push_back(lines[$]);
+      end
+    for (int r = 0; r < ROWS; r++) begin
+      bit [31:0] key;
+      do
+        key = find_key(sets[r], -1, 0, avoid, 1);
+      while (key == 0 || writes_word(key, word));
+      candidates.push_back(key);
+      avoid.push_back(key);
+    end
+    do
+      halving_key = find_key(8'h80 | 8'(random32()), -1, 0, avoid, 1);
+    while (halving_key == 0 || writes_word(halving_key, word));
+    avoid.push_back(halving_key);
+    for (int r = 0; r < ROWS; r++)
+      for (int q = 0; q < ROWS; q++)
+        if (!reset_helper(victims[r], q, avoid, helpers[r][q]))
+          abort_run("bench: no helper key for the owed reset case");
+
+    // counts of 4 in row r and 12 in the others
+    look(victims);
+    look(lines);
+    drain(8);
+    for (int r = 0; r < ROWS; r++)
+      for (int q = 0; q < ROWS; q++)
+        look_repeat(helpers[r][q], q == r ? 3 : 11);
+    drain(8);
+    wrong = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (model.find_way(victims[r], LINE_VALID) != lru_way(model.lru[sets[r]]))
+        wrong++;
+      for (int q = 0; q < ROWS; q++)
+        if (model.counter(q, victims[r]) != (q == r ? 4 : 12))
+          wrong++;
+    end
+    expect_scenario(wrong == 0, "owed reset: victims counted");
+
+    halvings = model.halvings;
+    set_halve_period(1);
+    first = lookups_issued;
+    look_repeat(halving_key, 2);
+    wait_lookup(first + 1);
+    set_halve_period(0);
+    wrong = 0;
+    foreach (victims[r])
+      if (model.counter(r, victims[r]) != 1 || model.estimate(victims[r]) != 1)
+        wrong++;
+    expect_scenario(model.halvings == halvings + 2 && wrong == 0, "owed reset: two halvings owed");
+    owed_reset_decisions(candidates, "owed reset, before the reset");
+
+    // the word still owes both halvings in every row when rst_n falls
+    core_reset();
+    look(victims);
+    look(lines);
+    drain(8);
+    for (int r = 0; r < ROWS; r++)
+      for (int q = 0; q < ROWS; q++)
+        if (q != r)
+          look_repeat(helpers[r][q], 2);
+    drain(8);
+    wrong = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (model.find_way(victims[r], LINE_VALID) != lru_way(model.lru[sets[r]]))
+        wrong++;
+      for (int q = 0; q < ROWS; q++)
+        if (model.counter(q, victims[r]) != (q == r ? 1 : 3))
+          wrong++;
+    end
+    expect_scenario(wrong == 0, "owed reset: victims counted from zero");
+    owed_reset_decisions(candidates, "owed reset, after the reset");
+  endtask
+
   task automatic test_hazards();
     start_run();
     fabric_latency_min = 8;
@@ -2410,6 +2578,7 @@ module erc_slice_tb;
     replacement_sweep();
     check_statistics();
     owed_sweep();
+    owed_reset_case(43);
     drain();
     check_statistics();
   endtask
