@@ -104,11 +104,9 @@ puts "fix: [buffer_slow_clock_pins [setting FIX_CLOCK_SLEW_PS 70]] register cloc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-unset_dont_use [get_lib_cells HB*]
 # The margin covers the second routing below, which changes every wire a little: with a margin of
 # 10 ps, two endpoints missed hold at FF by up to 2.5 ps after it.
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 20]
-set_dont_use [get_lib_cells HB*]
+repair_hold [setting HOLD_MARGIN 20]
 # Only new and resized cells are legalized: every other cell is locked while the placer runs, so
 # that the placement, and the timing that was extracted from it, stay as they were.
 set locked {}

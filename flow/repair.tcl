@@ -81,11 +81,12 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin [setting REPAIR_SLEW_MARGIN 10] -cap_margin [setting REPAIR_CAP_MARGIN 10]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_slacks "after slew repair"
-# Hold, for what the slew repair moved; the setup margin keeps delay cells off the paths that are
-# near their setup limit (on the fifth whole sign-off's layout the worst setup path at SS, +6.8 ps,
-# carried a hold delay cell of the closing stage).
+# Hold, for what the slew repair moved, first on branches with setup to spare. A last pass with a
+# small setup margin takes any endpoint that those leave under the margin, since nothing repairs
+# hold after this stage.
+repair_hold [setting REPAIR_HOLD_MARGIN 5]
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin [setting REPAIR_HOLD_MARGIN 5] -setup_margin [setting REPAIR_SETUP_MARGIN 5]
+repair_timing -hold -hold_margin [setting REPAIR_HOLD_MARGIN 5] -setup_margin 5
 set_dont_use [get_lib_cells HB*]
 
 # Only new and resized cells are legalized; every other cell is locked while the placer runs.

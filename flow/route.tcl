@@ -31,9 +31,7 @@ elapsed "repair"
 # the tree with delay buffers). After the router the closing stage repairs what is left on the
 # extracted layout.
 estimate_parasitics -global_routing
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 10
-set_dont_use [get_lib_cells HB*]
+repair_hold 10
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_hold.rpt

@@ -119,3 +119,14 @@ set dont_use_cells {}
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* DHL* DLL* TIE*} {
   lappend dont_use_cells {*}[get_lib_cells $pattern]
 }
+
+# Hold repair that keeps delay cells off paths near their setup limit. The resizer weighs a delay
+# cell against the setup slack with the cell's delay at the fast corner, about a third of its delay
+# at SS: with a 5 ps setup margin an HB4xp67 still took 137 ps of a 178 ps path at SS. The first
+# pass keeps the cells to branches with 150 ps to spare, and the second takes what it leaves.
+proc repair_hold {hold_margin} {
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 150
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 100
+  set_dont_use [get_lib_cells HB*]
+}
