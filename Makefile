@@ -33,8 +33,10 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS takes, for example, -j 10 --record
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run $(CONFIG) --out build/signoff/erc_slice
+	signoff run $(CONFIG) --out build/signoff/erc_slice $(SIGNOFF_ARGS)
 
 own-checks:
 	bash scripts/own_checks.sh
