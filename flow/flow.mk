@@ -127,13 +127,18 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
 FLOW_CELL_GDS = $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds
-	mkdir -p $(FLOW_LOGS)
+# the final DEF of the build folder $(1) streamed to its 6_final.gds
+define stream_gds
+	mkdir -p $(1)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_BUILD)/6_final.def \
-	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_final_gds.log
+	  --output $(1)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(1)/6_final.gds \
+	  -rd tech_file=$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_final_gds.log
+endef
+
+$(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds
+	$(call stream_gds,$(FLOW_BUILD))
 
 # Liberty views, one corner a session
 .PHONY: views

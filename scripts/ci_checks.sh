@@ -35,6 +35,13 @@ signoff_run() {
     verdict "$out.log"
 }
 
+eco_signoff_run() {
+    local out=$1
+    shift
+    signoff run signoff/erc_slice_eco.toml "$@" --out "$out" 2>&1 | tee "$out.log"
+    verdict "$out.log"
+}
+
 mkdir -p build/ci
 
 step lock signoff lock
@@ -44,6 +51,9 @@ step flow make -s place FLOW_QUICK=1 FLOW_BUILD=build/ci/erc_slice
 step flow-faults make -s flow-faults FLOW_BUILD=build/ci/erc_slice
 step floorplan make -s check-floorplan check-floorplan-faults FLOW_BUILD=build/ci/erc_slice
 step early signoff_run build/ci/early --early build/ci/erc_slice/3_place.odb
+# the ECO revision's patches still apply, and its bench passes on the patched RTL
+step eco-source make -s eco-source
+step eco-function eco_signoff_run build/ci/eco_function --only lock,design,bench
 
 echo
 if ((failed)); then

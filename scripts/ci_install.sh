@@ -12,6 +12,12 @@ if ((${#missing[@]})); then
     exit 1
 fi
 
+# patch applies the ECO revision's changes to a copy of the RTL and bench
+if ! command -v patch >/dev/null; then
+    apt-get update -qq && apt-get install -y -qq patch
+fi
+command -v patch >/dev/null
+
 # a clean checkout builds into a folder of its own under /var/cache
 if [[ ! -e build ]]; then
     rm -rf /var/cache/erc/ci

@@ -3,9 +3,28 @@ name = "erc_slice_eco"
 design = "build/erc_slice_eco/src/design.json"
 patience = 3
 
-# the patched copy and its synthesis come from make eco-source eco-synth
+# the patched copy and its synthesis come from make eco-source eco-synth, the layout from make
+# eco-layout on the base revision's final database
 [files]
 synth = "build/erc_slice_eco/1_synth.v"
+odb = "build/erc_slice_eco/6_final.odb"
+gds = "build/erc_slice_eco/6_final.gds"
+
+# The ECO adds cells on the routed base: ports, pins, their order, the outline and the clock tree
+# stay. Supply wiring, macros and the new flops' clock leaves and chains are held by own checks.
+[frozen]
+start = "build/erc_slice/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the tie rule is applied as a script on the base revision's routed database"
+
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400
 
 [[mode]]
 name = "func"
