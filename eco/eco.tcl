@@ -76,9 +76,9 @@ proc new_cell {master name connections} {
   return $inst
 }
 
-# a gate and its output net, both named eco_NAME
+# a gate eco_NAME and its output net eco_NAME_net
 proc gate {master name args} {
-  set output [new_net eco_$name]
+  set output [new_net eco_${name}_net]
   set connections {}
   foreach {pin net} $args { lappend connections $pin $net }
   new_cell ${master}_ASAP7_75t_L eco_$name [concat $connections [list Y $output]]
@@ -288,7 +288,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 proc insert_at_d {flop master name args} {
   set d [$flop findITerm D]
   set old [$d getNet]
-  set new [new_net eco_$name]
+  set new [new_net eco_${name}_net]
   $d disconnect
   $d connect $new
   set connections {}
@@ -352,7 +352,7 @@ for {set row 0} {$row < 4} {incr row} {
 set equal [gate OR4x1 equal A [lindex $level 0] B [lindex $level 1] C [lindex $level 2] D [lindex $level 3]]
 
 # the tie term joins the compare's end, ahead of every load it had
-set admit_compare [new_net eco_admit_compare]
+set admit_compare [new_net eco_admit_compare_net]
 set join [new_cell AO21x1_ASAP7_75t_L eco_admit_compare [list A1 $equal A2 $within_limit B $compare Y $admit_compare]]
 move_loads $compare $admit_compare [list [$join findITerm B]]
 
