@@ -1,7 +1,7 @@
 diff -ruN a/tb/erc_eco_model.svh b/tb/erc_eco_model.svh
 --- a/tb/erc_eco_model.svh
 +++ b/tb/erc_eco_model.svh
-@@ -0,0 +1,108 @@
+@@ -0,0 +1,124 @@
 +    // ECO tie admission
 +
 +    typedef struct {
@@ -22,6 +22,10 @@ diff -ruN a/tb/erc_eco_model.svh b/tb/erc_eco_model.svh
 +    undecided_tie_t undecided [$];
 +    int undecided_seen;
 +    int undecided_admitted;
++    bit last_tie_undecided;
++
++    // rule that decided the last miss, for the workload's decision lines
++    string result_rule;
 +
 +    function void open_limit_write(bit [7:0] value);
 +      limit_write_open = 1;
@@ -37,6 +41,7 @@ diff -ruN a/tb/erc_eco_model.svh b/tb/erc_eco_model.svh
 +    function bit tie_admitted(bit [31:0] key, int way, int entry);
 +      bit admitted_now;
 +      undecided_tie_t tie;
++      last_tie_undecided = 0;
 +      admitted_now = key[31:24] <= tie_limit;
 +      if (!limit_write_open || (key[31:24] <= limit_write_value) == admitted_now)
 +        return admitted_now;
@@ -48,7 +53,18 @@ diff -ruN a/tb/erc_eco_model.svh b/tb/erc_eco_model.svh
 +      tie.fill_data = 0;
 +      undecided.push_back(tie);
 +      undecided_seen++;
++      last_tie_undecided = 1;
 +      return 0;
++    endfunction
++
++    function string admission_rule(bit admitted);
++      if (candidate_estimate > victim_estimate)
++        return "greater";
++      if (candidate_estimate < victim_estimate)
++        return "lower";
++      if (last_tie_undecided)
++        return "undecided";
++      return admitted ? "tie" : "tie_refused";
 +    endfunction
 +
 +    function void check_undecided(bit [31:0] key);
@@ -113,7 +129,7 @@ diff -ruN a/tb/erc_eco_model.svh b/tb/erc_eco_model.svh
 diff -ruN a/tb/erc_eco_tests.svh b/tb/erc_eco_tests.svh
 --- a/tb/erc_eco_tests.svh
 +++ b/tb/erc_eco_tests.svh
-@@ -0,0 +1,284 @@
+@@ -0,0 +1,306 @@
 +  // ECO tie admission and TIE_LIMIT
 +
 +  localparam bit [31:0] ECO_SLICE_ID = 32'h4552_4302;
@@ -140,6 +156,28 @@ diff -ruN a/tb/erc_eco_tests.svh b/tb/erc_eco_tests.svh
 +    tick();
 +    lkp_pause = 0;
 +  endtask
++
++  // +tie_limit=N programs the workload's limit in the clearing pass, where the write moves no transfer of the trace
++  task automatic workload_tie_limit();
++    int value;
++    if (!$value$plusargs("tie_limit=%d", value))
++      return;
++    if (value < 0 || value > 255)
++      abort_run($sformatf("+tie_limit=%0d is not a table ID", value));
++    @(posedge rst_n);
++    tick(8);
++    write_expect(ADDRESS_TIE_LIMIT, 32'(value), 0, "TIE_LIMIT before the workload");
++    note($sformatf("workload with TIE_LIMIT %0d", model.tie_limit));
++  endtask
++
++  // one line per admission decision of the traced workload, read by the comparison with the base revision
++  function automatic void note_decision();
++    if (!trace_on || model.outcome != OUTCOME_MISS || model.result_id < 0)
++      return;
++    $display("DECISION %0d key=%08x table=%02x set=%02x way=%0d victim=%08x candidate=%0d victim_estimate=%0d limit=%02x rule=%s admitted=%0d",
++             cycle, lkp_key, lkp_key[31:24], set_of(lkp_key), model.result_way, model.result_victim_key,
++             model.candidate_estimate, model.victim_estimate, model.tie_limit, model.result_rule, model.result_admitted);
++  endfunction
 +
 +  // a key of the given table in set s that has never been counted and shares no counter with the keys of avoid
 +  function automatic bit [31:0] tie_key(bit [7:0] s, bit [7:0] table_id, bit [31:0] avoid [$]);
@@ -442,17 +480,22 @@ diff -ruN a/tb/erc_ref_model.sv b/tb/erc_ref_model.sv
        result_admitted = 0;
        result_victim_pending = 0;
        result_victim_key = 0;
-@@ -312,7 +318,8 @@
+@@ -309,10 +315,13 @@
+           candidate_estimate = estimate(key);
+           if (line_state[s][way] == LINE_INVALID) begin
+             result_admitted = 1;
++            result_rule = "invalid";
            end else begin
              result_victim_key = line_key(s, line_tag[s][way]);
              victim_estimate = estimate(result_victim_key);
 -            result_admitted = candidate_estimate > victim_estimate;
 +            result_admitted = candidate_estimate > victim_estimate ||
 +                              candidate_estimate == victim_estimate && tie_admitted(key, way, entry);
++            result_rule = admission_rule(result_admitted);
            end
            if (result_admitted) begin
              if (line_state[s][way] == LINE_PENDING) begin
-@@ -366,6 +373,7 @@
+@@ -366,6 +375,7 @@
          fill_error = 1;
          return;
        end
@@ -460,7 +503,7 @@ diff -ruN a/tb/erc_ref_model.sv b/tb/erc_ref_model.sv
        if (entry_admitted[id]) begin
          line_state[entry_set[id]][entry_way[id]] = LINE_VALID;
          line_data[entry_set[id]][entry_way[id]] = data;
-@@ -383,7 +391,7 @@
+@@ -383,7 +393,7 @@
  
      function bit mapped(bit [11:0] address);
        case (address)
@@ -469,7 +512,7 @@ diff -ruN a/tb/erc_ref_model.sv b/tb/erc_ref_model.sv
          ADDRESS_LOOKUPS, ADDRESS_HITS, ADDRESS_MERGES, ADDRESS_MISSES,
          ADDRESS_ADMISSIONS, ADDRESS_FILLS, ADDRESS_FILL_ERRORS, ADDRESS_HALVINGS:
            return 1;
-@@ -398,6 +406,7 @@
+@@ -398,6 +408,7 @@
          ADDRESS_HALVE_PERIOD: return {16'h0, halve_period};
          ADDRESS_STATUS: return {30'h0, fill_error, clearing};
          ADDRESS_MISS_ENTRIES: return miss_entries;
@@ -477,7 +520,7 @@ diff -ruN a/tb/erc_ref_model.sv b/tb/erc_ref_model.sv
          ADDRESS_LOOKUPS: return lookups;
          ADDRESS_HITS: return hits;
          ADDRESS_MERGES: return merges;
-@@ -413,6 +422,7 @@
+@@ -413,6 +424,7 @@
      function void write_register(bit [11:0] address, bit [31:0] data);
        case (address)
          ADDRESS_HALVE_PERIOD: halve_period = data[15:0];
@@ -485,7 +528,7 @@ diff -ruN a/tb/erc_ref_model.sv b/tb/erc_ref_model.sv
          ADDRESS_STATUS: if (data[1]) fill_error = 0;
          ADDRESS_LOOKUPS: lookups = 0;
          ADDRESS_HITS: hits = 0;
-@@ -441,6 +451,8 @@
+@@ -441,6 +453,8 @@
        endcase
      endfunction
  
@@ -497,7 +540,34 @@ diff -ruN a/tb/erc_ref_model.sv b/tb/erc_ref_model.sv
 diff -ruN a/tb/erc_slice_tb.sv b/tb/erc_slice_tb.sv
 --- a/tb/erc_slice_tb.sv
 +++ b/tb/erc_slice_tb.sv
-@@ -3107,7 +3107,7 @@
+@@ -620,6 +620,7 @@
+       hot_key_transfers++;
+     lkp_offer = 0;
+     trace($sformatf("TRACE %0d lkp key=%08x tag=%02x", cycle, lkp_key, lkp_tag));
++    note_decision();
+   endfunction
+ 
+   function automatic void take_fill();
+@@ -1367,6 +1368,9 @@
+ 
+     tools.fixed = 1;
+     trace_on = 1;
++    fork
++      workload_tie_limit();
++    join_none
+     start_run();
+ 
+     // all-miss window, 400-cycle fabric
+@@ -1437,7 +1441,7 @@
+     $display("FIGURE hot_key_lookups_per_kcycle %0d", lookups);
+     note($sformatf("hot key %08x taken %0d times in the 1000-cycle window", hot_key, hot_before));
+     for (int i = 0; i < log_key.size(); i++)
+-      if (log_key[i] == hot_key && log_outcome[i] == OUTCOME_MISS && log_admitted[i])
++      if (log_key[i] == hot_key && log_outcome[i] == OUTCOME_MISS && log_admitted[i] && hot_key[31:24] > model.tie_limit)
+         fail("bench: the hot key was admitted, so its phase does not show a refused key");
+     hot_key = 0;
+ 
+@@ -3107,7 +3111,7 @@
      check_all_registers("after read-only writes");
  
      // unmapped and unaligned addresses
@@ -506,7 +576,7 @@ diff -ruN a/tb/erc_slice_tb.sv b/tb/erc_slice_tb.sv
                  12'h001, 12'h002, 12'h003, 12'h009, 12'h00A, 12'h00B, 12'h00D, 12'h011, 12'h021, 12'h022, 12'h023, 12'h03F};
      build_pool(16, 5);
      look(pool);
-@@ -3173,6 +3173,8 @@
+@@ -3173,6 +3177,8 @@
      check_statistics();
    endtask
  
@@ -515,7 +585,7 @@ diff -ruN a/tb/erc_slice_tb.sv b/tb/erc_slice_tb.sv
    // run
  
    initial begin
-@@ -3349,6 +3351,7 @@
+@@ -3349,6 +3355,7 @@
      wait (test_started);
      if (test_name == "hazards") begin
        test_hazards();
@@ -523,7 +593,7 @@ diff -ruN a/tb/erc_slice_tb.sv b/tb/erc_slice_tb.sv
        finish_run();
      end
    end
-@@ -3389,6 +3392,7 @@
+@@ -3389,6 +3396,7 @@
      wait (test_started);
      if (test_name == "registers") begin
        test_registers();
