@@ -1,14 +1,71 @@
 Integration notes for the embedding cache slice
 ===============================================
 
-``erc_slice`` is a hard block of 400.032 by 173.880 um in ASAP7, as
-computed from the netlist of the latest placement. The outline follows the
-netlist until it is fixed at RTL freeze. The block is placed
-with its north edge against the gather-reduce tile that it serves, and it
-talks to the fabric through the tile's miss and fill channel. The ports and
-their behaviour are specified in Interface of the embedding cache slice, and
-the block's plan in Specification of the embedding cache slice. These notes
-give what the chip around it must provide.
+``erc_slice`` is a hard block of 400.032 by 173.880 um in ASAP7. It is
+placed with its north edge against the gather-reduce tile that it serves,
+and it talks to the fabric through the tile's miss and fill channel. The
+ports and their behaviour are specified in Interface of the embedding cache
+slice, and the block's design in Specification of the embedding cache
+slice. These notes give what the chip around the block must provide, and
+what it receives.
+
+Revisions
+---------
+
+The block ships in two revisions. The base revision admits a miss into the
+cache only when the candidate's estimate is strictly greater than the
+victim's. The ECO revision also admits a tie when the candidate's table is
+at or below the limit in the register ``TIE_LIMIT``. The ECO revision is made
+from the routed base layout by a functional ECO, so the two revisions have
+the same pins, outline, macros and macro places, power grid and clock tree.
+
+.. list-table:: What differs between the revisions
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - ``SLICE_ID`` (0x000)
+     - 0x4552_4301
+     - 0x4552_4302
+   * - Address 0x014
+     - Unmapped: an access ends with ``apb_pslverr``, has no effect and
+       reads zero
+     - ``TIE_LIMIT``, read and write
+   * - Admission of a tie
+     - Never
+     - When the candidate's table (``key[31:24]``) is at or below
+       ``TIE_LIMIT``
+   * - Build folder and view names
+     - ``build/erc_slice``
+     - ``build/erc_slice_eco``
+   * - Sign-off configuration
+     - ``signoff/erc_slice.toml``
+     - ``signoff/erc_slice_eco.toml``, with the same limits
+
+Software tells the revisions apart by ``SLICE_ID``.
+
+.. list-table:: Register of the ECO revision
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x014
+     - ``TIE_LIMIT``
+     - RW
+     - 0
+     - Bits 7:0: highest table ID whose ties are admitted. Bits 31:8 read
+       as zero and are ignored on a write.
+
+``TIE_LIMIT`` resets to zero with ``rst_n``, so the ECO revision admits ties
+in table 0 from reset. No value of the register gives the base revision's
+behaviour for table 0. A write applies to every lookup transferred after
+the write's APB transfer has ended, and the old or the new value may apply
+to a lookup transferred while it is in progress, as for ``HALVE_PERIOD``.
 
 Tile
 ----
@@ -25,11 +82,8 @@ these rules.
   outputs and their payloads stable until the transfer, and its ``ready``
   outputs depend on no input except ``rst_n``. The tile may drop its own
   ``valid`` at any time.
-* The external delays of each interface (lookup 500 ps, fill 680 ps,
-  response 560 ps, miss 625 ps, APB 5 ns) are what the tile and the wires
-  outside the block may use, in both directions of each handshake. They
-  count from the mean clock arrival at the slice's port registers, and the
-  Liberty model includes the block's clock latency in its arcs.
+* The tile and the wires outside the block keep within the port budgets
+  below, in both directions of each handshake.
 
 Fabric channel
 --------------
@@ -51,92 +105,214 @@ to the core reset domain of the slice.
 
 A fill whose ID names no sent request is discarded and counted, and sets
 ``STATUS.FILL_ERROR``. The slice raises no other alarm for a fabric fault.
+With 16 miss-table entries ``miss_id[5:4]`` are always zero.
 
 Clocks and resets
 -----------------
 
 ``clk`` (800 MHz) and ``pclk`` (100 MHz) enter on the south edge. They need
 no phase relation, and the slice synchronizes everything that crosses
-between them. The handshake outputs fall within one core period of
-``rst_n`` falling, and the APB response outputs within one ``pclk`` period of
-``presetn`` falling.
+between them. In scan shift both clocks run at 10 ns.
 
-Each reset must be held low for at least its minimum length. ``rst_n`` must
-stay low for 1,024 ``clk`` cycles (1,280 ns), which outlasts the fabric's
-longest round trip and five ``pclk`` periods. ``presetn`` must stay low for
-three ``pclk`` cycles (30 ns). The fabric channel must be reset with
-``rst_n``, and the APB master with ``presetn``. A reset shorter than its
-minimum leaves the slice's behaviour unspecified. The outcome of each reset
-for the traffic in flight is given in Interface of the embedding cache
-slice, section Resets.
+Each reset asserts asynchronously and is released through its own
+synchronizer. While ``rst_n`` is low, ``lkp_ready``, ``fill_ready``,
+``resp_valid`` and ``miss_valid`` are low, so no transfer takes place at an
+edge at which the reset acts. After ``rst_n`` rises, a clearing pass of 128
+cycles runs, and ``lkp_ready`` and ``fill_ready`` stay low until it ends, at
+most 136 ``clk`` cycles after the release. While ``presetn`` is low,
+``apb_pready`` and ``apb_pslverr`` are low.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_n``
+     - 1,024 ``clk`` cycles (1,280 ns)
+     - Outlasts the fabric's longest round trip, so that the channel, held
+       in reset with the slice, drops every fill for a request made before
+       the reset, and five ``pclk`` periods, so that the ``pclk`` side sees
+       the core reset.
+   * - ``presetn``
+     - 3 ``pclk`` cycles (30 ns)
+     - Lets the core side see the APB request fall.
+
+The fabric channel must be reset with ``rst_n``, and the APB master with
+``presetn``. A reset shorter than its minimum leaves the slice's behaviour
+unspecified. An APB transfer that meets a core reset ends with
+``apb_pslverr`` and has no effect, or ends normally, by the rules of
+Interface of the embedding cache slice, section Resets, which also gives
+the outcome of each reset for the traffic in flight. Both revisions have
+the same resets and lengths, and ``TIE_LIMIT`` is a core-domain register
+that ``rst_n`` clears.
 
 Pins
 ----
 
-Every signal pin is on M5, on the north or south edge. No pins are placed
-on the east or west edges. Buses run from bit 0 in the west to their top bit
-in the east. The LEF gives each pin's exact position.
+Every signal pin is an M5 shape of 0.024 by 0.240 um on the north or south
+edge, centred on an M5 track. No pins are placed on the east or west edges.
+Buses run from bit 0 in the west to their top bit in the east. The order
+below is that of the pin placement in ``flow/floorplan.tcl``, and the
+positions are the pin centres of the base revision's final layout. The LEF
+gives each pin's exact position, and the ECO revision's pins are the same.
 
-.. list-table:: North edge, west to east
+.. list-table:: North edge, west to east (1,125 pins)
    :header-rows: 1
-   :widths: 8 56 36
+   :widths: 8 58 34
 
    * - Order
      - Pins
-     - Position
+     - Centres (um)
    * - 1
      - ``lkp_valid``, ``lkp_ready``, ``lkp_key[0]`` to ``lkp_key[31]``,
        ``lkp_tag[0]`` to ``lkp_tag[7]``
-     - over the west gap of the bank row
+     - 3.372 to 20.316, over the west gap of the bank row
    * - 2
      - ``resp_valid``, ``resp_ready``, ``resp_hit``, ``resp_tag[0]`` to
        ``resp_tag[7]``, ``fill_valid``, ``fill_ready``, ``fill_id[0]`` to
        ``fill_id[5]``
-     - over the west gap, after the lookup pins
+     - 20.748 to 28.188, over the west gap
    * - 3
-     - for each byte ``n`` from 0 to 63: ``resp_data[8n]`` to
-       ``resp_data[8n+7]``, then ``fill_data[8n]`` to ``fill_data[8n+7]``
-     - bytes ``8b`` to ``8b+7`` spread evenly over data bank ``b`` and its
-       half of the bank channel
+     - For each byte ``n`` from 0 to 63: ``resp_data[8n]`` to
+       ``resp_data[8n+7]``, then ``fill_data[8n]`` to ``fill_data[8n+7]``.
+       Bytes ``8b`` to ``8b+7`` (128 pins) lie over data bank ``b``.
+     - 29.532 to 368.748, in eight groups from 29.532 to 69.372 (bank 0)
+       to 328.908 to 368.748 (bank 7)
    * - 4
      - ``miss_valid``, ``miss_ready``, ``miss_key[0]`` to ``miss_key[31]``,
        ``miss_id[0]`` to ``miss_id[5]``
-     - over the east gap of the bank row
+     - 370.284 to 396.540, over the east gap
 
-.. list-table:: South edge, west to east
+.. list-table:: South edge, west to east (105 pins)
    :header-rows: 1
-   :widths: 8 56 36
+   :widths: 8 58 34
 
    * - Order
      - Pins
-     - Position
+     - Centres (um)
    * - 1
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - spread evenly, with the rest of this table, from the east end of the
-       memory row (about 219 um) to the east end of the core
+     - 219.516 to 224.556
    * - 2
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to
        ``apb_paddr[11]``, ``apb_pwdata[0]`` to ``apb_pwdata[31]``,
        ``apb_prdata[0]`` to ``apb_prdata[31]``, ``apb_pready``,
        ``apb_pslverr``
-     -
+     - 226.188 to 359.676
    * - 3
      - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[8]``,
        ``scan_out[0]`` to ``scan_out[8]``
-     -
+     - 361.356 to 393.036
+
+The south pins are spread evenly, about 1.68 um apart, east of the tag and
+sketch memories.
+
+Port budgets
+------------
+
+Each interface's budget is the delay that the tile and the wires outside the
+block may use. It applies to both directions of the interface's handshake
+and counts from the mean clock arrival at the slice's port registers. Every
+port is registered at the boundary, and the sign-off holds the port
+registers of ``clk`` within 62.5 ps of their mean arrival. The minimum delay
+outside is 0 on every port, and the Liberty views include the block's clock
+latency in their arcs.
+
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - ``func``
+     - ``shift``
+     - Driver assumed
+     - Load on outputs
+   * - ``lkp_*``
+     - 500 ps
+     - 500 ps
+     - ``BUFx2``
+     - 5 fF
+   * - ``fill_*``
+     - 680 ps
+     - 680 ps
+     - ``BUFx2``
+     - 5 fF
+   * - ``resp_*``
+     - 560 ps
+     - 560 ps
+     - ``BUFx2``
+     - 5 fF
+   * - ``miss_*``
+     - 625 ps
+     - 625 ps
+     - ``BUFx2``
+     - 5 fF
+   * - ``apb_*``
+     - 5 ns
+     - 5 ns
+     - ``BUFx2``
+     - 10 fF
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 625 ps
+     - 5 ns
+     - ``BUFx2``
+     - 10 fF
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - 5 ns
+     - 5 ns
+     - ``BUFx2``
+     - 10 fF
+
+The clock uncertainty inside is 40 ps for setup on ``clk``, 300 ps on
+``pclk`` and 8 ps for hold. These budgets are the sign-off's limits, and the
+derivation is in Specification of the embedding cache slice, sections Port
+budgets and Scan. On the base revision's final layout the worst output path
+has @@FIGURE worst output setup slack at SS, ps, and its port@@ at SS, and
+the port registers lie within
+@@FIGURE port-register spread from the mean at SS, TT and FF, ps@@
+of their mean. The figures are from the sign-off record Sign-off, seventh
+whole run.
 
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. Their pins are the M9 straps of the
-block's mesh, which run north to south across the whole block, 1.6 um wide
-at a pitch of 21.6 um. M8 carries the mesh's east-west straps. Signals of
-the block use M1 to M7, and the abstract blocks those layers over the whole
+The supply nets are ``VDD`` and ``VSS``, at a nominal 0.70 V. Their pins are
+the M9 straps of the block's mesh, 37 of each net, 1.6 um wide at a pitch of
+10.8 um, which run north to south over the core's height (169.578 um). The
+westmost ``VSS`` strap is centred at x 4.16 um and the westmost ``VDD``
+strap at 7.36 um. M8 carries the mesh's east-west straps. Signals of the
+block use M1 to M7, and the abstract blocks those layers over the whole
 outline. The chip's grid connects to the M9 straps.
 
-The static drop inside the block is held within 3% of 0.63 V (18.9 mV) on
-each rail, counted from the M9 straps. The drop of the chip's grid down to
-those straps adds to it and must be budgeted at the chip level.
+The static drop inside the block is held within 3% of the nominal 0.70 V
+(21 mV) on each rail, counted from the M9 straps to every cell and macro
+pin, at the power of the sustained workload at the typical corner. The
+drop of the chip's grid down to those straps is outside this 3% and must be
+budgeted at the chip level. The slow corner's 0.63 V is the nominal less the
+supply's 10% tolerance, so the chip's drop and the block's drop together
+must fit within that tolerance.
+
+.. list-table:: Supply figures of the base revision's final layout
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Final layout
+   * - ``VDD`` drop
+     - 21 mV (3%)
+     - @@FIGURE VDD drop at the worst cell, mV and %@@
+   * - ``VSS`` drop
+     - 21 mV (3%)
+     - @@FIGURE VSS drop at the worst cell, mV and %@@
+   * - Power on the sustained workload at TT
+     -
+     - @@FIGURE power on test=workload at TT, mW, and the memories' share@@
+
+The figures are from the sign-off record Sign-off, seventh whole run. The
+ECO revision keeps the grid, and its own figures are
+@@FIGURE ECO revision's VDD and VSS drop and power, from the ECO revision's sign-off record@@.
 
 Scan
 ----
@@ -147,41 +323,58 @@ scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
 Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``, with
 ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain ``i``. Every link of
 a chain inverts the data. The memories are disabled while ``scan_en`` is
-high, and their contents are not reached by scan.
-
-In shift the tester may use 5 ns of each 10 ns period on ``scan_in`` and on
-``scan_out``, and every output is timed with a load of 10 fF. In functional
-mode the scan ports of chains 0 to 7 are timed with 625 ps outside and
-those of chain 8 with 5 ns. The derivation is in Specification of the
-embedding cache slice, section Scan.
+high, and their contents are not reached by scan. The ECO revision's eight
+new flops are in the chain of the register file's write data, so that
+chain is eight flops longer than in the base revision.
 
 Hand-off views
 --------------
 
-Each view is delivered for the base revision and for the ECO revision.
+Every view is built by make into the revision's build folder,
+``build/erc_slice`` for the base revision (``make final gds views``) and
+``build/erc_slice_eco`` for the ECO revision (``make eco-layout eco-views``,
+which starts from the base revision's final database). The top module is
+``erc_slice`` in both revisions, so the files inside the two folders have
+the same names, and the Liberty libraries the same names (``erc_slice_SS``,
+``erc_slice_FF``). A chip takes the views of one revision.
 
-.. list-table::
+.. list-table:: Hand-off views in each build folder
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 22 64
 
    * - View
+     - File
      - Contents
    * - GDS
-     - The routed layout. The kit ships no layout of the two memory
-       masters, so they appear as empty cells of their own names
-       (``fakeram7_256x256``, ``fakeregfile_128x64``), to be filled at the
-       chip level.
-   * - LEF
-     - The abstract: outline, pins, M9 supply straps and obstructions.
-   * - Liberty
-     - Timing models at the SS, TT and FF corners, each written on its own,
-       without the driving cell of the clock port.
+     - ``6_final.gds``
+     - The routed layout, streamed from ``6_final.def``. The kit ships no
+       layout of the two memory masters, so they appear as empty cells of
+       their own names (``fakeram7_256x256``, ``fakeregfile_128x64``), to
+       be filled at the chip level.
    * - Netlist
-     - The final Verilog netlist with scan.
+     - ``6_final.v``
+     - The final Verilog netlist with scan, without fill and tap cells.
+   * - LEF
+     - ``erc_slice.lef``
+     - The abstract: outline, pins, M9 supply straps, and obstructions over
+       the occupied layers.
+   * - Liberty
+     - ``erc_slice_SS.lib``, ``erc_slice_FF.lib``
+     - Timing models at the SS and FF corners. Each is written in a session
+       that loads that corner alone, from the ``func`` constraints with
+       every ``set_driving_cell`` removed (``views_slow.sdc``,
+       ``views_fast.sdc`` beside it), and with the extracted parasitics.
    * - SPEF
-     - Extracted parasitics of the routed layout, one file for each corner.
+     - ``6_final.spef``
+     - Extracted parasitics of the routed layout. The kit has one extraction
+       rules file, so the one file serves every corner.
    * - SDC
-     - The constraints of the ``func`` and ``shift`` modes.
+     - ``6_final.sdc``, and ``constraints/shift.sdc`` of the repository
+     - The ``func`` constraints as the final stage read them. The ``shift``
+       mode's constraints are the repository's file.
+
+The make rules build no TT Liberty view, no SPEF per corner and no SDC file
+per mode in the build folder.
 
 The memory timing in every view rests on the kit's typical-only memory
 models with a 10% derate, so the timing of paths through the memories is an

@@ -50,5 +50,6 @@ The tree stage on the placement of ``build/erc_slice`` in a folder of its own (`
      - 43.7 ps
      - +0.4 ps, +10.9 ps
 
-Both corners are within 62.5 ps on placement parasitics. The late side is now the bound, 3.5 ps
-inside it. This tree has not been routed.
+Both corners are within 62.5 ps on placement parasitics. The earliest port register of ``clk`` at
+SS went from 82.1 ps to 21.4 ps before the mean. The late side is now the bound, 3.5 ps inside it.
+This tree has not been routed.

@@ -78,7 +78,7 @@ Earlier attempts in this record
 -------------------------------
 
 Repair routing that kept the untouched wires, fresh guides for every net
-                                                                        
+  The first version of the stage ran global routing afresh for every net, unrouted only the
   changed nets (15 of the 26 had wires) and the marker's net, and let the router keep every other
   wire. The router stopped with ``DRT-1231`` (a pin without access point) four times in a row,
   each time on a flop pin of a net that the edits had not touched. The script then unrouted that
@@ -99,7 +99,7 @@ Repair routing that kept the untouched wires, fresh guides for every net
   at. The fifth attempt was stopped.
 
 Repair routing that kept the untouched wires, the database's guides
-                                                                   
+  With incremental global routing from the database's guides, so that every untouched wire lay in
   its own guides, the router stopped in iteration 0 on the first attempt's pin again
   (``word[37]/SE``), and the run was stopped.
 

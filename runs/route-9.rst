@@ -24,7 +24,7 @@ and then:
 Earlier attempts in this record
 -------------------------------
 
-ECO routing that kept the untouched wires
+Repair routing that kept the untouched wires
   The first run of the stage destroyed only the wires of the nets whose pins had changed or that
   reached a new, resized or moved cell (157 nets, 73 of them routed), and started incremental
   global routing before the edits. The router read 801,335 guides, ran track assignment over
@@ -189,3 +189,41 @@ It is of the same kind as the routing stage's one marker of the third whole run 
 pin 255): M4 spacing at a data bank's left edge, between the bank and the wire to one of its
 read-data pins. The whole sign-off of this layout is the sign-off record Sign-off, fifth whole
 run.
+
+Hold repair in two passes
+-------------------------
+
+The worst setup path of the fifth whole sign-off at SS (+6.8 ps, ``u_miss_table.u_issue.read_index[0]``
+to ``miss_key[16]``) carries ``hold12610``, an ``HB4xp67`` delay cell that the second run's hold
+repair put after ``_75884_``, 137 ps at SS. The cell was put in for a hold shortfall of 0.74 ps at
+``miss_id[1]``, on another branch. The resizer weighs a delay cell against the setup slack with
+the cell's delay at the fast corner, about a third of its delay at SS, so the cell fitted the
+path's setup slack with no setup margin, and it would have fitted with a margin of 5 ps.
+
+``repair_hold`` (``flow/setup.tcl``) now repairs hold in two passes, the first with a setup margin
+of 150 ps and the second with 100 ps, in the routing, closing and post-route repair stages. The
+post-route repair stage ends with a pass at a setup margin of 5 ps for what is left. A replay of
+this stage's repair with the two passes, on the routed database that the second run read, gave
+these figures on the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Replay with two passes
+   * - Delay cell on the path to ``miss_key[16]``
+     - ``hold12610`` (``HB4xp67``)
+     - none; the delay is on ``miss_id[1]``'s own branch
+   * - Path to ``miss_key[16]`` after repair (estimate)
+     -
+     - +178 ps
+   * - Hold after repair
+     - +20.0 ps (new nets without parasitics)
+     - +17.1 ps
+   * - Hold buffers
+     - 423
+     - 426
+
+The replay's layout was not signed off. The first whole sign-off of a layout made with the two
+passes is the sign-off record Sign-off, seventh whole run.

@@ -117,3 +117,62 @@ Thin margins left, in order of closeness to their bounds:
 2. Setup at SS: +6.9 ps, with a closing-stage hold delay cell on the worst path.
 3. Hold at FF: +8.9 ps.
 4. Port-register skew at SS: 53.5 ps against 62.5 ps.
+
+Cause of the VSS drop
+---------------------
+
+The worst ``VSS`` drop lies at the root clock buffer ``clkbuf_0_clk_regs`` (196.614, 66.96) in
+this run and in the fourth and fifth, and the figure rose with the cells that the routing and
+closing stages added to the layouts on the grid of the power grid record Power grid over the
+memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``VDD``
+     - ``VSS``
+   * - First whole run (grid before that record)
+     - 11.9% (83.5 mV)
+     - 11.6% (81.5 mV)
+   * - Second whole run
+     - 0.80% (5.6 mV)
+     - 2.36% (16.5 mV)
+   * - Third whole run
+     - 0.80% (5.6 mV)
+     - 2.92% (20.5 mV)
+   * - Fourth whole run
+     - 0.80% (5.6 mV)
+     - 2.93% (20.5 mV), at ``clkbuf_0_clk_regs``
+   * - Fifth whole run
+     - 0.80% (5.6 mV)
+     - 2.99% (20.9 mV), at ``clkbuf_0_clk_regs``
+   * - This run
+     - 0.80% (5.6 mV)
+     - 2.99% (21.0 mV), at ``clkbuf_0_clk_regs``
+
+The buffer sits on the ``VSS`` rail at y 66.96 um, the last row under the bank row. The rows stop
+at the macros' halo (2.16 um), so that rail lies on the halo's edge. ``flow/pdn.tcl`` gave the
+macro grids the same halo, and the core's M5 and M6 straps stop at a macro grid's halo, so under
+the banks they stopped one rail short of it. The rail had via stacks only outside the spans from
+x 72.6 to 153.6 um and from 159.0 to 240.0 um, 18 along the die, and the buffer at x 196.6 um lies
+in the second span, 81 um long without a via.
+
+The macro grids' halo is now one row (0.27 um) shorter above and below the memories, so that the
+core straps reach the rail on the halo's edge (``flow/pdn.tcl``, commit ``20cdda1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail at y 66.96 um
+     - This run
+     - Grid with the shorter halo
+   * - Via stacks along the die
+     - 18
+     - 74, one every 5.4 um
+   * - Longest span without a via
+     - 81 um
+     - 5.4 um
+   * - Worst ``VSS`` drop
+     - 2.99% (21.0 mV) at ``clkbuf_0_clk_regs``
+     - from the next whole sign-off (sign-off record Sign-off, seventh whole run)
