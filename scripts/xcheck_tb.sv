@@ -218,6 +218,7 @@ module xcheck_tb;
   logic [31:0] slice_id;
   logic [31:0] lookups_counted;
   int errors_expected;
+  logic [31:0] expected_id;
 
   initial begin
     wait (core_released);
@@ -282,7 +283,8 @@ module xcheck_tb;
     $display("xcheck: %0d cycles, %0d lookups, %0d responses (%0d hits), %0d misses, %0d fills, %0d APB accesses (%0d errors)",
              cycles, lookups, responses, hits, misses, fills, apb_accesses, apb_errors);
     $display("xcheck: SLICE_ID 0x%h, LOOKUPS %0d", slice_id, lookups_counted);
-    planned = misses == 7 && hits == 10 && slice_id === 32'h4552_4301 && apb_errors == errors_expected;
+    if (!$value$plusargs("slice_id=%h", expected_id)) expected_id = 32'h4552_4301;
+    planned = misses == 7 && hits == 10 && slice_id === expected_id && apb_errors == errors_expected;
     if (unknowns) $display("xcheck: %0d unknown control outputs", unknowns);
     if (!planned) $display("xcheck: the traffic did not run as planned");
     if (unknowns || !planned) begin
