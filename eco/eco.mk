@@ -68,41 +68,46 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/1_synth
 	FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_RTL)" yosys -q -l $(ECO_BUILD)/logs/1_synth.log -c flow/synth.tcl
 
 # The ECO on the base revision's final database: edits, placement of the new cells and global
-# routing of the changed nets in one session, detailed routing of those nets in another, then the
-# base's final stage and stream on the ECO's build folder.
+# routing of the changed nets in one session, detailed routing in another, threshold-voltage swaps
+# on its extraction in a third, then the base's final stage and stream on the ECO's build folder.
 ECO_START ?= $(FLOW_BUILD)/6_final
 ECO_LOGS = $(ECO_BUILD)/logs
 
 .PHONY: eco-layout eco-views
 eco-layout: $(ECO_BUILD)/6_final.gds
-eco-views: $(ECO_BUILD)/$(DESIGN)_SS.lib $(ECO_BUILD)/$(DESIGN)_FF.lib
+eco-views: $(call view_files,$(ECO_BUILD))
+views: eco-views
 
 STAGE_SETTINGS_5_eco = :route $(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_ROUTE_ITERATIONS)
-STAGE_SETTINGS_eco_final = :from 5_eco_routed
+STAGE_SETTINGS_eco_final = :from 5_eco
 
-$(ECO_STAMPS)/5_eco: $(ECO_START).odb $(ECO_START).spef $(FLOW_SETUP) eco/eco.tcl eco/eco_route.tcl FORCE
+# the final stage writes the SPEF with the database
+$(ECO_START).spef: $(ECO_START).odb ;
+
+$(ECO_STAMPS)/5_eco: $(ECO_START).odb $(ECO_START).spef $(FLOW_SETUP) eco/eco.tcl eco/eco_route.tcl eco/eco_swap.tcl flow/extract.tcl flow/names.tcl FORCE
 	$(stamp)
 
-$(ECO_STAMPS)/eco_final: $(ECO_BUILD)/5_eco_routed.odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE
+$(ECO_STAMPS)/eco_final: $(ECO_BUILD)/5_eco.odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE
 	$(stamp)
 
 $(ECO_STAMPS)/eco_gds: $(ECO_BUILD)/6_final.odb FORCE
 	$(stamp)
 
-$(ECO_BUILD)/5_eco_routed.odb: $(ECO_STAMPS)/5_eco
+$(ECO_BUILD)/5_eco.odb: $(ECO_STAMPS)/5_eco
 	mkdir -p $(ECO_LOGS)
 	ECO_START=$(ECO_START).odb ECO_START_SPEF=$(ECO_START).spef FLOW_BUILD=$(ECO_BUILD) \
 	  $(OPENROAD) -log $(ECO_LOGS)/5_eco.log eco/eco.tcl
 	FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -no_init -no_splash -exit \
 	  -threads $(FLOW_ROUTE_THREADS) -log $(ECO_LOGS)/5_eco_route.log eco/eco_route.tcl
+	FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_LOGS)/5_eco_swap.log eco/eco_swap.tcl
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco_final
-	FLOW_BUILD=$(ECO_BUILD) FLOW_FINAL_INPUT=5_eco_routed $(OPENROAD) -log $(ECO_LOGS)/6_final.log flow/final.tcl
+	FLOW_BUILD=$(ECO_BUILD) FLOW_FINAL_INPUT=5_eco $(OPENROAD) -log $(ECO_LOGS)/6_final.log flow/final.tcl
 
 $(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/eco_gds
 	$(call stream_gds,$(ECO_BUILD))
 
-$(ECO_BUILD)/$(DESIGN)_SS.lib: $(ECO_BUILD)/6_final.odb flow/views.tcl flow/corner_views.tcl constraints/func.sdc
-	FLOW_BUILD=$(ECO_BUILD) VIEW_CORNER=slow $(OPENROAD) -log $(ECO_LOGS)/views_slow.log flow/views.tcl
-$(ECO_BUILD)/$(DESIGN)_FF.lib: $(ECO_BUILD)/6_final.odb flow/views.tcl flow/corner_views.tcl constraints/func.sdc
-	FLOW_BUILD=$(ECO_BUILD) VIEW_CORNER=fast $(OPENROAD) -log $(ECO_LOGS)/views_fast.log flow/views.tcl
+# The views are written by the base's rules on the ECO's build folder.
+.PHONY: eco-check-views
+eco-check-views: eco-views
+	VIEWS_BUILD=$(ECO_BUILD) openroad -no_init -no_splash -exit -threads 4 scripts/check_views.tcl
