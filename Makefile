@@ -29,7 +29,7 @@ model:
 # on the base's final database, its sign-off and own checks. Every check runs even when an earlier
 # one fails, and any failure fails the target.
 signoff:
-	$(MAKE) final gds views
+	$(MAKE) final gds base-views
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -43,11 +43,11 @@ SIGNOFF_ARGS ?=
 signoff-run:
 	signoff run $(CONFIG) --out build/signoff/erc_slice $(SIGNOFF_ARGS)
 
-own-checks:
+own-checks: base-views
 	bash scripts/own_checks.sh
 
 signoff-run-eco:
 	signoff run $(ECO_CONFIG) --out build/signoff/erc_slice_eco $(SIGNOFF_ARGS)
 
-own-checks-eco:
+own-checks-eco: eco-views
 	ECO=1 bash scripts/own_checks.sh

@@ -76,7 +76,6 @@ ECO_LOGS = $(ECO_BUILD)/logs
 .PHONY: eco-layout eco-views
 eco-layout: $(ECO_BUILD)/6_final.gds
 eco-views: $(call view_files,$(ECO_BUILD))
-views: eco-views
 
 STAGE_SETTINGS_5_eco = :route $(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_ROUTE_ITERATIONS)
 STAGE_SETTINGS_eco_final = :from 5_eco

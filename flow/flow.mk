@@ -140,13 +140,53 @@ endef
 $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds
 	$(call stream_gds,$(FLOW_BUILD))
 
-# Liberty views, one corner a session
-.PHONY: views
-views: $(FLOW_BUILD)/$(DESIGN)_SS.lib $(FLOW_BUILD)/$(DESIGN)_FF.lib
-$(FLOW_BUILD)/$(DESIGN)_SS.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner_views.tcl constraints/func.sdc
-	VIEW_CORNER=slow $(OPENROAD) -log $(FLOW_LOGS)/views_slow.log flow/views.tcl
-$(FLOW_BUILD)/$(DESIGN)_FF.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl flow/corner_views.tcl constraints/func.sdc
-	VIEW_CORNER=fast $(OPENROAD) -log $(FLOW_LOGS)/views_fast.log flow/views.tcl
+# hand-off views of a build folder, in its views folder
+# The kit has one set of extraction rules, which sign-off uses at every corner, so the SPEF of each
+# corner is the final stage's one extraction under that corner's name: the three files are equal.
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+view_files = $(addprefix $(1)/views/$(DESIGN),.gds .v .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_SCRIPTS = flow/views.tcl flow/corner_views.tcl
+
+.PHONY: views base-views check-views check-views-fault
+# make views writes the views of both revisions; base-views those of the base alone
+views: base-views eco-views
+base-views: $(call view_files,$(FLOW_BUILD))
+
+%/views/$(DESIGN).gds: %/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+%/views/$(DESIGN).v: %/6_final.odb
+	mkdir -p $(@D)
+	cp $*/6_final.v $@
+%/views/$(DESIGN).lef: %/6_final.odb
+	mkdir -p $(@D)
+	cp $*/$(DESIGN).lef $@
+%/views/$(DESIGN)_SS.spef %/views/$(DESIGN)_TT.spef %/views/$(DESIGN)_FF.spef: %/6_final.odb
+	mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do cp $*/6_final.spef $*/views/$(DESIGN)_$$corner.spef; done
+
+# Liberty, one corner a session
+%/views/$(DESIGN)_SS.lib: %/6_final.odb $(VIEW_SCRIPTS) constraints/func.sdc
+	FLOW_BUILD=$* VIEW_CORNER=slow $(OPENROAD) -log $*/logs/views_slow.log flow/views.tcl
+%/views/$(DESIGN)_TT.lib: %/6_final.odb $(VIEW_SCRIPTS) constraints/func.sdc
+	FLOW_BUILD=$* VIEW_CORNER=typical $(OPENROAD) -log $*/logs/views_typical.log flow/views.tcl
+%/views/$(DESIGN)_FF.lib: %/6_final.odb $(VIEW_SCRIPTS) constraints/func.sdc
+	FLOW_BUILD=$* VIEW_CORNER=fast $(OPENROAD) -log $*/logs/views_fast.log flow/views.tcl
+
+# constraints of each mode as read on the final layout
+%/views/$(DESIGN)_func.sdc: %/6_final.odb $(VIEW_SCRIPTS) constraints/func.sdc
+	FLOW_BUILD=$* VIEW_MODE=func $(OPENROAD) -log $*/logs/views_func.log flow/views.tcl
+%/views/$(DESIGN)_shift.sdc: %/6_final.odb $(VIEW_SCRIPTS) constraints/shift.sdc
+	FLOW_BUILD=$* VIEW_MODE=shift $(OPENROAD) -log $*/logs/views_shift.log flow/views.tcl
+
+check-views: base-views
+	VIEWS_BUILD=$(FLOW_BUILD) openroad -no_init -no_splash -exit -threads 4 scripts/check_views.tcl
+
+# the check must fail on a LEF of the wrong size and a Liberty with a pin removed
+check-views-fault: $(call view_files,$(FLOW_BUILD))
+	VIEWS_BUILD=$(FLOW_BUILD) sh tests/cases/check_views_fault.sh
 
 # picture of the final layout for the run records
 .PHONY: layout-picture

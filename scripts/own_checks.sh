@@ -67,6 +67,10 @@ if ((eco)); then
     step eco_check_faults eco_script tests/cases/eco_check_faults.tcl
 fi
 
+# the hand-off views read back against the final database, and the faults that the check must find
+step views env VIEWS_BUILD="$build" openroad -no_init -no_splash -exit -threads 4 scripts/check_views.tcl
+step views_fault env VIEWS_BUILD="$build" sh tests/cases/check_views_fault.sh
+
 # the workload's port trace
 if ((eco)); then
     step eco_trace bash scripts/eco_trace_compare.sh
