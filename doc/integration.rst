@@ -269,10 +269,9 @@ The clock uncertainty inside is 40 ps for setup on ``clk``, 300 ps on
 ``pclk`` and 8 ps for hold. These budgets are the sign-off's limits, and the
 derivation is in Specification of the embedding cache slice, sections Port
 budgets and Scan. On the base revision's final layout the worst output path
-has @@FIGURE worst output setup slack at SS, ps, and its port@@ at SS, and
-the port registers lie within
-@@FIGURE port-register spread from the mean at SS, TT and FF, ps@@
-of their mean. The figures are from the sign-off record Sign-off, seventh
+has +72.6 ps of setup slack at SS, at ``miss_id[3]``, and the port
+registers of ``clk`` lie within 58.7, 32.4 and 24.5 ps of their mean at SS,
+TT and FF. The figures are from the sign-off record Sign-off, seventh
 whole run.
 
 Power
@@ -302,13 +301,13 @@ must fit within that tolerance.
      - Final layout
    * - ``VDD`` drop
      - 21 mV (3%)
-     - @@FIGURE VDD drop at the worst cell, mV and %@@
+     - 5.59 mV (0.80%)
    * - ``VSS`` drop
      - 21 mV (3%)
-     - @@FIGURE VSS drop at the worst cell, mV and %@@
+     - 5.98 mV (0.85%)
    * - Power on the sustained workload at TT
      -
-     - @@FIGURE power on test=workload at TT, mW, and the memories' share@@
+     - 221.4 mW, of which the memories 203.8 mW
 
 The figures are from the sign-off record Sign-off, seventh whole run. The
 ECO revision keeps the grid, and its own figures are
@@ -330,15 +329,16 @@ chain is eight flops longer than in the base revision.
 Hand-off views
 --------------
 
-Every view is built by make into the revision's build folder,
-``build/erc_slice`` for the base revision (``make final gds views``) and
-``build/erc_slice_eco`` for the ECO revision (``make eco-layout eco-views``,
-which starts from the base revision's final database). The top module is
-``erc_slice`` in both revisions, so the files inside the two folders have
-the same names, and the Liberty libraries the same names (``erc_slice_SS``,
-``erc_slice_FF``). A chip takes the views of one revision.
+Every view is built by make into the ``views`` folder of the revision's build
+folder, ``build/erc_slice/views`` for the base revision (``make
+base-views``) and ``build/erc_slice_eco/views`` for the ECO revision
+(``make eco-views``, after ``make eco-layout``, which starts from the base
+revision's final database); ``make views`` builds both. The top module is
+``erc_slice`` in both revisions, so the files of the two folders have the
+same names, and the Liberty libraries the same names (``erc_slice_SS``,
+``erc_slice_TT``, ``erc_slice_FF``). A chip takes the views of one revision.
 
-.. list-table:: Hand-off views in each build folder
+.. list-table:: Hand-off views in each ``views`` folder
    :header-rows: 1
    :widths: 14 22 64
 
@@ -346,35 +346,74 @@ the same names, and the Liberty libraries the same names (``erc_slice_SS``,
      - File
      - Contents
    * - GDS
-     - ``6_final.gds``
-     - The routed layout, streamed from ``6_final.def``. The kit ships no
+     - ``erc_slice.gds``
+     - The routed layout, streamed from the final DEF. The kit ships no
        layout of the two memory masters, so they appear as empty cells of
        their own names (``fakeram7_256x256``, ``fakeregfile_128x64``), to
        be filled at the chip level.
    * - Netlist
-     - ``6_final.v``
+     - ``erc_slice.v``
      - The final Verilog netlist with scan, without fill and tap cells.
    * - LEF
      - ``erc_slice.lef``
      - The abstract: outline, pins, M9 supply straps, and obstructions over
        the occupied layers.
    * - Liberty
-     - ``erc_slice_SS.lib``, ``erc_slice_FF.lib``
-     - Timing models at the SS and FF corners. Each is written in a session
+     - ``erc_slice_SS.lib``, ``erc_slice_TT.lib``, ``erc_slice_FF.lib``
+     - Timing models at the three corners. Each is written in a session
        that loads that corner alone, from the ``func`` constraints with
-       every ``set_driving_cell`` removed (``views_slow.sdc``,
-       ``views_fast.sdc`` beside it), and with the extracted parasitics.
+       every ``set_driving_cell`` removed, and with the extracted
+       parasitics (``flow/views.tcl``).
    * - SPEF
-     - ``6_final.spef``
-     - Extracted parasitics of the routed layout. The kit has one extraction
-       rules file, so the one file serves every corner.
+     - ``erc_slice_SS.spef``, ``erc_slice_TT.spef``, ``erc_slice_FF.spef``
+     - Extracted parasitics of the routed layout. The kit has one set of
+       extraction rules, which the sign-off uses at every corner, so the
+       three files are the one extraction under each corner's name.
    * - SDC
-     - ``6_final.sdc``, and ``constraints/shift.sdc`` of the repository
-     - The ``func`` constraints as the final stage read them. The ``shift``
-       mode's constraints are the repository's file.
+     - ``erc_slice_func.sdc``, ``erc_slice_shift.sdc``
+     - The constraints of each mode as the tools read them on the final
+       layout, with propagated clocks.
 
-The make rules build no TT Liberty view, no SPEF per corner and no SDC file
-per mode in the build folder.
+``scripts/check_views.tcl`` reads the views back against the final
+database: the LEF's size against the die, the LEF and Liberty pins and
+their directions against the netlist's ports, and each Liberty's port arcs
+against the block's own timing at that corner, with its extracted
+parasitics and its derates, to 2 ps or 0.5%. On the base revision's views
+the sizes, pins and directions agree (1,230 signal pins), and the arcs do
+not: ``write_timing_model`` leaves the constraints' on-chip-variation
+derates (5% on cells and nets, 10% on the memories) out of the models. With
+the derates removed from the block's timing too, every input's setup and
+hold arc agrees at SS (tried at that corner only), so the input arcs are
+the block's timing without derates.
+Against the derated block the models are optimistic:
+
+.. list-table:: Liberty arcs less the block's derated timing, base revision
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Clock to output
+   * - SS
+     - -46.5 to -7.8 ps
+     - -43.9 to -8.0 ps
+     - -39.4 to +15.5 ps
+   * - TT
+     - -33.4 to -5.9 ps
+     - -31.2 to -6.0 ps
+     - -28.3 to +9.9 ps
+   * - FF
+     - -26.0 to -4.7 ps
+     - -24.3 to -4.7 ps
+     - -22.8 to +6.9 ps
+
+Until the views carry the derates, a chip that times the block from its
+Liberty views must either apply its own derates to the block's arcs or
+allow these figures as margins: at SS, 47 ps on the setup and hold of the
+block's inputs and 40 ps on its outputs. Timing the block flat, from its
+netlist and SPEF with the ``func`` constraints, has no such gap. This is an
+open item of the hand-off (the check fails on it), and the figures are from
+the views of the seventh whole sign-off's layout.
 
 The memory timing in every view rests on the kit's typical-only memory
 models with a 10% derate, so the timing of paths through the memories is an

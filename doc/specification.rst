@@ -525,10 +525,10 @@ check judges them on the extracted final layout.
      - Final layout
    * - Port registers of ``clk``, worst from the mean arrival, at SS, TT and FF
      - 62.5 ps
-     - @@FIGURE port-register spread from the mean at SS, TT and FF, ps@@
+     - 58.7, 32.4 and 24.5 ps
    * - Clock slew at a register clock pin, worst at TT
      - 60 ps
-     - @@FIGURE worst clock slew at TT, ps, and its pin@@
+     - 54.3 ps, at ``u_miss_table.g_next[128].tag[5]``
 
 The final figures are from the sign-off record Sign-off, seventh whole run.
 
@@ -650,19 +650,19 @@ extraction of the closing stage's routing).
      - Setup slack
      - Hold slack
    * - SS
-     - @@FIGURE setup slack at SS, ps, and its endpoint@@
-     - @@FIGURE hold slack at SS, ps@@
+     - +26.6 ps, ``resp_ready`` to ``g_slice[7].u_data_slice.select``
+     - +3.9 ps
    * - TT
-     - @@FIGURE setup slack at TT, ps@@
-     - @@FIGURE hold slack at TT, ps@@
+     - +186.5 ps
+     - +8.0 ps
    * - FF
-     - @@FIGURE setup slack at FF, ps@@
-     - @@FIGURE hold slack at FF, ps, and its endpoint@@
+     - +259.4 ps
+     - +3.6 ps, the scan input of ``u_resp_queue.g_store[6].word[6]``
 
 The router leaves
-@@FIGURE router violations on the final layout@@
+no violation on the final layout
 and the ``shift`` mode has
-@@FIGURE worst setup slack in shift mode at SS, ns@@
++4.28 ns
 of setup slack at SS (sign-off record Sign-off, seventh whole run).
 
 Resets
@@ -766,16 +766,16 @@ restructuring for timing.
      - Frozen RTL (commit ``9c53f55``)
    * - Cells after synthesis
      - 48,000
-     - @@FIGURE cells after synthesis of the frozen RTL@@
+     - 53,407
    * - Cells on the final layout
      -
-     - @@FIGURE placed cells on the final layout (placed_cells of the sign-off)@@
+     - 66,671
    * - Cell area with scan flops
      - 8,300 um2
      - 9,107 um2
    * - Scan flops on ``clk``
      - about 14,400
-     - @@FIGURE flops in the eight clk chains of the final netlist@@
+     - 13,196 (chains of 1,649 and 1,650)
    * - Scan flops on ``pclk``
      - about 80
      - 68
@@ -790,7 +790,7 @@ restructuring for timing.
      - 18.60 um
    * - Utilization
      - 52% at the start
-     - 51.9% at the start, @@FIGURE utilization on the final layout, fill cells not counted@@ on the final layout
+     - 51.9% at the start, 54.5% on the final layout (fill cells not counted)
    * - SLVT cells
      - at most 28%
      - section Vt mix
@@ -921,11 +921,9 @@ the north band provides. The scan ports and the ``shift`` mode have budgets
 of their own, derived in section Scan.
 
 The sign-off times every port against these budgets on the extracted final
-layout. There the worst output path has
-@@FIGURE worst output setup slack at SS, ps, and its port@@
-at SS, and the worst input path is
-@@FIGURE worst input setup slack at SS, ps, and its port@@
-(sign-off record Sign-off, seventh whole run).
+layout. There the worst output path has +72.6 ps of setup slack at SS, at
+``miss_id[3]``, and the worst input path, from ``resp_ready``, is the
+design's worst setup path at SS, +26.6 ps (sign-off record Sign-off, seventh whole run).
 
 IR drop
 ~~~~~~~
@@ -974,15 +972,15 @@ netlist.
      - Place
    * - ``VDD``
      - 21 mV (3%)
-     - @@FIGURE VDD drop at the worst cell, mV and %@@
-     - @@FIGURE VDD worst cell and its place, um@@
+     - 5.59 mV (0.80%)
+     - ``clkbuf_memory_9`` at (43.2, 33.75)
    * - ``VSS``
      - 21 mV (3%)
-     - @@FIGURE VSS drop at the worst cell, mV and %@@
-     - @@FIGURE VSS worst cell and its place, um@@
+     - 5.98 mV (0.85%)
+     - ``clkbuf_memory_9`` at (43.2, 34.02)
 
 The block draws
-@@FIGURE power on test=workload at TT, mW, and the memories' share@@
+221.4 mW, of which the memories 203.8 mW
 on the sustained workload. The figures are from the sign-off record
 Sign-off, seventh whole run.
 
@@ -995,8 +993,7 @@ are never SLVT, and SLVT is kept for the logic of the paths that need it
 (the admission loop, the L3 victim guess and the port paths). Synthesis
 chooses no SLVT cell, and the SLVT cells of the layout are those that the
 repair stages choose, among them the post-route repair stage's swaps. The
-final layout holds
-@@FIGURE SLVT cells of all cells on the final layout, and the share@@
+final layout holds 144 SLVT cells of 66,671 (0.2%)
 (``scripts/vt_share.tcl``, sign-off record Sign-off, seventh whole run).
 
 Timing targets
@@ -1399,23 +1396,23 @@ Own checks
      - Traces every chain in the final netlist and shifts a pattern through
        it in Icarus with the kit's cell models. A copy with one link cut
        fails that chain alone.
-     - @@FIGURE scan shift on the final netlist: chains and flops@@
+     - pass: 9 chains, 13,264 flops
    * - four-state reset (``scripts/xcheck``)
      - From an all-unknown start, both resets at their minimum lengths, then
        traffic and APB accesses with every control output sampled each
        cycle. A netlist without ``rst_n`` at its synchronizer fails.
-     - @@FIGURE four-state check on the RTL and the synthesized netlist: result and cycles@@
+     - pass on both: 1,517 cycles, no control output unknown after the clearing pass
    * - floorplan (``scripts/check_floorplan.tcl``)
      - Outline, utilization with fill cells left out, halos, pin sides and
        order, bank pairing, supply pins, scan chains and routing layers. A
        faulty database fails.
-     - @@FIGURE floorplan check on the final layout: result@@, at the utilization of section Sizes and margins
+     - pass (utilization 54.5%), at the utilization of section Sizes and margins
    * - SLVT share (``scripts/vt_share.tcl``)
      - SLVT share of the standard cells, fill cells left out.
      - The share of section Vt mix
    * - trace comparison
      - The workload trace, as above.
-     - @@FIGURE trace comparison: transfers equal@@
+     - pass: 5,938 transfers equal
 
 The results are from the sign-off record Sign-off, seventh whole run.
 

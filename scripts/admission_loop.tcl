@@ -16,25 +16,8 @@ proc loop_pins {variable default} {
   return $pins
 }
 
-if {![info exists ::env(FLOW_BUILD)] || ![info exists ::env(CORNER)]} {
-  fail "set FLOW_BUILD and CORNER (SS, TT or FF)"
-}
-set build $::env(FLOW_BUILD)
-set tag $::env(CORNER)
-if {$tag ni {SS TT FF}} { fail "corner $tag is not SS, TT or FF" }
-foreach file [list $build/6_final.odb $build/6_final.spef] {
-  if {![file readable $file]} { fail "$file is missing" }
-}
-
 # one corner a session
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
-source flow/corner_views.tcl
-read_db $build/6_final.odb
-read_spef $build/6_final.spef
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] final_corner.tcl]
 
 # the L5 counter flops, and the tag memories' write enables
 set starts [loop_pins LOOP_FROM {{l5_victim_counts[*]$_DFF_P_/CLK} {l5_candidate_estimate[*]$_DFF_P_/CLK}}]

@@ -9,42 +9,42 @@ replace. It is implemented flat in ASAP7 for 800 MHz, with 8 data banks
 (`fakeram7_256x256`) and 12 two-port memories (`fakeregfile_128x64`) for
 tags and sketch.
 
-![Layout of erc_slice after the sixth whole sign-off](runs/layout.png)
+![Layout of erc_slice, seventh whole sign-off](runs/layout.png)
 
-The picture shows the final layout of the frozen RTL in the sixth whole
-sign-off record: the eight data banks in one row under the north band, the
-twelve tag and sketch memories on the south edge, and the power grid. It was
-drawn by `scripts/layout_picture.py` from the GDS of that run.
+The picture shows the final layout of the base revision in the seventh whole
+sign-off record (clean rebuild): the eight data banks in one row under the
+north band, the twelve tag and sketch memories on the south edge, and the
+power grid. It was drawn by `scripts/layout_picture.py` from the GDS of that
+run.
 
-The base revision is signed off: the sixth whole sign-off gives SIGNOFF PASS,
-28 checks passed, with no pending row (sign-off record Sign-off, sixth whole
-run). It ran on the layout of the post-route repair stage: the closing stage's layout with
-12 slew buffers put in on the extraction of its routing and the block routed
-again on that routing's guides, with no router violation left (routing record
-Post-route repair stage: repair on the extraction of the closing stage's routing). The
-margins nearest their bounds are IR drop on `VSS` (2.99% against 3%) and
-setup at SS (+6.9 ps). The ECO revision is not yet built.
-`signoff/pending` lists every open item with its figure, and is empty. The RTL is frozen at
-commit `9c53f55`. The throughput, latency and trace figures below are from commit `2c8f56e`, whose
-RTL is that of `9c53f55`; the physical figures are from the flow run on that
-RTL named in each row.
+The base revision is signed off: `make signoff` from a clean clone with an
+empty `build/` built every stage and gave SIGNOFF PASS, 27 checks passed, with
+no pending row (sign-off record Sign-off, seventh whole run: clean rebuild,
+[runs/signoff-8.rst](runs/signoff-8.rst)). The clone was at commit `afa4274`
+at the start and at `4efac4e` from the routing stage on; no stage input differs
+between the two. The margins nearest their bounds are hold at FF (+3.6 ps) and
+at SS (+3.9 ps) and the port-register spread at SS (58.7 ps against 62.5 ps).
+`signoff/pending` lists every open item with its figure, and is empty. The
+RTL is frozen at commit `9c53f55`. The throughput, latency and trace figures
+below are from the same run's testbench.
 
-| Target | Required | Measured | Source |
+| Target | Required | Base revision, seventh whole sign-off | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +6.9 ps at SS (TT +182 ps, FF +258 ps, shift mode +4.28 ns) | [sixth whole sign-off](runs/signoff-7.rst) |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +8.9 ps at FF, +16.7 ps at SS, +18.7 ps at TT | [sixth whole sign-off](runs/signoff-7.rst) |
-| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 53.5 ps at SS, 36.9 ps at TT, 30.1 ps at FF; clock slew 52.8 ps at TT against 60 ps | [sixth whole sign-off](runs/signoff-7.rst) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 40 ps uncertainty | no violation at 1.25 ns | +26.6 ps at SS (TT +186.5 ps, FF +259.4 ps, shift mode +4.28 ns) | [seventh whole sign-off](runs/signoff-8.rst) |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +3.6 ps at FF, +3.9 ps at SS, +8.0 ps at TT | [seventh whole sign-off](runs/signoff-8.rst) |
+| Port registers near the clock's mean arrival | within 62.5 ps at every corner | 58.7 ps at SS, 32.4 ps at TT, 24.5 ps at FF; clock slew 54.3 ps at TT against 60 ps | [seventh whole sign-off](runs/signoff-8.rst) |
 | Hit throughput | 1,000 lookups per 1,000 cycles | 1,000 | testbench, `test=workload` |
 | Hit latency | at most 7 cycles | 6 | testbench, `test=workload` |
 | Miss throughput | 16 entries over the 400-cycle round trip, about 38 per 1,000 cycles | 36 per 1,000 cycles | testbench, `test=workload` |
-| Workload trace | equal to the trace recorded before restructuring | 5,938 transfers equal | trace comparison |
-| Testbench | every run passes, coverage at least 90%, mutants caught at least 85% | 10 of 10 runs pass, lines 100%, branches 99.6%, 29 of 30 mutants (one other proved equivalent, one set aside) and 20 of 20 control mutants caught | [sixth whole sign-off](runs/signoff-7.rst) |
-| SLVT share | at most 28% of cells | 145 of 66,564 cells (0.2%) on the final layout | [sixth whole sign-off](runs/signoff-7.rst) |
-| Starting utilization | 52% | 51.9% at the floorplan, 54.5% on the final layout (fill cells not counted) | [sixth whole sign-off](runs/signoff-7.rst) |
-| Static IR drop | at most 3% per rail | 0.80% on VDD (5.6 mV), 2.99% on VSS (21.0 mV) | [sixth whole sign-off](runs/signoff-7.rst) |
-| DRC, LVS, antennas | no error class beyond a stock block's | router: no violation after the post-route repair stage's routing; DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [post-route repair stage](runs/route-10.rst), [sixth whole sign-off](runs/signoff-7.rst) |
-| Cells | about 48,000 | 53,407 after synthesis, 66,564 on the final layout | [sixth whole sign-off](runs/signoff-7.rst) |
-| ECO revision | signed off with the base | not yet built | |
+| Workload trace | equal to the trace recorded before restructuring | 5,938 transfers equal | own checks of the seventh whole sign-off |
+| Testbench | every run passes, coverage at least 90%, mutants caught at least 85% | 14 of 14 bench items, lines 100%, branches 99.6%, 29 of 30 mutants (one other proved equivalent, one set aside) and 20 of 20 control mutants caught | [seventh whole sign-off](runs/signoff-8.rst) |
+| SLVT share | at most 28% of cells | 144 of 66,671 cells (0.2%) on the final layout | own checks of the [seventh whole sign-off](runs/signoff-8.rst) |
+| Starting utilization | 52% | 51.9% at the floorplan, 54.5% on the final layout (fill cells not counted) | [seventh whole sign-off](runs/signoff-8.rst) |
+| Static IR drop | at most 3% per rail | 0.80% on VDD (5.59 mV), 0.85% on VSS (5.98 mV), both at `clkbuf_memory_9` | [seventh whole sign-off](runs/signoff-8.rst) |
+| DRC, LVS, antennas | no error class beyond a stock block's | router: no violation; DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [seventh whole sign-off](runs/signoff-8.rst) |
+| Cells | about 48,000 | 53,407 after synthesis, 66,671 on the final layout | [seventh whole sign-off](runs/signoff-8.rst) |
+| Power, workload at TT | | 221.4 mW, of which the memories 203.8 mW | [seventh whole sign-off](runs/signoff-8.rst) |
+| ECO revision | signed off with the base | built on the base's final database; its sign-off is in progress | |
 
 Specification of the embedding cache slice, in `doc/`, derives each figure
 and names the run behind it.
@@ -90,7 +90,8 @@ also needs Rumur (Debian package `rumur`) and a C compiler.
 | `make bench` | the lock, design and testbench checks of the sign-off |
 | `make model` | the Murphi models and their seeded faults, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `repair`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (clock-pin, slew and hold repair on the extracted layout, then global and detailed routing again); `repair` is the post-route repair stage on the closing stage's routed database (slew and hold repair on its extraction, detailed routing again on the database's guides, then threshold-voltage swaps for the slew that the new routing leaves) |
-| `make signoff` | every stage from a clean checkout to GDS, the full sign-off and the project's own checks |
+| `make signoff` | both revisions from a clean checkout: the base's stages to GDS and views, its sign-off and own checks, then the ECO revision on the base's final database, its views, sign-off and own checks |
+| `make views` | the hand-off views of both revisions in `build/erc_slice/views/` and `build/erc_slice_eco/views/`; `make base-views` those of the base alone |
 
 `make test` runs `signoff run signoff/erc_slice.toml --only
 lock,design,bench,coverage,mutants`, compares the workload's port trace with
