@@ -9,6 +9,14 @@ replace. It is implemented flat in ASAP7 for 800 MHz, with 8 data banks
 (`fakeram7_256x256`) and 12 two-port memories (`fakeregfile_128x64`) for
 tags and sketch.
 
+There are two revisions. The base revision is the frozen RTL. The ECO
+revision adds one register, `TIE_LIMIT` at 0x014, and admits a candidate
+that ties its victim's estimate when the candidate's table (`key[31:24]`) is
+at or below the limit; its `SLICE_ID` reads 0x4552_4302. The ECO is applied
+as a script on the base's routed database (`eco/`), with its RTL, bench and
+reference-model changes kept as patches that make applies to a copy of the
+sources.
+
 ![Layout of erc_slice, seventh whole sign-off](runs/layout.png)
 
 The picture shows the final layout of the base revision in the seventh whole
@@ -72,6 +80,7 @@ specification, section Floorplan.
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, microarchitecture, integration notes and design review |
 | `runs/` | records of the runs that decided something, the table of runs, and `signoff.csv`, the figures that `signoff run --record` writes |
+| `eco/` | the ECO revision: RTL and bench patches, its make rules and the script stage on the base's routed database |
 | `tests/cases/` | inputs the project's checks use, among them the reference port trace |
 
 ## Tools
@@ -91,6 +100,7 @@ also needs Rumur (Debian package `rumur`) and a C compiler.
 | `make model` | the Murphi models and their seeded faults, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `repair`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (clock-pin, slew and hold repair on the extracted layout, then global and detailed routing again); `repair` is the post-route repair stage on the closing stage's routed database (slew and hold repair on its extraction, detailed routing again on the database's guides, then threshold-voltage swaps for the slew that the new routing leaves) |
 | `make signoff` | both revisions from a clean checkout: the base's stages to GDS and views, its sign-off and own checks, then the ECO revision on the base's final database, its views, sign-off and own checks |
+| `make eco-source`, `eco-synth`, `eco-layout`, `eco-views` | the ECO revision into `build/erc_slice_eco/`: the patched copy of the sources, its synthesis (for the equivalence check), the ECO stage on the base's final database with its routing, final stage and GDS, and its views |
 | `make views` | the hand-off views of both revisions in `build/erc_slice/views/` and `build/erc_slice_eco/views/`; `make base-views` those of the base alone |
 
 `make test` runs `signoff run signoff/erc_slice.toml --only
