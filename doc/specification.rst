@@ -1240,7 +1240,7 @@ tie in table 0), and at 255 they are equal up to the first admitted tie,
 with every later difference up to where the lookup streams part traced to a
 set that had an earlier tie admitted.
 
-The ECO stage (``make eco-layout``, ``eco/eco.tcl`` and ``eco/eco_route.tcl``)
+The ECO stage (``make eco-layout``, ``eco/eco.tcl``, ``eco/eco_route.sh`` and ``eco/eco_route.tcl``)
 starts from the base revision's final database and its SPEF. It finds the
 registers by their synthesized names, and the end of the admission compare
 as the one net that depends on all of the L5 counter and invalid-victim
@@ -1248,7 +1248,9 @@ registers and on nothing else. It adds the new cells, places each at the
 mean of the cells that it shares nets with, legalizes only the new cells,
 repairs only what is missed within the budget, and gives the changed nets
 guides. Every signal net is then routed again on the guides, as in the
-post-route repair stage and for the same reason. The base revision's final
+post-route repair stage and for the same reason; should the router stop on a
+pin without access point (DRT-1231), the pin's net loses its wires and the
+routing runs again, at most five times. The base revision's final
 stage and stream then run on the ECO's build folder. The ECO revision adds
 @@FIGURE ECO cells added, resized and moved, from the ECO revision's sign-off record@@.
 

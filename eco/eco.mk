@@ -83,7 +83,7 @@ STAGE_SETTINGS_eco_final = :from 5_eco
 # the final stage writes the SPEF with the database
 $(ECO_START).spef: $(ECO_START).odb ;
 
-$(ECO_STAMPS)/5_eco: $(ECO_START).odb $(ECO_START).spef $(FLOW_SETUP) eco/eco.tcl eco/eco_route.tcl eco/eco_swap.tcl flow/extract.tcl flow/names.tcl FORCE
+$(ECO_STAMPS)/5_eco: $(ECO_START).odb $(ECO_START).spef $(FLOW_SETUP) eco/eco.tcl eco/eco_route.sh eco/eco_route.tcl eco/eco_swap.tcl flow/extract.tcl flow/names.tcl FORCE
 	$(stamp)
 
 $(ECO_STAMPS)/eco_final: $(ECO_BUILD)/5_eco.odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE
@@ -96,8 +96,7 @@ $(ECO_BUILD)/5_eco.odb: $(ECO_STAMPS)/5_eco
 	mkdir -p $(ECO_LOGS)
 	ECO_START=$(ECO_START).odb ECO_START_SPEF=$(ECO_START).spef FLOW_BUILD=$(ECO_BUILD) \
 	  $(OPENROAD) -log $(ECO_LOGS)/5_eco.log eco/eco.tcl
-	FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(FLOW_ROUTE_THREADS) openroad -no_init -no_splash -exit \
-	  -threads $(FLOW_ROUTE_THREADS) -log $(ECO_LOGS)/5_eco_route.log eco/eco_route.tcl
+	sh eco/eco_route.sh $(ECO_BUILD) $(FLOW_ROUTE_THREADS)
 	FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_LOGS)/5_eco_swap.log eco/eco_swap.tcl
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco_final

@@ -1,0 +1,34 @@
+#!/bin/sh
+# Detailed routing of the ECO stage: eco/eco_route.tcl, run again while the router stops with
+# DRT-1231 (a pin without access point) on a pin that no earlier attempt named, at most five
+# attempts. The pins go to the build folder's 5_eco_pins.txt, whose nets lose their wires before
+# the next attempt. Arguments: the build folder and the thread count.
+set -u
+build=$1
+threads=$2
+pins=$build/5_eco_pins.txt
+: > "$pins"
+attempt=1
+while [ $attempt -le 5 ]; do
+  log=$build/logs/5_eco_route_$attempt.log
+  if ECO_PINS_FILE=$pins FLOW_BUILD=$build FLOW_THREADS=$threads openroad -no_init -no_splash -exit \
+      -threads "$threads" eco/eco_route.tcl > "$log" 2>&1; then
+    cat "$log"
+    exit 0
+  fi
+  cat "$log"
+  pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
+  if [ -z "$pin" ]; then
+    echo "eco route: attempt $attempt failed without DRT-1231" >&2
+    exit 1
+  fi
+  if grep -Fxq "$pin" "$pins"; then
+    echo "eco route: pin $pin again without access point" >&2
+    exit 1
+  fi
+  printf '%s\n' "$pin" >> "$pins"
+  echo "eco route: attempt $attempt stopped on DRT-1231 at $pin"
+  attempt=$((attempt + 1))
+done
+echo "eco route: no routed database after five attempts" >&2
+exit 1
