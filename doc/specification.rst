@@ -1250,7 +1250,12 @@ repairs only what is missed within the budget, and gives the changed nets
 guides. Every signal net is then routed again on the guides, as in the
 post-route repair stage and for the same reason; should the router stop on a
 pin without access point (DRT-1231), the pin's net loses its wires and the
-routing runs again, at most five times. The base revision's final
+routing runs again, at most five times. On the extraction of that routing,
+the drivers of nets over their slew limit and cells on paths that miss
+setup take a faster threshold voltage of the same layout, and cells on paths
+within 3 ps of a hold miss a slower one where the cell keeps 40 ps of setup
+slack (``eco/eco_swap.tcl``). A swap counts as a resized cell, and the
+stage stops if the swaps would pass the budget. The base revision's final
 stage and stream then run on the ECO's build folder. The ECO revision adds
 @@FIGURE ECO cells added, resized and moved, from the ECO revision's sign-off record@@.
 

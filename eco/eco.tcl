@@ -493,6 +493,9 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $resized resized, $moved moved"
 if {$added + $resized > 150} { fail "$added cells added and $resized resized, over the budget of 150" }
 if {$moved > 400} { fail "$moved cells moved, over the budget of 400" }
+set stream [open $build/5_eco_changes.txt w]
+puts $stream "$added $resized $moved"
+close $stream
 
 # The nets that the edits changed get guides by incremental global routing, and every other net
 # keeps the guides that its wires were routed on. Every signal net then loses its wires and is
