@@ -129,7 +129,7 @@ diff -ruN a/tb/erc_eco_model.svh b/tb/erc_eco_model.svh
 diff -ruN a/tb/erc_eco_tests.svh b/tb/erc_eco_tests.svh
 --- a/tb/erc_eco_tests.svh
 +++ b/tb/erc_eco_tests.svh
-@@ -0,0 +1,306 @@
+@@ -0,0 +1,353 @@
 +  // ECO tie admission and TIE_LIMIT
 +
 +  localparam bit [31:0] ECO_SLICE_ID = 32'h4552_4302;
@@ -283,6 +283,47 @@ diff -ruN a/tb/erc_eco_tests.svh b/tb/erc_eco_tests.svh
 +    drain(8);
 +  endtask
 +
++  // The victim's counter in one row is at the candidate's estimate of 1, or at 9, which differs from it only in
++  // bit 3, and its other three counters are at 2, so only that row's compare can find the two equal.
++  task automatic single_row_tie_case(int row, int offset, bit [7:0] table_id);
++    bit [31:0] avoid [$];
++    bit [31:0] lines [$];
++    bit [31:0] v;
++    bit [31:0] k;
++    bit [7:0] s;
++    int first;
++    string name;
++    name = $sformatf("tie decided by row %0d alone, victim's counter at %0d", row, 1 + offset);
++    tie_set(s, lines, avoid);
++    v = way_key(s, model.victim_way(s));
++
++    // raise the victim's counters
++    for (int r = 0; r < ROWS; r++)
++      if (r != row || offset > 0) begin
++        bit [31:0] helper;
++        helper = find_sharer(r, v, avoid, s);
++        avoid.push_back(helper);
++        look_repeat(helper, r == row ? offset : 1);
++      end
++    drain(8);
++
++    k = tie_key(s, table_id, avoid);
++    for (int r = 0; r < ROWS; r++)
++      expect_scenario(model.counter(r, v) == (r == row ? 1 + offset : 2), {name, ": victim's counters before the miss"});
++    expect_scenario(model.estimate(k) == 0 && model.victim_way(s) == model.find_way(v, LINE_VALID),
++                    {name, ": candidate and victim before the miss"});
++
++    // candidate miss
++    first = lookups_issued;
++    issue(k);
++    wait_lookup(first);
++    expect_scenario(model.candidate_estimate == 1 && model.victim_estimate == (offset > 0 ? 2 : 1), {name, ": estimates"});
++    expect_tie(first, offset == 0, 0, name);
++    drain(8);
++    look({k, v});
++    drain(8);
++  endtask
++
 +  // hazards run: decisions against the limit, from the core reset on
 +  task automatic eco_tie_cases();
 +    drain();
@@ -299,6 +340,12 @@ diff -ruN a/tb/erc_eco_tests.svh b/tb/erc_eco_tests.svh
 +    tie_case(8'h40, 1, "tie at the limit");
 +    tie_case(8'h41, 0, "tie above the limit");
 +    tie_case(8'h00, 0, "lower estimate below the limit", 1);
++
++    // one row of the victim decides the tie
++    for (int row = 0; row < ROWS; row++) begin
++      single_row_tie_case(row, 0, 8'h3F);
++      single_row_tie_case(row, 8, 8'h3F);
++    end
 +
 +    // limit 255
 +    set_tie_limit(8'hFF);
