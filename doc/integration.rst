@@ -362,8 +362,9 @@ same names, and the Liberty libraries the same names (``erc_slice_SS``,
      - ``erc_slice_SS.lib``, ``erc_slice_TT.lib``, ``erc_slice_FF.lib``
      - Timing models at the three corners. Each is written in a session
        that loads that corner alone, from the ``func`` constraints with
-       every ``set_driving_cell`` removed, and with the extracted
-       parasitics (``flow/views.tcl``).
+       every ``set_driving_cell`` and ``set_load`` removed, and with the
+       extracted parasitics (``flow/views.tcl``). The derates are shifted
+       into the arcs as described below.
    * - SPEF
      - ``erc_slice_SS.spef``, ``erc_slice_TT.spef``, ``erc_slice_FF.spef``
      - Extracted parasitics of the routed layout. The kit has one set of
@@ -374,46 +375,26 @@ same names, and the Liberty libraries the same names (``erc_slice_SS``,
      - The constraints of each mode as the tools read them on the final
        layout, with propagated clocks.
 
+The Liberty models carry the block's on-chip-variation derates (5% on cells
+and nets, 10% on the memories). ``write_timing_model`` leaves the derates
+out, so ``flow/view_derates.tcl`` shifts each port's setup, hold and
+clock-to-output tables by the difference between the block's own timing at
+that port with and without the derates, and scales the clock pin's
+insertion arcs by the clock network's derates (0.95 early, 1.05 late). The
+port timing for the shift is taken with zero port delays on the clock of
+the port's arcs, at the constraints' output loads. The models are written
+without the constraints' output loads, so each clock-to-output table is a
+function of the load that the chip gives the pin alone. A chip that times
+the block from its Liberty views should therefore not apply its own
+derates to the block's arcs.
+
 ``scripts/check_views.tcl`` reads the views back against the final
 database: the LEF's size against the die, the LEF and Liberty pins and
 their directions against the netlist's ports, and each Liberty's port arcs
 against the block's own timing at that corner, with its extracted
-parasitics and its derates, to 2 ps or 0.5%. On the base revision's views
-the sizes, pins and directions agree (1,230 signal pins), and the arcs do
-not: ``write_timing_model`` leaves the constraints' on-chip-variation
-derates (5% on cells and nets, 10% on the memories) out of the models. With
-the derates removed from the block's timing too, every input's setup and
-hold arc agrees at SS (tried at that corner only), so the input arcs are
-the block's timing without derates.
-Against the derated block the models are optimistic:
+parasitics and its derates, to 2 ps or 0.5%.
 
-.. list-table:: Liberty arcs less the block's derated timing, base revision
-   :header-rows: 1
-
-   * - Corner
-     - Input setup
-     - Input hold
-     - Clock to output
-   * - SS
-     - -46.5 to -7.8 ps
-     - -43.9 to -8.0 ps
-     - -39.4 to +15.5 ps
-   * - TT
-     - -33.4 to -5.9 ps
-     - -31.2 to -6.0 ps
-     - -28.3 to +9.9 ps
-   * - FF
-     - -26.0 to -4.7 ps
-     - -24.3 to -4.7 ps
-     - -22.8 to +6.9 ps
-
-Until the views carry the derates, a chip that times the block from its
-Liberty views must either apply its own derates to the block's arcs or
-allow these figures as margins: at SS, 47 ps on the setup and hold of the
-block's inputs and 40 ps on its outputs. Timing the block flat, from its
-netlist and SPEF with the ``func`` constraints, has no such gap. This is an
-open item of the hand-off (the check fails on it), and the figures are from
-the views of the seventh whole sign-off's layout.
+@@FIGURE views check of both revisions: pins, arcs compared and the largest difference at each corner, from the own checks of the sign-off records@@
 
 The memory timing in every view rests on the kit's typical-only memory
 models with a 10% derate, so the timing of paths through the memories is an

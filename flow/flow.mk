@@ -147,7 +147,7 @@ VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 view_files = $(addprefix $(1)/views/$(DESIGN),.gds .v .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
-VIEW_SCRIPTS = flow/views.tcl flow/corner_views.tcl
+VIEW_SCRIPTS = flow/views.tcl flow/view_derates.tcl flow/corner_views.tcl
 
 .PHONY: views base-views check-views check-views-fault
 # make views writes the views of both revisions; base-views those of the base alone

@@ -39,14 +39,14 @@ source flow/corner_views.tcl
 read_db $build/6_final.odb
 read_spef $build/6_final.spef
 
-# The view is written from the constraints without the driving cells, which would otherwise count
-# into every arc.
+# The view is written from the constraints without the driving cells and output loads, which would
+# otherwise count into every arc on top of the load that the chip gives each table.
 set sdc [open constraints/func.sdc]
 set text [read $sdc]
 close $sdc
 set stripped [open $build/views_$corner.sdc w]
 foreach line [split $text "\n"] {
-  if {![string match set_driving_cell* $line]} { puts $stripped $line }
+  if {![string match set_driving_cell* $line] && ![string match set_load* $line]} { puts $stripped $line }
 }
 close $stripped
 set ::clock_tree_built 1
@@ -54,3 +54,5 @@ read_sdc $build/views_$corner.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$tag $views/${design}_$tag.lib
+set library $views/${design}_$tag.lib
+source flow/view_derates.tcl
