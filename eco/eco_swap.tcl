@@ -83,8 +83,69 @@ foreach corner {slow fast} {
 }
 puts "eco swap: [llength $swapped] drivers swapped for slew"
 
+# Setup misses: every cell of the worst path that has a faster flavor takes SLVT, path by path, and
+# a swap that breaks hold is taken back. The resizer's own threshold-voltage move stopped with a
+# segmentation fault in the global router's callback on this database.
+proc setup_path_cells {pin} {
+  set cells {}
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$master isBlock]} break
+    lappend cells [list $cell $driver]
+    if {[$master isSequential]} break
+    set worst ""
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      set slack [get_property $input slack_max]
+      if {$worst eq "" || $slack < $worst} { set worst $slack; set pin $input }
+    }
+    if {$worst eq ""} break
+  }
+  return $cells
+}
+
+proc repair_setup_by_swaps {} {
+  set swaps 0
+  for {set round 1} {$round <= 40} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $paths]} break
+    set name [get_full_name [get_property [lindex $paths 0] endpoint]]
+    set end [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$end eq ""} {
+      puts "setup swap: output $name is left as it is"
+      break
+    }
+    puts "setup swap: round $round, [format %.1f [get_property $end slack_max]] ps at $name"
+    set progress 0
+    foreach entry [setup_path_cells $end] {
+      lassign $entry cell driver
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+      set target [[ord::get_db] findMaster ${stem}SL]
+      if {$target eq "NULL"} continue
+      if {[swapped_cells] >= $::budget} {
+        puts "setup swap: the budget of $::budget swaps is spent"
+        return $swaps
+      }
+      $inst swapMaster $target
+      if {[get_property $driver slack_min] < 0} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      puts "setup swap: [$inst getName] $master to ${stem}SL"
+      incr swaps
+      set progress 1
+    }
+    if {!$progress} break
+  }
+  return $swaps
+}
+
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-  repair_timing -setup -setup_margin 0 -sequence vt_swap
+  puts "eco swap: [repair_setup_by_swaps] cells swapped for setup"
 }
 # hold misses: cells on the short path take the slower flavor of the same layout where setup allows
 proc slower_master {master} {
