@@ -15,7 +15,8 @@ gds = "build/erc_slice_eco/6_final.gds"
 [frozen]
 start = "build/erc_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the tie rule is applied as a script on the base revision's routed database"
+except = ["tie_limit*"]
+reason = "the tie rule is applied as a script on the base revision's routed database; the eight TIE_LIMIT flops are new sinks on existing clock leaf nets"
 
 [[goal]]
 figure = "eco_cells_changed"
