@@ -310,8 +310,10 @@ must fit within that tolerance.
      - 221.4 mW, of which the memories 203.8 mW
 
 The figures are from the sign-off record Sign-off, seventh whole run. The
-ECO revision keeps the grid, and its own figures are
-@@FIGURE ECO revision's VDD and VSS drop and power, from the ECO revision's sign-off record@@.
+ECO revision keeps the grid, and its own figures are the same to the figure
+given: 5.59 mV (0.80%) on ``VDD`` and 5.98 mV (0.85%) on ``VSS``, both at
+``clkbuf_memory_9``, and 221.4 mW (sign-off record Sign-off of the ECO
+revision).
 
 Scan
 ----
@@ -394,7 +396,30 @@ their directions against the netlist's ports, and each Liberty's port arcs
 against the block's own timing at that corner, with its extracted
 parasitics and its derates, to 2 ps or 0.5%.
 
-@@FIGURE views check of both revisions: pins, arcs compared and the largest difference at each corner, from the own checks of the sign-off records@@
+On the views of both revisions the LEF's size equals the die, the 1,230
+signal pins of the LEF and of each Liberty have the netlist's directions,
+and the 3,616 arcs of the 1,206 compared ports agree with the block's own
+timing at every corner. Two ports are left out, as an exception names them.
+
+.. list-table:: Largest difference of a Liberty arc from the block's own timing
+   :header-rows: 1
+
+   * - Revision
+     - SS
+     - TT
+     - FF
+   * - Base
+     - 0.64 ps
+     - 0.55 ps
+     - 0.50 ps
+   * - ECO
+     - 0.63 ps
+     - 0.54 ps
+     - 0.49 ps
+
+In both revisions the largest difference is on the clock-to-output arc of
+``resp_data[63]``. The figures are from the own checks of the run in the
+sign-off record Sign-off of the ECO revision.
 
 The memory timing in every view rests on the kit's typical-only memory
 models with a 10% derate, so the timing of paths through the memories is an

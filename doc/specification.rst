@@ -1257,7 +1257,15 @@ within 3 ps of a hold miss a slower one where the cell keeps 40 ps of setup
 slack (``eco/eco_swap.tcl``). A swap counts as a resized cell, and the
 stage stops if the swaps would pass the budget. The base revision's final
 stage and stream then run on the ECO's build folder. The ECO revision adds
-@@FIGURE ECO cells added, resized and moved, from the ECO revision's sign-off record@@.
+99 cells (the eight flops, 88 gates and three hold buffers), resizes 21 of
+the base's cells by a faster threshold voltage and moves none (sign-off
+record Sign-off of the ECO revision), within the budget of 150 added or
+resized cells and 400 moved. The new compare gates were placed where the
+placement estimate met timing, but the extracted routing missed setup by
+146 ps at the tag-write registers, and the swaps took it to +9.3 ps. The
+output of the table compare (``eco_within_limit``) crosses to the
+admission compare on a wire of 28 fF, over its cell's limit of 23.04 fF,
+which is the one check of that sign-off that fails
 
 Verification
 ------------

@@ -32,9 +32,13 @@ no pending row (sign-off record Sign-off, seventh whole run: clean rebuild,
 at the start and at `4efac4e` from the routing stage on; no stage input differs
 between the two. The margins nearest their bounds are hold at FF (+3.6 ps) and
 at SS (+3.9 ps) and the port-register spread at SS (58.7 ps against 62.5 ps).
-`signoff/pending` lists every open item with its figure, and is empty. The
-RTL is frozen at commit `9c53f55`. The throughput, latency and trace figures
-below are from the same run's testbench.
+The RTL is frozen at commit `9c53f55`. The throughput, latency and trace
+figures below are from the same run's testbench. The base's stage inputs,
+RTL, testbench and sign-off configuration are unchanged since `4efac4e`, and
+a second clean rebuild of the base, made for the ECO revision's run,
+reproduced its final database (the same design area and flow slacks), on
+which the base's own checks passed 10 of 10 (sign-off record Sign-off of
+the ECO revision).
 
 | Target | Required | Base revision, seventh whole sign-off | Source |
 |---|---|---|---|
@@ -52,7 +56,40 @@ below are from the same run's testbench.
 | DRC, LVS, antennas | no error class beyond a stock block's | router: no violation; DRC none beyond a stock block's (148 of 738 windows); LVS clean; antennas: the kit has no rules | [seventh whole sign-off](runs/signoff-8.rst) |
 | Cells | about 48,000 | 53,407 after synthesis, 66,671 on the final layout | [seventh whole sign-off](runs/signoff-8.rst) |
 | Power, workload at TT | | 221.4 mW, of which the memories 203.8 mW | [seventh whole sign-off](runs/signoff-8.rst) |
-| ECO revision | signed off with the base | built on the base's final database; its sign-off is in progress | |
+
+The ECO revision is built on the rebuilt base's final database and is not
+signed off: its first sign-off gave SIGNOFF FAIL with 28 checks passed and
+one failed, the capacitance of one new net (sign-off record Sign-off of the
+ECO revision, [runs/signoff-eco-1.rst](runs/signoff-eco-1.rst), at commit
+`908db71`). `signoff/pending` lists that item, so a run of the same layout
+reads SIGNOFF OPEN. Release 1.0 is not made.
+
+| Target | Required | ECO revision, first sign-off | Source |
+|---|---|---|---|
+| Setup at SS | no violation at 1.25 ns | +9.3 ps at SS (TT +187.8 ps, FF +262.1 ps, shift mode +4.28 ns) | [ECO sign-off](runs/signoff-eco-1.rst) |
+| Hold at SS and FF | no violation | +2.8 ps at SS, +5.0 ps at FF, +7.0 ps at TT | [ECO sign-off](runs/signoff-eco-1.rst) |
+| Port registers near the clock's mean arrival | within 62.5 ps | 60.3 ps at SS, 31.8 ps at TT, 24.1 ps at FF | [ECO sign-off](runs/signoff-eco-1.rst) |
+| Capacitance | within Liberty's limits | missed at one pin: `eco_within_limit/Y` 28.07 fF against 23.04 fF | [ECO sign-off](runs/signoff-eco-1.rst) |
+| Cells added plus resized, cells moved | at most 150, at most 400 | 99 added and 21 resized (120), 0 moved | [ECO sign-off](runs/signoff-eco-1.rst) |
+| Frozen ports, pins, pin order, outline, clock tree | unchanged | 6 of 6, the eight `TIE_LIMIT` flops excepted as new sinks | [ECO sign-off](runs/signoff-eco-1.rst) |
+| Static IR drop | at most 3% per rail | 0.80% on VDD, 0.85% on VSS | [ECO sign-off](runs/signoff-eco-1.rst) |
+| Power, workload at TT | | 221.4 mW | [ECO sign-off](runs/signoff-eco-1.rst) |
+| Testbench | as the base | 14 of 14 bench items, mutants 29 of 30 and 20 of 20 control | [ECO sign-off](runs/signoff-eco-1.rst) |
+| Workload trace against the base | equal at the reset limit, every difference from a tie at 255 | equal (5,938 transfers); 3,108 differences at 255, each from an admitted tie | own checks of the [ECO sign-off](runs/signoff-eco-1.rst) |
+
+Open items:
+
+- the ECO revision's capacitance miss, whose cause is the placement of the
+  table compare by the ECO stage (the fix and the run it needs are in the
+  ECO sign-off record);
+- a `--release` run of each revision, and release 1.0;
+- mutant 23 of the base testbench survives, as the specification,
+  section Verification, explains.
+
+The hand-off views of both revisions (`make views`) pass their own check:
+the Liberty models now carry the derates and agree with the block's own
+timing within 0.64 ps at every corner (integration notes, section Hand-off
+views).
 
 Specification of the embedding cache slice, in `doc/`, derives each figure
 and names the run behind it.
