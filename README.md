@@ -61,8 +61,8 @@ The ECO revision is built on the rebuilt base's final database and is not
 signed off: its first sign-off gave SIGNOFF FAIL with 28 checks passed and
 one failed, the capacitance of one new net (sign-off record Sign-off of the
 ECO revision, [runs/signoff-eco-1.rst](runs/signoff-eco-1.rst), at commit
-`908db71`). `signoff/pending` lists that item, so a run of the same layout
-reads SIGNOFF OPEN. Release 1.0 is not made.
+`908db71`). `signoff/pending` lists that item, so a run of the same layout would
+read SIGNOFF OPEN (not run). Release 1.0 is not made.
 
 | Target | Required | ECO revision, first sign-off | Source |
 |---|---|---|---|
