@@ -76,12 +76,13 @@ proc new_cell {master name connections} {
   return $inst
 }
 
-# a gate eco_NAME and its output net eco_NAME_net
+# a gate eco_NAME and its output net eco_NAME_net, in the threshold voltage of gate_vt
+set gate_vt L
 proc gate {master name args} {
   set output [new_net eco_${name}_net]
   set connections {}
   foreach {pin net} $args { lappend connections $pin $net }
-  new_cell ${master}_ASAP7_75t_L eco_$name [concat $connections [list Y $output]]
+  new_cell ${master}_ASAP7_75t_$::gate_vt eco_$name [concat $connections [list Y $output]]
   return $output
 }
 
@@ -269,7 +270,7 @@ set tie_flops {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set d [new_net "eco_tie_limit_d_$bit"]
   set q_n [new_net "eco_tie_limit_n_$bit"]
-  set flop [new_cell SDFHx1_ASAP7_75t_R "tie_limit\\\[$bit\\\]\$_SDFFE_PN0P_" \
+  set flop [new_cell SDFHx1_ASAP7_75t_SL "tie_limit\\\[$bit\\\]\$_SDFFE_PN0P_" \
     [list CLK $clock_leaf D $d SE $scan_enable SI $chain_input QN $q_n]]
   new_cell OAI22x1_ASAP7_75t_L "eco_tie_limit_hold_$bit" \
     [list A1 $load_n A2 [lindex $write_data_n $bit] B1 $keep_n B2 $q_n Y $d]
@@ -280,10 +281,18 @@ for {set bit 0} {$bit < 8} {incr bit} {
 [$anchor findITerm SI] disconnect
 [$anchor findITerm SI] connect $chain_input
 
-# read-back: bits 7:0 of word 5, SLICE_ID bit 0 cleared and bit 1 set, and no error on word 5
+# The tie term's cells, from the TIE_LIMIT flops to the join, are SLVT: the flops hang on the
+# register file's clock leaf, about 110 ps later than the tag registers that the term reaches, and
+# the term joins the admission loop, the block's longest path (ECO's first routing: -146 ps at SS
+# in LVT).
+set gate_vt SL
+
+# read-back: bits 7:0 of word 5, SLICE_ID bit 0 cleared and bit 1 set, and no error on word 5.
+# Each limit bit's inverter stays by its flop and drives the long wire to the table compare beside
+# the key registers (x3), so that the flop's own output stays short.
 set limit {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  lappend limit [gate INVx1 "tie_limit_$bit" A [lindex $limit_n $bit]]
+  lappend limit [gate INVx3 "tie_limit_$bit" A [lindex $limit_n $bit]]
 }
 proc insert_at_d {flop master name args} {
   set d [$flop findITerm D]
@@ -295,6 +304,7 @@ proc insert_at_d {flop master name args} {
   foreach {pin net} $args { lappend connections $pin [expr {$net eq "OLD" ? $old : $net}] }
   new_cell ${master}_ASAP7_75t_L eco_$name [concat $connections [list Y $new]]
 }
+set gate_vt L
 insert_at_d [flop_named {u_apb_bridge.read_hold[0]$_*}] AO22x1 read_hold_d0 \
   A1 OLD A2 $read_0_n B1 $read_5 B2 [lindex $limit 0]
 insert_at_d [flop_named {u_apb_bridge.read_hold[1]$_*}] AO211x2 read_hold_d1 \
@@ -306,9 +316,11 @@ for {set bit 2} {$bit < 8} {incr bit} {
 insert_at_d [flop_named {u_apb_bridge.error_hold$_*}] AND2x2 error_hold_d A OLD B $read_5_n
 
 # Tie term: the table at or below the limit, and the estimate equal to one of the four counters
-# (with no counter below it, that counter is the minimum). Both take the inverted register outputs:
-# bits that are equal stay equal, and the table is greater where its inverted bit is 0 and the
-# limit's is 0.
+# (with no counter below it, that counter is the minimum). The table compare takes the key
+# register's inverted output and the limit: the table is greater where its inverted bit is 0 and
+# the limit's bit is 0, and the bits are the same where the inverted table bit differs from the
+# limit's bit.
+set gate_vt SL
 set greater {}
 set same {}
 # the lowest bit's equality is never used
@@ -317,7 +329,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   if {$bit == 0} {
     lappend same {}
   } else {
-    lappend same [gate XNOR2x1 "table_same_$bit" A [lindex $table_n $bit] B [lindex $limit_n $bit]]
+    lappend same [gate XOR2x1 "table_same_$bit" A [lindex $table_n $bit] B [lindex $limit $bit]]
   }
 }
 # the greater-than tree from the top bit down, in pairs
@@ -339,6 +351,9 @@ proc pair_tree {greater same level} {
 lassign [pair_tree $greater $same 1] greater same
 lassign [pair_tree $greater $same 2] greater same
 set within_limit [gate AOI21x1 within_limit A1 [lindex $same 1] A2 [lindex $greater 0] B [lindex $greater 1]]
+# The compare stands by the key registers and the join by the end of the admission compare, about
+# 130 um apart: a buffer drives that wire (an AOI21x1 on it carried 28 fF against its 23 fF limit).
+set within_limit [gate BUFx4f within_limit_buffer A $within_limit]
 
 set level {}
 for {set row 0} {$row < 4} {incr row} {
@@ -353,7 +368,7 @@ set equal [gate OR4x1 equal A [lindex $level 0] B [lindex $level 1] C [lindex $l
 
 # the tie term joins the compare's end, ahead of every load it had
 set admit_compare [new_net eco_admit_compare_net]
-set join [new_cell AO21x1_ASAP7_75t_L eco_admit_compare [list A1 $equal A2 $within_limit B $compare Y $admit_compare]]
+set join [new_cell AO21x1_ASAP7_75t_SL eco_admit_compare [list A1 $equal A2 $within_limit B $compare Y $admit_compare]]
 move_loads $compare $admit_compare [list [$join findITerm B]]
 
 global_connect
@@ -402,6 +417,29 @@ if {[llength $unplaced]} { fail "[llength $unplaced] new cells have no placed ne
 # the join goes beside the gate that ends the compare, which is on the loop
 set box [$compare_driver getBBox]
 dict set places [$join getName] [list [$box xMin] [$box yMin]]
+lassign [dict get $places [$join getName]] join_x join_y
+# The table compare goes beside the candidate's key registers, whose outputs already drive many
+# loads, so that the long wires are the limit's (from its x3 inverters, each by its flop) and the
+# compare's result (from its buffer, 15% of the way to the join).
+set key_xs {}
+set key_ys {}
+for {set bit 24} {$bit < 32} {incr bit} {
+  set box [[flop_named "l5_key\[$bit\]\$_*"] getBBox]
+  lappend key_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend key_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set key_x [expr {[tcl::mathop::+ {*}$key_xs] / 8}]
+set key_y [expr {[tcl::mathop::+ {*}$key_ys] / 8}]
+foreach inst $new_insts {
+  if {[string match {eco_table_*} [$inst getName]] || [$inst getName] eq "eco_within_limit"} {
+    dict set places [$inst getName] [list $key_x $key_y]
+  }
+}
+dict set places eco_within_limit_buffer [list [expr {$key_x + int(0.15 * ($join_x - $key_x))}] \
+  [expr {$key_y + int(0.15 * ($join_y - $key_y))}]]
+for {set bit 0} {$bit < 8} {incr bit} {
+  dict set places eco_tie_limit_$bit [dict get $places [[lindex $tie_flops $bit] getName]]
+}
 foreach inst $new_insts {
   lassign [dict get $places [$inst getName]] x y
   $inst setLocation $x $y
@@ -430,14 +468,40 @@ foreach inst [$block getInsts] {
 legalize_new
 elapsed "placement"
 
-# timing of the new nets on the placement estimate, every other net on its extraction
-estimate_parasitics -placement
+# Timing of every old net on its extraction and of each new net on a wire load from its bounding
+# box. The extraction, read after a placement estimate, dropped the estimate of every net that it
+# does not hold, so the new nets had their pins' load alone. The wire load per micron is that of
+# the compare's result in the ECO's first routing: 27.4 fF over a 133 um box.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_START_SPEF)
 }
+set wire_ff_per_um [setting ECO_WIRE_FF_PER_UM 0.21]
+set long_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $before [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set box_um [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+  set_load [expr {$wire_ff_per_um * $box_um}] [get_nets [$net getName]]
+  if {$box_um > 40} { lappend long_nets [format "%s %.0f um" [$net getName] $box_um] }
+}
+puts "eco: new nets over 40 um: [join $long_nets {, }]"
 report_slacks "after the edits, new nets estimated"
 report_checks -path_delay max -through [get_pins eco_admit_compare/Y] -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -through [get_pins eco_within_limit/Y] -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -through [get_pins eco_table_greater_0/B] -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -to [get_pins {tie_limit*/D}] -fields {slew cap fanout} -digits 1
 
 # Repair inside the budget of 150 added or resized cells, each kind only where it is missed: the
