@@ -272,7 +272,10 @@ budgets and Scan. On the base revision's final layout the worst output path
 has +72.6 ps of setup slack at SS, at ``miss_id[3]``, and the port
 registers of ``clk`` lie within 58.7, 32.4 and 24.5 ps of their mean at SS,
 TT and FF. The figures are from the sign-off record Sign-off, seventh
-whole run.
+whole run. On the ECO revision's final layout the worst output path has
++66.7 ps at SS, at ``miss_id[3]``, and the port registers of ``clk`` lie
+within 59.8, 32.5 and 24.7 ps of their mean (sign-off record Second sign-off
+of the ECO revision).
 
 Power
 -----
@@ -312,8 +315,8 @@ must fit within that tolerance.
 The figures are from the sign-off record Sign-off, seventh whole run. The
 ECO revision keeps the grid, and its own figures are the same to the figure
 given: 5.59 mV (0.80%) on ``VDD`` and 5.98 mV (0.85%) on ``VSS``, both at
-``clkbuf_memory_9``, and 221.4 mW (sign-off record Sign-off of the ECO
-revision).
+``clkbuf_memory_9``, and 221.4 mW (sign-off record Second sign-off of the
+ECO revision).
 
 Scan
 ----
@@ -419,7 +422,7 @@ timing at every corner. Two ports are left out, as an exception names them.
 
 In both revisions the largest difference is on the clock-to-output arc of
 ``resp_data[63]``. The figures are from the own checks of the run in the
-sign-off record Sign-off of the ECO revision.
+sign-off record Second sign-off of the ECO revision.
 
 The memory timing in every view rests on the kit's typical-only memory
 models with a 10% derate, so the timing of paths through the memories is an

@@ -1240,32 +1240,54 @@ tie in table 0), and at 255 they are equal up to the first admitted tie,
 with every later difference up to where the lookup streams part traced to a
 set that had an earlier tie admitted.
 
-The ECO stage (``make eco-layout``, ``eco/eco.tcl``, ``eco/eco_route.sh`` and ``eco/eco_route.tcl``)
-starts from the base revision's final database and its SPEF. It finds the
-registers by their synthesized names, and the end of the admission compare
-as the one net that depends on all of the L5 counter and invalid-victim
-registers and on nothing else. It adds the new cells, places each at the
-mean of the cells that it shares nets with, legalizes only the new cells,
-repairs only what is missed within the budget, and gives the changed nets
-guides. Every signal net is then routed again on the guides, as in the
-post-route repair stage and for the same reason; should the router stop on a
-pin without access point (DRT-1231), the pin's net loses its wires and the
-routing runs again, at most five times. On the extraction of that routing,
-the drivers of nets over their slew limit and cells on paths that miss
-setup take a faster threshold voltage of the same layout, and cells on paths
-within 3 ps of a hold miss a slower one where the cell keeps 40 ps of setup
-slack (``eco/eco_swap.tcl``). A swap counts as a resized cell, and the
-stage stops if the swaps would pass the budget. The base revision's final
-stage and stream then run on the ECO's build folder. The ECO revision adds
-99 cells (the eight flops, 88 gates and three hold buffers), resizes 21 of
-the base's cells by a faster threshold voltage and moves none (sign-off
-record Sign-off of the ECO revision), within the budget of 150 added or
-resized cells and 400 moved. The new compare gates were placed where the
-placement estimate met timing, but the extracted routing missed setup by
-146 ps at the tag-write registers, and the swaps took it to +9.3 ps. The
-output of the table compare (``eco_within_limit``) crosses to the
-admission compare on a wire of 28 fF, over its cell's limit of 23.04 fF,
-which is the one check of that sign-off that fails
+The ECO stage (``make eco-layout``, ``eco/eco.tcl``, ``eco/eco_route.sh``,
+``eco/eco_route.tcl`` and ``eco/eco_swap.tcl``) starts from the base
+revision's final database and its SPEF. It finds the registers by their
+synthesized names, and the end of the admission compare as the one net that
+depends on all of the L5 counter and invalid-victim registers and on nothing
+else. It adds the new cells and places them: the ``TIE_LIMIT`` flops and the
+register file's decode and read-back at the mean of the cells that they
+share nets with, which is beside the register file; the table compare at the
+centre of the candidate's key registers ``l5_key[31:24]``; a ``BUFx4f`` 15% of
+the way from there to the join, which it drives across about 110 um; each
+limit bit's ``INVx3`` by its flop, driving the 100 um to the compare; and the
+join beside the gate that ends the admission compare. The tie term, from the
+``TIE_LIMIT`` flops to the join, is SLVT, since those flops hang on the
+register file's clock leaf about 110 ps later than the tag registers that
+the term reaches. It then legalizes only the new cells, times each new net
+on a wire load of 0.21 fF per micron of its bounding box, repairs only what
+is missed within the budget, and gives the changed nets guides. Every signal
+net is then routed again on the guides, as in the post-route repair stage
+and for the same reason; should the router stop on a pin without access
+point (DRT-1231), the pin's net loses its wires and the routing runs again,
+at most five times. On the extraction of that routing, the drivers of nets
+over their slew limit and cells on paths that miss setup take a faster
+threshold voltage of the same layout, and cells on paths within 3 ps of a
+hold miss a slower one where the cell keeps 40 ps of setup slack. A swap
+counts as a resized cell, and the stage stops if the swaps would pass the
+budget. The base revision's final stage and stream then run on the ECO's
+build folder.
+
+The ECO revision adds 100 cells (the eight flops, 89 gates and three hold
+buffers), resizes 16 of the base's cells by a faster threshold voltage and
+moves none, within the budget of 150 added or resized cells and 400 moved
+(sign-off record Second sign-off of the ECO revision). On the extraction of
+its routing the ``TIE_LIMIT`` paths have +208.4 ps at SS; the join's AO21 in
+the base's own admission compare took one path to -33.0 ps, and the swaps of
+that path's 16 cells took setup to +15.1 ps on the stage's extraction and
++32.0 ps at sign-off. The admission loop keeps +227.9 ps at SS (base:
++255.0 ps). The first run of the stage placed the table compare midway
+between the ``TIE_LIMIT`` flops and the key registers and missed the
+capacitance limit on the compare's output (28.07 fF against 23.04 fF); that
+run's record is the sign-off record Sign-off of the ECO revision.
+
+The ECO revision's own checks (``ECO=1 scripts/own_checks.sh``) run the
+base's on the ECO's layout and add a check of the supply wiring, macro
+places, new flops' clock leaves and scan links against the base's final
+database, with its faults, and the trace comparison of the two revisions
+with its faults. All 13 pass on the layout of the second sign-off of the ECO
+revision, with 13,272 scan flops on the nine chains and SLVT at 0.3% of
+66,771 cells.
 
 Verification
 ------------

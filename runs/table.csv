@@ -42,3 +42,4 @@ route-10,eco-swap-extracted,0.0069,0.0,0.0089,,0,36550
 signoff-7,final,0.0069,0.0,0.0089,,0,36550
 signoff-8,final,0.0266,0.0,0.0036,,0,36560
 signoff-eco-1,eco,0.0093,0.0,0.0028,,0,36574
+signoff-eco-2,eco,0.0320,0.0,0.0046,,0,36574
