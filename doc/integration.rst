@@ -18,6 +18,8 @@ victim's. The ECO revision also admits a tie when the candidate's table is
 at or below the limit in the register ``TIE_LIMIT``. The ECO revision is made
 from the routed base layout by a functional ECO, so the two revisions have
 the same pins, outline, macros and macro places, power grid and clock tree.
+Both are signed off at 800 MHz and released as release 1.0 (sign-off record
+Release 1.0).
 
 .. list-table:: What differs between the revisions
    :header-rows: 1

@@ -57,32 +57,47 @@ the ECO revision).
 | Cells | about 48,000 | 53,407 after synthesis, 66,671 on the final layout | [seventh whole sign-off](runs/signoff-8.rst) |
 | Power, workload at TT | | 221.4 mW, of which the memories 203.8 mW | [seventh whole sign-off](runs/signoff-8.rst) |
 
-The ECO revision is built on the rebuilt base's final database and is not
-signed off: its first sign-off gave SIGNOFF FAIL with 28 checks passed and
-one failed, the capacitance of one new net (sign-off record Sign-off of the
-ECO revision, [runs/signoff-eco-1.rst](runs/signoff-eco-1.rst), at commit
-`908db71`). `signoff/pending` lists that item, so a run of the same layout would
-read SIGNOFF OPEN (not run). Release 1.0 is not made.
+The ECO revision is signed off: the ECO stage on the rebuilt base's final
+database (`make eco-layout` at commit `0de6ae9`) gave a layout on which
+`signoff run signoff/erc_slice_eco.toml --record` at commit `1f7f944` gave
+SIGNOFF PASS, 29 checks passed, with no pending row (sign-off record Second
+sign-off of the ECO revision, [runs/signoff-eco-2.rst](runs/signoff-eco-2.rst)).
+Its first sign-off had failed on the capacitance of the table compare's
+output, which the stage now buffers ([runs/signoff-eco-1.rst](runs/signoff-eco-1.rst)).
 
-| Target | Required | ECO revision, first sign-off | Source |
+| Target | Required | ECO revision, second sign-off | Source |
 |---|---|---|---|
-| Setup at SS | no violation at 1.25 ns | +9.3 ps at SS (TT +187.8 ps, FF +262.1 ps, shift mode +4.28 ns) | [ECO sign-off](runs/signoff-eco-1.rst) |
-| Hold at SS and FF | no violation | +2.8 ps at SS, +5.0 ps at FF, +7.0 ps at TT | [ECO sign-off](runs/signoff-eco-1.rst) |
-| Port registers near the clock's mean arrival | within 62.5 ps | 60.3 ps at SS, 31.8 ps at TT, 24.1 ps at FF | [ECO sign-off](runs/signoff-eco-1.rst) |
-| Capacitance | within Liberty's limits | missed at one pin: `eco_within_limit/Y` 28.07 fF against 23.04 fF | [ECO sign-off](runs/signoff-eco-1.rst) |
-| Cells added plus resized, cells moved | at most 150, at most 400 | 99 added and 21 resized (120), 0 moved | [ECO sign-off](runs/signoff-eco-1.rst) |
-| Frozen ports, pins, pin order, outline, clock tree | unchanged | 6 of 6, the eight `TIE_LIMIT` flops excepted as new sinks | [ECO sign-off](runs/signoff-eco-1.rst) |
-| Static IR drop | at most 3% per rail | 0.80% on VDD, 0.85% on VSS | [ECO sign-off](runs/signoff-eco-1.rst) |
-| Power, workload at TT | | 221.4 mW | [ECO sign-off](runs/signoff-eco-1.rst) |
-| Testbench | as the base | 14 of 14 bench items, mutants 29 of 30 and 20 of 20 control | [ECO sign-off](runs/signoff-eco-1.rst) |
-| Workload trace against the base | equal at the reset limit, every difference from a tie at 255 | equal (5,938 transfers); 3,108 differences at 255, each from an admitted tie | own checks of the [ECO sign-off](runs/signoff-eco-1.rst) |
+| Setup at SS | no violation at 1.25 ns | +32.0 ps at SS (TT +187.0 ps, FF +261.4 ps, shift mode +4.28 ns) | [second ECO sign-off](runs/signoff-eco-2.rst) |
+| Hold at SS and FF | no violation | +5.2 ps at SS, +4.6 ps at FF, +6.7 ps at TT | [second ECO sign-off](runs/signoff-eco-2.rst) |
+| Port registers near the clock's mean arrival | within 62.5 ps | 59.8 ps at SS, 32.5 ps at TT, 24.7 ps at FF; clock slew 54.5 ps at TT against 60 ps | [second ECO sign-off](runs/signoff-eco-2.rst) |
+| Slew and capacitance | within Liberty's limits and 320 ps | data slew 299.8 ps at SS; capacitance 14.75 fF against 23.04 fF | [second ECO sign-off](runs/signoff-eco-2.rst) |
+| Cells added plus resized, cells moved | at most 150, at most 400 | 100 added and 16 resized (116), 0 moved | [second ECO sign-off](runs/signoff-eco-2.rst) |
+| Frozen ports, pins, pin order, outline, clock tree | unchanged | 6 of 6, the eight `TIE_LIMIT` flops excepted as new sinks | [second ECO sign-off](runs/signoff-eco-2.rst) |
+| Static IR drop | at most 3% per rail | 0.80% on VDD (5.59 mV), 0.85% on VSS (5.98 mV) | [second ECO sign-off](runs/signoff-eco-2.rst) |
+| Power, workload at TT | | 221.4 mW | [second ECO sign-off](runs/signoff-eco-2.rst) |
+| Testbench | as the base | 14 of 14 bench items, lines 100%, branches 99.6%, mutants 29 of 30 and 20 of 20 control | [second ECO sign-off](runs/signoff-eco-2.rst) |
+| Workload trace against the base | equal at the reset limit, every difference from a tie at 255 | equal (5,938 transfers); 3,108 differences at 255, each from an admitted tie | own checks of the [second ECO sign-off](runs/signoff-eco-2.rst) |
+| SLVT share | at most 28% of cells | 225 of 66,771 cells (0.3%) | own checks of the [second ECO sign-off](runs/signoff-eco-2.rst) |
+
+Release 1.0 is commit `7cccf2c`. At that commit `signoff run --release`
+passed on both revisions in the clone that built them: SIGNOFF PASS
+`erc_slice`, 29 checks passed, and SIGNOFF PASS `erc_slice_eco`, 30 checks
+passed, each with its figures equal to `runs/signoff.csv` (sign-off record
+Release 1.0, [runs/release-1.0.rst](runs/release-1.0.rst)). The own checks
+passed on both databases, 10 of 10 on the base and 13 of 13 on the ECO
+revision. Later commits change only the README, the documents in `doc/` and
+the records in `runs/`. The base was built from an empty `build/` at commit
+`7538e0b` and the ECO revision by `make eco-layout` at `0de6ae9`; no input
+of their layout stages differs from `7cccf2c`, and the base's views were
+written again at `f100ea4`, whose view scripts are those of `7cccf2c`. `make signoff` from a clean clone
+at the release commit was not run as one command: the builds, sign-offs
+and release runs above were its steps, run one by one.
 
 Open items:
 
-- the ECO revision's capacitance miss, whose cause is the placement of the
-  table compare by the ECO stage (the fix and the run it needs are in the
-  ECO sign-off record);
-- a `--release` run of each revision, and release 1.0;
+- hold is thin in both revisions (+3.6 ps at FF on the base, +4.6 ps at FF
+  on the ECO revision), on base paths, and the port-register spread at SS is
+  close to its bound (58.7 and 59.8 ps against 62.5 ps);
 - mutant 23 of the base testbench survives, as the specification,
   section Verification, explains.
 
