@@ -1,5 +1,7 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/query.tcl
+source flow/tie_rule.tcl
 read_stage 3_place
 set_dont_use $dont_use_cells
 set_placement_padding -global -left $cell_padding -right $cell_padding
@@ -115,6 +117,7 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 check_constraints
+admission_margin
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

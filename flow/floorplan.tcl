@@ -1,5 +1,7 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/query.tcl
+source flow/tie_rule.tcl
 
 read_verilog $build/1_synth.v
 link_design $design
@@ -23,6 +25,9 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
+# the tie rule's spares go in at placement, and are counted here
+set spares [spare_area]
+set cell_area [expr {$cell_area + $spares}]
 set utilization 0.52
 set aspect 2.3
 set margin 2.16
@@ -35,7 +40,7 @@ for {set step 0} {$step < 20} {incr step} {
 }
 set die_height [expr {round($die_height / 0.54) * 0.54}]
 set die_width [expr {round($aspect * $die_height / 0.432) * 0.432}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
+puts [format "floorplan: cells %.0f um2 (spares %.1f um2), macros %.0f um2, die %.3f x %.3f um" $cell_area $spares $macro_area $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

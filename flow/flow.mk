@@ -64,22 +64,22 @@ endef
 $(STAMPS)/1_synth: $(FLOW_RTL) flow/synth.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/2_floorplan: $(FLOW_BUILD)/1_synth.v $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/layers.tcl FORCE
+$(STAMPS)/2_floorplan: $(FLOW_BUILD)/1_synth.v $(FLOW_SETUP) flow/floorplan.tcl flow/scan.tcl flow/query.tcl flow/tie_rule.tcl flow/pdn.tcl flow/layers.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/3_place: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SETUP) flow/place.tcl flow/scan.tcl FORCE
+$(STAMPS)/3_place: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SETUP) flow/place.tcl flow/scan.tcl flow/query.tcl flow/tie_rule.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl flow/clock.tcl flow/scan.tcl FORCE
+$(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/query.tcl flow/tie_rule.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl FORCE
+$(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl flow/query.tcl flow/tie_rule.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/clock.tcl flow/extract.tcl flow/names.tcl FORCE
+$(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/clock.tcl flow/extract.tcl flow/names.tcl flow/query.tcl flow/tie_rule.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/5_4_repair: $(FLOW_BUILD)/5_3_fix.odb $(FLOW_SETUP) flow/repair.tcl flow/repair_route.tcl flow/repair_route.sh flow/repair_swap.tcl flow/extract.tcl flow/names.tcl FORCE
+$(STAMPS)/5_4_repair: $(FLOW_BUILD)/5_3_fix.odb $(FLOW_SETUP) flow/repair.tcl flow/repair_route.tcl flow/repair_route.sh flow/repair_swap.tcl flow/extract.tcl flow/names.tcl flow/query.tcl flow/tie_rule.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/6_final: $(FLOW_BUILD)/$(FLOW_FINAL_INPUT).odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE

@@ -1,5 +1,7 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/query.tcl
+source flow/tie_rule.tcl
 read_stage 2_floorplan
 set_dont_use $dont_use_cells
 set reports $build/reports
@@ -12,13 +14,16 @@ elapsed "global placement"
 
 set high_fanout [expr {[info exists ::env(FLOW_HIGH_FANOUT)] ? $::env(FLOW_HIGH_FANOUT) : 48}]
 
-# chains by location, then every endpoint must be constrained
+insert_spares
+
+# chains by location
 stitch_scan_chains 8
-check_constraints
 
 # a tie cell for each constant pin, before the large nets get their trees
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+tie_spares
+check_constraints
 buffer_high_fanout $high_fanout 24 BUFx4_ASAP7_75t_R
 
 # timing-driven placement from the placement above, once the large nets have their trees
@@ -26,6 +31,7 @@ if {$::env(FLOW_TIMING_DRIVEN)} {
   global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 }
 
+place_spares
 elapsed "scan"
 
 # Electrical and timing repair, both left out of the quick flow for CI, which judges the
@@ -48,6 +54,7 @@ elapsed "electrical repair"
 # timing repair at the slow corner
 if {!$::env(FLOW_QUICK)} {
   estimate_parasitics -placement
+  admission_margin
   repair_timing -setup -setup_margin 0 -repair_tns 100
   detailed_placement -max_displacement {60 60}
 }

@@ -1,10 +1,13 @@
 source flow/setup.tcl
+source flow/query.tcl
+source flow/tie_rule.tcl
 read_stage 5_3_fix
 source flow/names.tcl
 puts "repair: [rename_nets_apart] nets renamed apart from their instances"
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+admission_margin
 set_dont_use $dont_use_cells
 set reports $build/reports
 proc setting {name default} { expr {[info exists ::env($name)] ? $::env($name) : $default} }

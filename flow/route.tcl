@@ -1,8 +1,11 @@
 source flow/setup.tcl
+source flow/query.tcl
+source flow/tie_rule.tcl
 read_stage 4_cts
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+admission_margin
 set_dont_use $dont_use_cells
 set_placement_padding -global -left $cell_padding -right $cell_padding
 set reports $build/reports
