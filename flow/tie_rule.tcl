@@ -10,7 +10,12 @@ set spare_groups {
   }
   readback {AO22x1 L 2  AO211x2 L 2  AO21x1 L 7  AND2x2 L 2  HB1xp67 L 2}
   table {NOR2x1 SL 9  XOR2x1 SL 8  AO21x1 SL 7  AND2x2 SL 5  AOI21x1 SL 2  BUFx4f SL 2  BUFx2 SL 1}
-  equal {XNOR2x1 SL 17  AND4x1 SL 5  OR4x1 SL 2  BUFx2 SL 1}
+  estimate {BUFx2 SL 5}
+  row0 {XNOR2x1 SL 5}
+  row1 {XNOR2x1 SL 5}
+  row2 {XNOR2x1 SL 5}
+  row3 {XNOR2x1 SL 5}
+  equal {AND4x1 SL 5  OR4x1 SL 2  BUFx2 SL 1}
   join {AO21x1 SL 2  BUFx2 SL 1}
 }
 set spare_tie TIELOx1_ASAP7_75t_R
@@ -42,13 +47,20 @@ proc spare_area {} {
 }
 
 # Where each group stands: the limit's flops and decode by the register file's write data, the
-# read-back by the bridge's read hold, the table compare by the candidate's key bits 31:24, the
-# equal-estimate gates by the L5 counter registers and the join by the gate that ends the compare.
+# read-back by the bridge's read hold, the table compare by the candidate's key bits 31:24 and the
+# join by the gate that ends the compare. The estimate's bits are buffered by their registers and
+# each row's bit compares stand by that row's counter, because those registers start the admission
+# loop: unbuffered, the four compares on each estimate bit took 100 ps from it.
 proc spare_anchor {group} {
-  switch $group {
+  switch -glob $group {
     limit { return [centre_of [register_flops reg_write_data 0 7]] }
     readback { return [centre_of [register_flops u_apb_bridge.read_hold 0 7]] }
     table { return [centre_of [register_flops l5_key 24 31]] }
+    estimate { return [centre_of [register_flops l5_candidate_estimate 0 3]] }
+    row* {
+      set row [string range $group 3 end]
+      return [centre_of [register_flops l5_victim_counts [expr {4 * $row}] [expr {4 * $row + 3}]]]
+    }
     equal { return [centre_of [concat [register_flops l5_candidate_estimate 0 3] [register_flops l5_victim_counts 0 15]]] }
     join { return [centre_of [list [net_driver [admission_compare_end]]]] }
   }
@@ -117,9 +129,14 @@ proc tie_spares {} {
       $iterm connect $net
       incr tied
     }
+  }
+  # global connection passes over dont_touch cells
+  global_connect
+  foreach spare [spare_masters] {
+    set inst [$block findInst [lindex $spare 2]]
     if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
-    $tie setDoNotTouch 1
-    $net setDoNotTouch 1
+    [$block findInst "[$inst getName]_tie"] setDoNotTouch 1
+    [$block findNet "[$inst getName]_tie_net"] setDoNotTouch 1
   }
   place_spares
   puts "spares: $tied inputs tied"
