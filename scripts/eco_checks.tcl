@@ -1,5 +1,3 @@
-# Holds the ECO database (ECO_ODB) to the base revision's (BASE_ODB) where the sign-off's frozen
-# check does not look. Every finding is printed and the script exits with 1 if there is any.
 set clock_ports {clk pclk}
 
 proc read_database {variable} {
@@ -42,15 +40,6 @@ proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { return NULL }
   return [$iterm getNet]
-}
-
-# a clock buffer or gate with loads, as opposed to the tree's dummy loads
-proc drives_loads {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} { return 1 }
-  }
-  return 0
 }
 
 proc driver {net} {
@@ -233,89 +222,57 @@ proc clock_network {block} {
   return [list $nets $cells]
 }
 
-proc new_flops {base eco} {
-  set flops {}
-  foreach inst [$eco getInsts] {
-    if {[$inst findITerm CLK] eq "NULL" || [is_clock_gate [$inst getMaster]]} continue
-    if {[$base findInst [$inst getName]] eq "NULL"} { lappend flops $inst }
+# the clock net of each pin that a clock net reaches
+proc clock_pins {nets} {
+  set pins {}
+  dict for {net entry} $nets {
+    foreach pin [lindex $entry 1] { dict set pins $pin $net }
   }
-  return $flops
+  return $pins
 }
 
+# clock network against the base's, load by load
 proc check_clocks {base eco} {
   begin_check clocks
   lassign [clock_network $base] base_nets base_cells
   lassign [clock_network $eco] eco_nets eco_cells
-  puts "  base: [dict size $base_nets] clock nets, [dict size $base_cells] buffers, inverters and gates"
-  puts "  ECO: [dict size $eco_nets] clock nets, [dict size $eco_cells] buffers, inverters and gates"
+  set base_pins [clock_pins $base_nets]
+  set eco_pins [clock_pins $eco_nets]
+  puts "  base: [dict size $base_nets] clock nets, [dict size $base_cells] buffers, inverters and gates, [dict size $base_pins] loads"
+  puts "  ECO: [dict size $eco_nets] clock nets, [dict size $eco_cells] buffers, inverters and gates, [dict size $eco_pins] loads"
 
-  # new flops, each on a leaf that a clock tree buffer drives in the base
-  set flops [new_flops $base $eco]
-  if {[llength $flops] == 0} { error "the ECO adds no flop" }
-  set allowed {}
-  set leaves {}
-  foreach flop $flops {
-    set name [$flop getName]
-    set net [[$flop findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-      finding "new flop $name has no clock"
-      continue
-    }
-    dict set allowed "$name/CLK" 1
-    set leaf [$net getName]
-    if {![dict exists $base_nets $leaf]} {
-      finding "new flop $name is clocked by $leaf, which is no clock net of the base"
-      continue
-    }
-    lassign [dict get $base_nets $leaf] source loads
-    if {![dict exists $base_cells $source] || ![is_buffer [[$base findInst $source] getMaster]]} {
-      finding "new flop $name is clocked by $leaf, which no clock tree buffer drives in the base"
-      continue
-    }
-    set branches 0
-    foreach pin $loads {
-      set cell [string range $pin 0 [string last / $pin]-1]
-      if {[dict exists $base_cells $cell] && [drives_loads [$base findInst $cell]]} { incr branches }
-    }
-    if {$branches} {
-      finding "new flop $name is clocked by $leaf, which feeds $branches clock buffers or gates in the base and is no leaf"
-      continue
-    }
-    dict lappend leaves $leaf $name
-  }
-  dict for {leaf names} $leaves {
-    set source [lindex [dict get $base_nets $leaf] 0]
-    puts "  [llength $names] new flops on $leaf, driven by $source ([dict get $base_cells $source])"
-  }
-
-  # the network itself: the same cells, nets, drivers and loads, but for the new flops
+  # buffers, inverters and gates
   dict for {name master} $eco_cells {
     if {![dict exists $base_cells $name]} { finding "clock cell $name ($master) is new" }
   }
   dict for {name master} $base_cells {
     if {![dict exists $eco_cells $name]} { finding "clock cell $name ($master) is gone" }
   }
-  foreach inst [$eco getInsts] {
-    if {[is_clock_gate [$inst getMaster]] && [$base findInst [$inst getName]] eq "NULL"} {
-      finding "clock gate [$inst getName] is new"
-    }
-  }
+
+  # nets and their drivers
   dict for {net entry} $eco_nets {
-    lassign $entry source loads
+    set source [lindex $entry 0]
     if {![dict exists $base_nets $net]} {
       finding "clock net $net, driven by $source, is new"
       continue
     }
-    lassign [dict get $base_nets $net] base_source base_loads
+    set base_source [lindex [dict get $base_nets $net] 0]
     if {$source ne $base_source} { finding "clock net $net is driven by $source, was $base_source" }
-    lassign [list_difference $base_loads $loads] removed added
-    foreach pin $removed { finding "$pin left clock net $net" }
-    foreach pin $added {
-      if {![dict exists $allowed $pin]} { finding "$pin joined clock net $net" }
-    }
   }
   dict for {net entry} $base_nets {
     if {![dict exists $eco_nets $net]} { finding "clock net $net is gone" }
+  }
+
+  # loads
+  dict for {pin net} $eco_pins {
+    if {![dict exists $base_pins $pin]} {
+      finding "$pin is a new load on clock net $net"
+    } elseif {[dict get $base_pins $pin] ne $net} {
+      finding "$pin moved from clock net [dict get $base_pins $pin] to $net"
+    }
+  }
+  dict for {pin net} $base_pins {
+    if {![dict exists $eco_pins $pin]} { finding "$pin left clock net $net" }
   }
   return [end_check clocks]
 }
@@ -388,91 +345,42 @@ proc scan_chains {block} {
   return $chains
 }
 
-# the instance that drives a net, through buffers and inverters
-proc source_through_buffers {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set iterm [driver $net]
-    if {$iterm eq "NULL"} {
-      set bterms [$net getBTerms]
-      return [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "nothing"}]
-    }
-    set inst [$iterm getInst]
-    if {![is_buffer [$inst getMaster]]} { return [list [$inst getName] [[$iterm getMTerm] getName]] }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} { return "nothing" }
-  }
-  return "nothing"
+# a chain's flop by position, or its scan output past the end
+proc chain_link {flops index chain} {
+  expr {$index < [llength $flops] ? [lindex $flops $index] : "scan_out\[$chain\]"}
 }
 
 proc check_chains {base eco} {
   begin_check chains
   set base_chains [scan_chains $base]
   set eco_chains [scan_chains $eco]
-  set base_members {}
-  dict for {chain entry} $base_chains {
-    lassign $entry flops problem
-    if {$problem ne ""} { finding "base chain $chain: $problem" }
-    foreach name $flops { dict set base_members $name $chain }
+  set flop_count 0
+  foreach chain [lsort -integer -unique [concat [dict keys $base_chains] [dict keys $eco_chains]]] {
+    if {![dict exists $eco_chains $chain]} {
+      finding "chain $chain is missing from the ECO"
+      continue
+    }
+    if {![dict exists $base_chains $chain]} {
+      finding "chain $chain is new in the ECO"
+      continue
+    }
+    lassign [dict get $base_chains $chain] base_flops base_problem
+    lassign [dict get $eco_chains $chain] flops problem
+    incr flop_count [llength $base_flops]
+    puts "  chain $chain: [llength $base_flops] flops in the base, [llength $flops] in the ECO"
+    if {$base_problem ne ""} { finding "base chain $chain: $base_problem" }
+    if {$problem ne ""} {
+      finding "chain $chain: $problem"
+      continue
+    }
+    if {$flops eq $base_flops} continue
+    for {set index 0} {[lindex $flops $index] eq [lindex $base_flops $index]} {incr index} {}
+    set missing [llength [lmap name $base_flops { if {$name in $flops} continue; set name }]]
+    set added [llength [lmap name $flops { if {$name in $base_flops} continue; set name }]]
+    finding "chain $chain differs from the base at flop [expr {$index + 1}]: [chain_link $base_flops $index $chain]\
+      in the base, [chain_link $flops $index $chain] in the ECO ($added new to the chain, $missing gone from it)"
   }
-  set eco_members {}
-  set new_names {}
-  foreach flop [new_flops $base $eco] {
-    if {[is_scan_flop [$flop getMaster]]} {
-      dict set new_names [$flop getName] 1
-    } else {
-      finding "new flop [$flop getName] ([[$flop getMaster] getName]) is no scan flop"
-    }
-  }
-  if {[dict size $new_names] == 0} { error "the ECO adds no scan flop" }
-
-  # every chain ends at its own scan_out, and keeps its old flops in their order
-  dict for {chain entry} $eco_chains {
-    lassign $entry flops problem
-    if {$problem ne ""} { finding "chain $chain: $problem" }
-    set old {}
-    set added 0
-    foreach name $flops {
-      dict set eco_members $name $chain
-      if {[dict exists $new_names $name]} {
-        incr added
-      } else {
-        lappend old $name
-      }
-    }
-    set base_flops [lindex [dict get $base_chains $chain] 0]
-    puts "  chain $chain: [llength $base_flops] flops in the base, [llength $flops] in the ECO, $added new"
-    if {$problem eq "" && $old ne $base_flops} {
-      finding "chain $chain does not hold the base's flops in the base's order"
-    }
-  }
-
-  # each new flop: on a chain, its scan input from a chained base flop or a new flop, and its
-  # scan enable on a net that already enabled base flops
-  dict for {name unused} $new_names {
-    set flop [$eco findInst $name]
-    if {![dict exists $eco_members $name]} { finding "new flop $name is on no chain" }
-    set net [[$flop findITerm SI] getNet]
-    if {$net eq "NULL"} {
-      finding "new flop $name has no scan input"
-    } else {
-      lassign [source_through_buffers $net] source pin
-      if {$pin ne "QN" || (![dict exists $new_names $source] && ![dict exists $base_members $source])} {
-        finding "new flop $name takes its scan input from $source $pin, not from a chained flop"
-      } elseif {[dict exists $base_members $source]} {
-        puts "  new flop $name follows $source of base chain [dict get $base_members $source]"
-      }
-    }
-    set enable [[$flop findITerm SE] getNet]
-    set base_enable [expr {$enable eq "NULL" ? "NULL" : [$base findNet [$enable getName]]}]
-    set enables 0
-    if {$base_enable ne "NULL"} {
-      foreach iterm [$base_enable getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SE" && [is_scan_flop [[$iterm getInst] getMaster]]} { incr enables }
-      }
-    }
-    if {$enables == 0} { finding "new flop $name has its scan enable on no scan enable net of the base" }
-  }
-  puts "  [dict size $new_names] new scan flops, [dict size $base_members] chained flops in the base"
+  puts "  $flop_count chained flops in the base"
   return [end_check chains]
 }
 
