@@ -25,17 +25,23 @@ bench:
 model:
 	bash model/run_models.sh
 
-# Both revisions from a clean checkout: the base to GDS, its sign-off and own checks, then the ECO
-# on the base's final database, its sign-off and own checks. Every check runs even when an earlier
-# one fails, and any failure fails the target.
+# Both revisions from a clean checkout: the base to GDS and its views, then the base's sign-off
+# beside the ECO's layout on the base's final database, then the ECO's sign-off beside the own
+# checks of both. The base's own checks wait for its sign-off, whose bench writes the workload
+# trace that they compare, and the two sign-offs never overlap, since each takes about 25 GB.
+# Every check runs even when an earlier one fails, and any failure fails the target.
 signoff:
 	$(MAKE) final gds base-views
 	status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-source eco-synth eco-layout eco-views || exit 1; \
+	$(MAKE) signoff-run & base=$$!; \
+	$(MAKE) eco-source eco-synth eco-layout eco-views || { wait $$base; exit 1; }; \
+	wait $$base || status=1; \
+	$(MAKE) own-checks > build/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) own-checks-eco > build/own_checks_eco.log 2>&1 & eco_checks=$$!; \
 	$(MAKE) signoff-run-eco || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
+	wait $$checks || status=1; \
+	wait $$eco_checks || status=1; \
+	cat build/own_checks.log build/own_checks_eco.log; \
 	exit $$status
 
 # SIGNOFF_ARGS takes, for example, -j 10 --record

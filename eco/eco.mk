@@ -67,9 +67,9 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/1_synth
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	FLOW_BUILD=$(ECO_BUILD) FLOW_RTL="$(ECO_RTL)" yosys -q -l $(ECO_BUILD)/logs/1_synth.log -c flow/synth.tcl
 
-# The ECO on the base revision's final database: edits, placement of the new cells and global
-# routing of the changed nets in one session, detailed routing in another, threshold-voltage swaps
-# on its extraction in a third, then the base's final stage and stream on the ECO's build folder.
+# The ECO on the base revision's final database: the spares' connections and global routing of the
+# changed nets in one session, detailed routing of those nets in others, then the base's final
+# stage and stream on the ECO's build folder.
 ECO_START ?= $(FLOW_BUILD)/6_final
 ECO_LOGS = $(ECO_BUILD)/logs
 
@@ -77,13 +77,15 @@ ECO_LOGS = $(ECO_BUILD)/logs
 eco-layout: $(ECO_BUILD)/6_final.gds
 eco-views: $(call view_files,$(ECO_BUILD))
 
-STAGE_SETTINGS_5_eco = :route $(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_ROUTE_ITERATIONS)
+# the ECO routes only the nets that it changes, around the held wires, in a session of a few GB
+ECO_ROUTE_THREADS ?= 4
+STAGE_SETTINGS_5_eco = :route $(ECO_ROUTE_THREADS) $(FLOW_REPAIR_ROUTE_ITERATIONS)
 STAGE_SETTINGS_eco_final = :from 5_eco
 
 # the final stage writes the SPEF with the database
 $(ECO_START).spef: $(ECO_START).odb ;
 
-$(ECO_STAMPS)/5_eco: $(ECO_START).odb $(ECO_START).spef $(FLOW_SETUP) eco/eco.tcl eco/eco_route.sh eco/eco_route.tcl eco/eco_swap.tcl flow/extract.tcl flow/names.tcl FORCE
+$(ECO_STAMPS)/5_eco: $(ECO_START).odb $(ECO_START).spef $(FLOW_SETUP) eco/eco.tcl eco/eco_route.sh eco/eco_route.tcl eco/eco_splice.py eco/eco_merge.tcl flow/query.tcl FORCE
 	$(stamp)
 
 $(ECO_STAMPS)/eco_final: $(ECO_BUILD)/5_eco.odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE
@@ -96,8 +98,7 @@ $(ECO_BUILD)/5_eco.odb: $(ECO_STAMPS)/5_eco
 	mkdir -p $(ECO_LOGS)
 	ECO_START=$(ECO_START).odb ECO_START_SPEF=$(ECO_START).spef FLOW_BUILD=$(ECO_BUILD) \
 	  $(OPENROAD) -log $(ECO_LOGS)/5_eco.log eco/eco.tcl
-	sh eco/eco_route.sh $(ECO_BUILD) $(FLOW_ROUTE_THREADS)
-	FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_LOGS)/5_eco_swap.log eco/eco_swap.tcl
+	sh eco/eco_route.sh $(ECO_BUILD) $(ECO_ROUTE_THREADS)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/eco_final
 	FLOW_BUILD=$(ECO_BUILD) FLOW_FINAL_INPUT=5_eco $(OPENROAD) -log $(ECO_LOGS)/6_final.log flow/final.tcl

@@ -1,8 +1,9 @@
 #!/bin/sh
-# Detailed routing of the ECO stage: eco/eco_route.tcl, run again while the router stops with
+# Routing of the ECO stage's changed nets: eco/eco_route.tcl, run again while the router stops with
 # DRT-1231 (a pin without access point) on a pin that no earlier attempt named, at most five
-# attempts. The pins go to the build folder's 5_eco_pins.txt, whose nets lose their wires before
-# the next attempt. Arguments: the build folder and the thread count.
+# attempts. The pins go to the build folder's 5_eco_pins.txt, whose nets are routed too in the next
+# attempt. The routed nets are then spliced into the edited design's DEF, which becomes the stage's
+# database. Arguments: the build folder and the thread count.
 set -u
 build=$1
 threads=$2
@@ -14,7 +15,11 @@ while [ $attempt -le 5 ]; do
   if ECO_PINS_FILE=$pins FLOW_BUILD=$build FLOW_THREADS=$threads openroad -no_init -no_splash -exit \
       -threads "$threads" eco/eco_route.tcl > "$log" 2>&1; then
     cat "$log"
-    exit 0
+    python3 eco/eco_splice.py "$build/5_eco_edit.def" "$build/5_eco_route.def" "$build/5_eco_routed_nets.txt" \
+      "$build/5_eco.def" || exit 1
+    FLOW_BUILD=$build FLOW_THREADS=$threads openroad -no_init -no_splash -exit -threads "$threads" \
+      -log "$build/logs/5_eco_merge.log" eco/eco_merge.tcl
+    exit $?
   fi
   cat "$log"
   pin=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)

@@ -1,21 +1,29 @@
 source flow/setup.tcl
-read_db $build/5_eco_grt.odb
+read_def $build/5_eco_edit.def
+set block [ord::get_db_block]
 set reports $build/reports
 
-# Detailed routing of the ECO stage, run by eco/eco_route.sh, on the guides that the edits left.
-# The nets of the pins that an earlier attempt found without access point (DRT-1231), named in
-# ECO_PINS_FILE, lose their wires first and are routed again whole.
-set block [ord::get_db_block]
-set pins {}
-if {[file exists $::env(ECO_PINS_FILE)]} {
-  set stream [open $::env(ECO_PINS_FILE)]
-  foreach line [split [read $stream] "\n"] {
-    if {[string trim $line] ne ""} { lappend pins [string trim $line] }
+# The router moves the wires of every regular net that it reads, so each net that the ECO does not
+# route is made special, with its wires as special wires, and stays as it is. The nets that the
+# edits changed, and those of pins that an earlier attempt found without access point (DRT-1231),
+# are routed.
+proc read_lines {path} {
+  set lines {}
+  if {[file exists $path]} {
+    set stream [open $path]
+    foreach line [split [read $stream] "\n"] {
+      if {[string trim $line] ne ""} { lappend lines [string trim $line] }
+    }
+    close $stream
   }
-  close $stream
+  return $lines
 }
-set unrouted 0
-foreach pin $pins {
+set routed {}
+foreach name [read_lines $build/5_eco_nets.txt] {
+  if {[$block findNet $name] eq "NULL"} { error "eco route: changed net $name is not in the design" }
+  dict set routed $name 1
+}
+foreach pin [read_lines $::env(ECO_PINS_FILE)] {
   # the router's message names the pin as the database holds it, brackets escaped
   set slash [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -23,22 +31,57 @@ foreach pin $pins {
   set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco route: no net at pin $pin" }
   set net [$iterm getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
-  puts "eco route: pin $pin without access point in an earlier attempt, net [$net getName]"
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set routed [$net getName] 1
+  puts "eco route: pin $pin without access point in an earlier attempt, net [$net getName] is routed"
 }
-puts "eco route: [llength $pins] pins from earlier attempts, $unrouted nets unrouted"
 
+proc hold_as_special {net} {
+  set wire [$net getWire]
+  $net setSpecial
+  if {$wire eq "NULL"} { return 0 }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  set boxes 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set point [$shape getViaXY]
+        odb::dbSBox_create $swire $via {*}$point NONE
+        incr boxes
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        incr boxes
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $item
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  odb::dbWire_destroy $wire
+  return $boxes
+}
+set held 0
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $routed [$net getName]]} continue
+  incr boxes [hold_as_special $net]
+  incr held
+}
+puts "eco route: [dict size $routed] nets routed, $held held as special nets with $boxes shapes"
+
+set_layer_adjustments
+global_route -verbose -congestion_report_file $reports/5_eco_congestion.rpt
+elapsed "global route"
 detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(FLOW_REPAIR_ROUTE_ITERATIONS) -verbose 1
 elapsed "detailed route"
-
-filler_placement $filler_cells
-check_placement -verbose
-check_macros
-global_connect
-check_supplies
-
-write_db $build/5_eco_routed.odb
+write_def $build/5_eco_route.def
+set stream [open $build/5_eco_routed_nets.txt w]
+puts $stream [join [dict keys $routed] "\n"]
+close $stream
