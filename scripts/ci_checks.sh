@@ -4,6 +4,11 @@
 set -uo pipefail
 
 config=signoff/erc_slice.toml
+
+# The stamps of a build folder hold the flow's settings, so every make call on it takes the same
+# ones. A call with other settings synthesizes and places it again.
+flow=(FLOW_BUILD=build/ci/erc_slice FLOW_QUICK=1)
+
 passed=0
 failed=0
 failures=()
@@ -47,9 +52,9 @@ mkdir -p build/ci
 step lock signoff lock
 step function signoff_run build/ci/function --only lock,design,bench,coverage,mutants
 step trace bash scripts/trace_compare.sh build/ci/function/bench/run.test=workload.log
-step flow make -s place FLOW_QUICK=1 FLOW_BUILD=build/ci/erc_slice
-step flow-faults make -s flow-faults FLOW_BUILD=build/ci/erc_slice
-step floorplan make -s check-floorplan check-floorplan-faults FLOW_BUILD=build/ci/erc_slice
+step flow make -s place "${flow[@]}"
+step flow-faults make -s flow-faults "${flow[@]}"
+step floorplan make -s check-floorplan check-floorplan-faults "${flow[@]}"
 step early signoff_run build/ci/early --early build/ci/erc_slice/3_place.odb
 # the ECO revision's patches still apply, and its bench passes on the patched RTL
 step eco-source make -s eco-source
