@@ -18,9 +18,11 @@ if ! command -v patch >/dev/null; then
 fi
 command -v patch >/dev/null
 
-# a clean checkout builds into a folder of its own under /var/cache
+# A clean checkout builds into a folder of its own under /var/cache, named after the checkout's
+# path, so that two checkouts run side by side without sharing one.
 if [[ ! -e build ]]; then
-    rm -rf /var/cache/erc/ci
-    mkdir -p /var/cache/erc/ci
-    ln -s /var/cache/erc/ci build
+    folder=/var/cache/erc/ci-$(pwd -P | sha256sum | cut -c1-12)
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    ln -s "$folder" build
 fi
