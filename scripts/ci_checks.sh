@@ -1,6 +1,4 @@
 #!/bin/bash
-# the checks of every change: sign-off's function group, the trace, the flow to global placement,
-# the floorplan targets and the early sign-off of the placed database, and the ECO revision's bench
 set -uo pipefail
 
 logs=build/ci/logs
