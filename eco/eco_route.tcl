@@ -5,8 +5,8 @@ set reports $build/reports
 
 # The router moves the wires of every regular net that it reads, so each net that the ECO does not
 # route is made special, with its wires as special wires, and stays as it is. The nets that the
-# edits changed, and those of pins that an earlier attempt found without access point (DRT-1231),
-# are routed.
+# edits changed are routed, with those of pins that an earlier attempt found without access point
+# (DRT-1231) and the held nets that an earlier attempt's violations named.
 proc read_lines {path} {
   set lines {}
   if {[file exists $path]} {
@@ -22,6 +22,13 @@ set routed {}
 foreach name [read_lines $build/5_eco_nets.txt] {
   if {[$block findNet $name] eq "NULL"} { error "eco route: changed net $name is not in the design" }
   dict set routed $name 1
+}
+foreach name [read_lines $::env(ECO_NETS_FILE)] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco route: net $name of an earlier attempt is not in the design" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set routed $name 1
+  puts "eco route: net $name beside a violation of an earlier attempt is routed"
 }
 foreach pin [read_lines $::env(ECO_PINS_FILE)] {
   # the router's message names the pin as the database holds it, brackets escaped
