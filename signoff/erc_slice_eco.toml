@@ -24,6 +24,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the routing trial on the routed base rerouted 267 nets
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 300
