@@ -7,19 +7,19 @@ erc_slice,bench_hot_key_lookups_per_kcycle,621
 erc_slice,bench_miss_lookups_per_kcycle,36
 erc_slice,bench_recovered_hit_lookups_per_kcycle,1000
 erc_slice,bench_trace_crc,9.89096e+08
-erc_slice,cell_area_um2,10603.2
+erc_slice,cell_area_um2,10634.3
 erc_slice,core_area_um2,67096.9
 erc_slice,die_area_um2,69557.6
 erc_slice,excepted_endpoints,276
 erc_slice,exceptions,20
-erc_slice,hold_slack_ns,0.003639
+erc_slice,hold_slack_ns,0.002608
 erc_slice,max_delays_ns,11.25
 erc_slice,period_ns,1.25
-erc_slice,power_mw,221.401
-erc_slice,setup_slack_ns,0.026574
+erc_slice,power_mw,221.518
+erc_slice,setup_slack_ns,0.046611
 erc_slice,synth_cells,53407
-erc_slice,timed_endpoints,61746
-erc_slice,wire_length_um,757249
+erc_slice,timed_endpoints,61762
+erc_slice,wire_length_um,757343
 erc_slice_eco,bench_alternating_resp_per_kcycle,500
 erc_slice_eco,bench_cycles,12396
 erc_slice_eco,bench_hit_latency_cycles,6
