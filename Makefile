@@ -56,4 +56,4 @@ signoff-run-eco:
 	signoff run $(ECO_CONFIG) --out build/signoff/erc_slice_eco $(SIGNOFF_ARGS)
 
 own-checks-eco: eco-views
-	ECO=1 bash scripts/own_checks.sh
+	FLOW_BUILD=$(ECO_BUILD) ECO=1 bash scripts/own_checks.sh
