@@ -4,8 +4,10 @@ Design review
 The plan of the slice was reviewed before any design work, from the
 requirements and the plan alone. Every finding is a fault shown by a worked
 case. Rows DR-1 to DR-16 come from that review. Rows DR-17 to DR-19 are
-faults found later in the fixes of DR-12, DR-5 and DR-16. Each row gives the fix now in the specification and the
-test or run that covers it.
+faults found later in the fixes of DR-12, DR-5 and DR-16, and rows DR-20 to
+DR-22 come from a review of the plan for release 1.1 (spare cells in the
+base and a metal-only ECO revision). Each row gives the fix now in the
+specification and the test or run that covers it.
 
 Bench runs are named by their plusargs (``test=hazards`` and so on) and
 their cases as in Specification of the embedding cache slice, section
@@ -249,3 +251,51 @@ in runs/ and are named by their titles.
        an APB write. The write ends with ``apb_pslverr``, or normally within
        three ``pclk`` edges of the fall, and ``HALVE_PERIOD`` reads zero
        after the reset. The arming rule is in the bridge.
+   * - DR-20
+     - serious
+     - The room for the tie term was taken as the admission loop's slack
+       (+255.0 ps at SS), but the path through the compare's end had only
+       +116.6 ps in release 1.0, and the ECO's join and loads took it to
+       -33.0 ps, which only swaps of base cells mended. A metal-only ECO
+       can swap nothing.
+     - The base flow repairs paths through the compare's end to a setup
+       margin of 150 ps, the sign-off constraints unchanged. The estimate
+       reaches the equal compares through spare buffers by its registers,
+       and each row's compares stand by its counter (Specification of the
+       embedding cache slice, section Spare cells).
+     - ECO trials on the tree stage's database (path through the join
+       +22.8 ps at SS with unbuffered compares, +104.8 ps with the buffers
+       and row groups, placement estimate) and on the routing stage's
+       database (+193.3 ps, record ECO trial on the routed base of release
+       1.1); on base 1.1 the compare's end has +208.9 ps at SS and +669.3 ps
+       at FF (sign-off record Sign-off, eighth whole run), +195.3 ps with
+       the ECO's join, and the ECO revision's setup passes at +41.8 ps.
+   * - DR-21
+     - serious
+     - Keeping untouched wires in the base's closing and post-route repair
+       stages stopped the router on pins without access points (DRT-1231),
+       and a full reroute in the ECO, with no sizing left, would move slew
+       and hold on paths that the ECO does not touch.
+     - The base's stages route every net again, as in release 1.0. The ECO
+       routes only the nets that it changes, in a session in which every
+       other net is held as a special net on its own wires; a net that the
+       router names at a pin without access point is routed with them in
+       the next attempt.
+     - The routing trial's record (record ECO trial on the routed base of
+       release 1.1: 267 nets in two attempts, 0 router violations) and
+       ``nets_rerouted`` in the ECO revision's sign-off (267, at most 300).
+       Open: that sign-off fails routing and DRC on 54 and 19 corner and
+       end-of-line spacing markers against the held wires (sign-off record
+       Sign-off of the ECO revision, release 1.1).
+   * - DR-22
+     - serious
+     - A general spare field adds cells that serve no function of either
+       revision, and clock sinks and chain links beside the thinnest
+       margins (hold +3.6 ps at FF, port-register spread 58.7 ps against
+       62.5 ps).
+     - Only the tie rule's own spares, with one more of each gate type in
+       each group and exactly eight flops, counted in the floorplan's area
+       (23.6 um2 of 9,131 um2, the die unchanged).
+     - The base 1.1 sign-off (SIGNOFF PASS; 13,279 register clock pins,
+       clock slew 54.8 ps, port-register spread 59.0 ps, hold +2.6 ps at
+       FF) and its own checks (66,965 cells, SLVT 0.4%, utilization 54.5%).

@@ -16,10 +16,14 @@ The block ships in two revisions. The base revision admits a miss into the
 cache only when the candidate's estimate is strictly greater than the
 victim's. The ECO revision also admits a tie when the candidate's table is
 at or below the limit in the register ``TIE_LIMIT``. The ECO revision is made
-from the routed base layout by a functional ECO, so the two revisions have
-the same pins, outline, macros and macro places, power grid and clock tree.
-Both are signed off at 800 MHz and released as release 1.0 (sign-off record
-Release 1.0).
+from the routed base layout by a functional ECO that connects spare cells
+of the base in metal, so the two revisions have the same cells in the same
+places, fill included, and share every base layer, with the same pins,
+outline, macros and macro places, power grid, clock tree and scan chains.
+They differ only in the wires and vias of the nets that the ECO changes
+(section Spare cells and the layers that differ). Release 1.0, in which the
+ECO added and resized cells, is described in the sign-off record Release
+1.0.
 
 .. list-table:: What differs between the revisions
    :header-rows: 1
@@ -47,6 +51,105 @@ Release 1.0).
      - ``signoff/erc_slice_eco.toml``, with the same limits
 
 Software tells the revisions apart by ``SLICE_ID``.
+
+Spare cells and the layers that differ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base revision carries 139 spare cells, each with a ``TIELOx1`` of its
+own that holds its free inputs, and with open outputs. The ECO revision
+connects 101 of them (the eight flops among them, which are scan-chain
+links and clock-tree leaves in both revisions) and leaves the others as
+they are. The table gives the cells of each group, the area that they are
+placed within, and how many drive a load in the ECO revision. SL and L are
+the SLVT and LVT flavors.
+
+.. list-table:: Spare cells on the ECO revision's final layout (written by ``scripts/spare_list.tcl``)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Placed within x, y (um)
+     - Driving a load
+   * - ``equal``
+     - AND4x1 SL x5, BUFx2 SL x1, OR4x1 SL x2
+     - 107.2 to 109.8, 38.1 to 39.1
+     - 5 of 8
+   * - ``estimate``
+     - BUFx2 SL x5
+     - 125.3 to 126.1, 38.9 to 40.0
+     - 4 of 5
+   * - ``join``
+     - AO21x1 SL x2, BUFx2 SL x1
+     - 96.6 to 96.7, 38.1 to 39.4
+     - 1 of 3
+   * - ``limit``
+     - AND2x2 L x4, AND4x1 L x3, AND5x1 L x3, BUFx2 L x2, HB1xp67 L x4, INVx1 L x3, INVx3 SL x9, NAND2x1 L x4, NOR2x1 L x2, OAI22x1 L x9, OR2x2 L x3, SDFHx1 SL x8
+     - 255.7 to 268.4, 2.2 to 5.4
+     - 39 of 54
+   * - ``readback``
+     - AND2x2 L x2, AO211x2 L x2, AO21x1 L x7, AO22x1 L x2, HB1xp67 L x2
+     - 275.6 to 278.9, 4.0 to 5.9
+     - 9 of 15
+   * - ``row0``
+     - XNOR2x1 SL x5
+     - 52.2 to 53.0, 38.1 to 39.7
+     - 4 of 5
+   * - ``row1``
+     - XNOR2x1 SL x5
+     - 90.6 to 90.6, 38.6 to 39.7
+     - 4 of 5
+   * - ``row2``
+     - XNOR2x1 SL x5
+     - 117.7 to 118.4, 38.1 to 39.1
+     - 4 of 5
+   * - ``row3``
+     - XNOR2x1 SL x5
+     - 158.5 to 160.0, 38.1 to 38.6
+     - 4 of 5
+   * - ``table``
+     - AND2x2 SL x5, AO21x1 SL x7, AOI21x1 SL x2, BUFx2 SL x1, BUFx4f SL x2, NOR2x1 SL x9, XOR2x1 SL x8
+     - 208.8 to 216.6, 52.9 to 55.4
+     - 27 of 34
+
+The two revisions' GDS files were compared layer by layer, flattened
+(``scripts/layer_diff.py`` on the layouts of the sign-off records Sign-off,
+eighth whole run and Sign-off of the ECO revision, release 1.1). Every
+layer of the cells, wells, implants and fill, M8, M9 and the pin and label
+layers is the same in both. The ECO revision differs on the 13 routing
+layers M1 to M7 and vias V1 to V6, in the wires of the 267 nets that it
+routes again:
+
+.. list-table:: Layers that differ between the revisions
+   :header-rows: 1
+
+   * - Layer (GDS)
+     - Shapes that differ
+     - Area that differs (um2)
+   * - M1 (19/0), V1 (21/0)
+     - 229, 705
+     - 0.04, 0.23
+   * - M2 (20/0), V2 (25/0)
+     - 1,800, 2,996
+     - 21.0, 0.97
+   * - M3 (30/0), V3 (35/0)
+     - 2,154, 1,463
+     - 20.1, 0.63
+   * - M4 (40/0), V4 (45/0)
+     - 892, 379
+     - 36.4, 0.22
+   * - M5 (50/0), V5 (55/0)
+     - 356, 337
+     - 2.2, 0.26
+   * - M6 (60/0), V6 (65/0)
+     - 167, 4
+     - 19.8, 0.004
+   * - M7 (70/0)
+     - 2
+     - 0.05
+
+The M1 differences are the via landings at the pins of the connected
+spares and of the cells whose pins moved to new nets; no cell's own M1
+differs, since the cells and their masters are the same.
 
 .. list-table:: Register of the ECO revision
    :header-rows: 1
@@ -329,9 +432,9 @@ scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
 Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``, with
 ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain ``i``. Every link of
 a chain inverts the data. The memories are disabled while ``scan_en`` is
-high, and their contents are not reached by scan. The ECO revision's eight
-new flops are in the chain of the register file's write data, so that
-chain is eight flops longer than in the base revision.
+high, and their contents are not reached by scan. The eight spare flops
+that hold ``TIE_LIMIT`` in the ECO revision are links of the chains in both
+revisions, so the chains are the same in both.
 
 Hand-off views
 --------------

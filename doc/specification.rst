@@ -1223,14 +1223,96 @@ The base RTL holds no logic for it.
 
 The ECO is applied after netlist freeze, as a script on the routed database
 of the base revision, with its RTL change kept as a patch that is applied to
-a copy of the RTL. It keeps the macros, pins, clock tree and power grid as
-they are, and adds or resizes at most 150 cells and moves at most 400. The
-eight new flops are placed on the clock leaf of the register file's write
-data and joined to its scan chain. Because no clock gate may be added, each
-flop holds its value through a gate in front of it. Placement of the base
-leaves room beside the admission compare and the register file for the new
-cells. The ECO revision has its own sign-off configuration with the same
-limits, a list of what must stay frozen and its own targets.
+a copy of the RTL. From release 1.1 it connects spare cells that the base
+revision carries, and changes only metal and vias: every cell of the base
+keeps its place and master, and the macros, pins, clock tree, scan chains
+and power grid stay as they are. In release 1.0 it added 100 cells and
+resized 16, within a budget of 150 added or resized cells and 400 moved. The
+ECO revision has its own sign-off configuration with the same limits, a list
+of what must stay frozen and its own targets.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the two revisions share every base layer, and the ECO
+revision is a change of metal and vias alone. The base revision carries
+the tie rule's spare cells for it, and they serve the ECO revision and
+nothing else. The list starts from the cells of the ECO revision of release
+1.0 (eight flops and 89 gates, in the flavors that its repaired layout ended
+with) and adds one more of each gate type in each group, four buffers that
+keep the compares off the estimate registers, and buffers and hold cells for
+repair. The flops are exactly the register's eight, since every further
+flop would be a clock sink and a chain link beside the thinnest hold and
+port-register margins.
+
+.. list-table:: Spare cells of the base revision (``flow/tie_rule.tcl``)
+   :header-rows: 1
+
+   * - Group
+     - Placed at the centre of
+     - Cells
+     - Use in the ECO revision
+   * - ``limit``
+     - ``reg_write_data[7:0]``
+     - SDFHx1 (SLVT) x8, INVx3 (SLVT) x9, OAI22x1 x9, AND5x1 x3, AND4x1 x3,
+       NOR2x1 x2, INVx1 x3, AND2x2 x4, NAND2x1 x4, OR2x2 x3, HB1xp67 x4,
+       BUFx2 x2 (LVT)
+     - ``TIE_LIMIT`` flops, their hold gates, the limit's inverters and the
+       address decode
+   * - ``readback``
+     - ``u_apb_bridge.read_hold[7:0]``
+     - AO22x1 x2, AO211x2 x2, AO21x1 x7, AND2x2 x2, HB1xp67 x2 (LVT)
+     - read-back of word 5 and its error term
+   * - ``table``
+     - ``l5_key[31:24]``
+     - NOR2x1 x9, XOR2x1 x8, AO21x1 x7, AND2x2 x5, AOI21x1 x2, BUFx4f x2,
+       BUFx2 x1 (SLVT)
+     - compare of the table with the limit, and the buffer to the join
+   * - ``estimate``
+     - ``l5_candidate_estimate[3:0]``
+     - BUFx2 (SLVT) x5
+     - the estimate's bits for the equal compares
+   * - ``row0`` to ``row3``
+     - that row's four bits of ``l5_victim_counts``
+     - XNOR2x1 (SLVT) x5 each
+     - bit compares of the estimate with the row's counter
+   * - ``equal``
+     - the estimate and counter registers
+     - AND4x1 x5, OR4x1 x2, BUFx2 x1 (SLVT)
+     - the equal term
+   * - ``join``
+     - the gate that ends the admission compare
+     - AO21x1 x2, BUFx2 x1 (SLVT)
+     - the join with the compare's end
+
+There are 139 spares, 87 of them SLVT. Each has a ``TIELOx1`` of its own
+that holds every input it has left free, and every output is open. The
+placement stage puts them in after global placement, at places found by
+query from the registers' synthesized names and from the structure of the
+admission compare, and the detailed placer legalizes them. The gates are
+``dont_touch``, so that no repair sizes or removes them. The flops are left
+free, because the tree builder stops on a ``dont_touch`` sink, and they go
+in before the scan chains are stitched, so that the clock tree is built
+with them and each is a link of a chain, with its data input tied.
+
+The floorplan counts the spares with their tie cells (23.6 um2) beside the
+synthesized cells, 9,131 um2 in all. The die height is rounded to a whole
+number of 0.54 um rows, which takes up to about 167 um2 of further cells
+before it moves, so the die stays 400.032 by 173.880 um.
+
+In release 1.0 the tie term took the path through the admission compare's
+end from +116.6 ps to -33.0 ps at SS, and only threshold-voltage swaps of
+base cells mended it. The ECO revision can now swap nothing, so the base
+flow repairs paths through the compare's end to a setup margin of 150 ps
+(``admission_margin``, a ``set_max_delay`` through that net read by the
+repair steps of the placement, tree, routing, closing and post-route repair
+stages; sign-off's constraints are unchanged). A trial of the ECO on the
+tree stage's database with unbuffered estimate compares showed where the
+cost lies: the four compares on each estimate bit, 9.4 fF on the register's
+output with their wire, took 65.8 ps at the register and 26.9 ps at the
+inverter after it, and the join 27.4 ps, so the path fell from +139.3 to
++22.8 ps on the placement estimate. The estimate's buffers and the row
+groups keep that load off the loop's start registers.
 
 The trace comparison of the two revisions (``scripts/eco_trace_compare.sh``)
 runs the base and the ECO testbenches on the same workload, with
@@ -1241,45 +1323,43 @@ with every later difference up to where the lookup streams part traced to a
 set that had an earlier tie admitted.
 
 The ECO stage (``make eco-layout``, ``eco/eco.tcl``, ``eco/eco_route.sh``,
-``eco/eco_route.tcl`` and ``eco/eco_swap.tcl``) starts from the base
-revision's final database and its SPEF. It finds the registers by their
-synthesized names, and the end of the admission compare as the one net that
-depends on all of the L5 counter and invalid-victim registers and on nothing
-else. It adds the new cells and places them: the ``TIE_LIMIT`` flops and the
-register file's decode and read-back at the mean of the cells that they
-share nets with, which is beside the register file; the table compare at the
-centre of the candidate's key registers ``l5_key[31:24]``; a ``BUFx4f`` 15% of
-the way from there to the join, which it drives across about 110 um; each
-limit bit's ``INVx3`` by its flop, driving the 100 um to the compare; and the
-join beside the gate that ends the admission compare. The tie term, from the
-``TIE_LIMIT`` flops to the join, is SLVT, since those flops hang on the
-register file's clock leaf about 110 ps later than the tag registers that
-the term reaches. It then legalizes only the new cells, times each new net
-on a wire load of 0.21 fF per micron of its bounding box, repairs only what
-is missed within the budget, and gives the changed nets guides. Every signal
-net is then routed again on the guides, as in the post-route repair stage
-and for the same reason; should the router stop on a pin without access
-point (DRT-1231), the pin's net loses its wires and the routing runs again,
-at most five times. On the extraction of that routing, the drivers of nets
-over their slew limit and cells on paths that miss setup take a faster
-threshold voltage of the same layout, and cells on paths within 3 ps of a
-hold miss a slower one where the cell keeps 40 ps of setup slack. A swap
-counts as a resized cell, and the stage stops if the swaps would pass the
-budget. The base revision's final stage and stream then run on the ECO's
-build folder.
+``eco/eco_route.tcl``, ``eco/eco_splice.py`` and ``eco/eco_merge.tcl``)
+starts from the base revision's final database and its SPEF. It finds the
+registers by their synthesized names and the end of the admission compare
+by structure, as the placement stage does, and connects the spares group by
+group, each type in index order: the ``TIE_LIMIT`` flops take their data
+from the ``limit`` group's OAI22 gates, the read hold registers of the
+bridge take theirs from the ``readback`` gates, and the join takes the
+compare's end and drives every load that the end had. An input that is
+connected leaves its tie net. The stage then checks that no cell of the
+base was added, removed, moved, flipped or given another master, times each
+new net on a wire load of 0.21 fF per micron of its bounding box, and
+unroutes only the nets whose pins changed. Those nets are routed in a
+session of their own read from the edited DEF, in which every other signal
+net is made a special net with its own wires as special wires, so that the
+router keeps them and routes around them. Should the router stop on a pin
+without access point (DRT-1231), that pin's net is routed with the changed
+nets in the next attempt, at most five times. The routed nets are spliced
+into the edited DEF, which is read into the stage's database, and the base
+revision's final stage and stream then run on the ECO's build folder.
 
-The ECO revision adds 100 cells (the eight flops, 89 gates and three hold
-buffers), resizes 16 of the base's cells by a faster threshold voltage and
-moves none, within the budget of 150 added or resized cells and 400 moved
-(sign-off record Second sign-off of the ECO revision). On the extraction of
-its routing the ``TIE_LIMIT`` paths have +208.4 ps at SS; the join's AO21 in
-the base's own admission compare took one path to -33.0 ps, and the swaps of
-that path's 16 cells took setup to +15.1 ps on the stage's extraction and
-+32.0 ps at sign-off. The admission loop keeps +227.9 ps at SS (base:
-+255.0 ps). The first run of the stage placed the table compare midway
-between the ``TIE_LIMIT`` flops and the key registers and missed the
-capacitance limit on the compare's output (28.07 fF against 23.04 fF); that
-run's record is the sign-off record Sign-off of the ECO revision.
+On the final database of the base of release 1.1 the stage connected 101
+spares, changed 263 nets and routed them around 69,388 held nets; the
+first attempt left four violations against held nets, and the second,
+with those four nets routed too, ended at 0 (267 nets in all, 22 minutes
+at 10.7 GB). Sign-off found no cell added, removed, resized or moved, no
+change on the base layers, and setup at +41.8 ps at SS, but the router had
+kept only plain spacing against the held wires, and 54 corner and
+end-of-line spacing markers on M2 to M5 remain (sign-off record Sign-off
+of the ECO revision, release 1.1).
+
+In release 1.0 the stage added its cells by the register file, the key
+registers and the compare's end, legalized them, repaired what the new nets
+missed and routed every signal net again. That changed the wires of 35,608
+of 69,496 nets, and the join and the compare's loads took the path through
+the compare's end from +116.6 to -33.0 ps at SS, which 16 threshold-voltage
+swaps of base cells mended (+32.0 ps at sign-off, sign-off record Second
+sign-off of the ECO revision).
 
 The ECO revision's own checks (``ECO=1 scripts/own_checks.sh``) run the
 base's on the ECO's layout and add a check of the supply wiring, macro

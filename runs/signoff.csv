@@ -28,17 +28,16 @@ erc_slice_eco,bench_hot_key_lookups_per_kcycle,621
 erc_slice_eco,bench_miss_lookups_per_kcycle,36
 erc_slice_eco,bench_recovered_hit_lookups_per_kcycle,1000
 erc_slice_eco,bench_trace_crc,9.89096e+08
-erc_slice_eco,cell_area_um2,10616.9
+erc_slice_eco,cell_area_um2,10634.3
 erc_slice_eco,core_area_um2,67096.9
 erc_slice_eco,die_area_um2,69557.6
-erc_slice_eco,eco_cells_changed,116
 erc_slice_eco,excepted_endpoints,276
 erc_slice_eco,exceptions,20
-erc_slice_eco,hold_slack_ns,0.00463
+erc_slice_eco,hold_slack_ns,0.003134
 erc_slice_eco,max_delays_ns,11.25
 erc_slice_eco,period_ns,1.25
-erc_slice_eco,power_mw,221.425
-erc_slice_eco,setup_slack_ns,0.032001
+erc_slice_eco,power_mw,221.533
+erc_slice_eco,setup_slack_ns,0.041822
 erc_slice_eco,synth_cells,53516
 erc_slice_eco,timed_endpoints,61778
-erc_slice_eco,wire_length_um,759064
+erc_slice_eco,wire_length_um,759965

@@ -43,3 +43,6 @@ signoff-7,final,0.0069,0.0,0.0089,,0,36550
 signoff-8,final,0.0266,0.0,0.0036,,0,36560
 signoff-eco-1,eco,0.0093,0.0,0.0028,,0,36574
 signoff-eco-2,eco,0.0320,0.0,0.0046,,0,36574
+signoff-9,final,0.0466,0.0,0.0026,,0,36591
+eco-trial-1,eco-route,0.0246,0.0,,0,0,
+signoff-eco-3,eco,0.0418,0.0,0.0031,,19,36591

@@ -15,15 +15,90 @@ that ties its victim's estimate when the candidate's table (`key[31:24]`) is
 at or below the limit; its `SLICE_ID` reads 0x4552_4302. The ECO is applied
 as a script on the base's routed database (`eco/`), with its RTL, bench and
 reference-model changes kept as patches that make applies to a copy of the
-sources.
+sources. From release 1.1 the base carries the ECO's spare cells and the ECO
+connects them in metal alone, so the two revisions share every base layer.
 
-![Layout of erc_slice, seventh whole sign-off](runs/layout.png)
+![Layout of erc_slice, base revision of release 1.1](runs/layout.png)
 
-The picture shows the final layout of the base revision in the seventh whole
-sign-off record (clean rebuild): the eight data banks in one row under the
-north band, the twelve tag and sketch memories on the south edge, and the
-power grid. It was drawn by `scripts/layout_picture.py` from the GDS of that
+The picture shows the final layout of the base revision of release 1.1
+(sign-off record Sign-off, eighth whole run): the eight data banks in one
+row under the north band of port registers, the twelve tag and sketch
+memories on the south edge, the standard cells as a density shade and the
+pins as marks on the north and south edges. It was drawn by
+`make layout-picture` (`scripts/layout_picture.py`) from the GDS of that
 run.
+
+## Release 1.1
+
+Release 1.1 makes the ECO revision a change of metal alone. The base
+revision carries the tie rule's 139 spare cells, placed by query beside the
+registers that the rule reads (specification, section Spare cells), and the
+ECO revision connects 101 of them and routes only the nets that it changes,
+so the two revisions share every base layer and differ on M1 to M7 and V1
+to V6 alone (integration notes, section Spare cells and the layers that
+differ). The RTL, outline, pins, macros, power grid, clock plan and locked
+limits are those of release 1.0. Release 1.1 has no release commit yet.
+The base revision of release 1.1 is signed off. The ECO revision is not:
+its sign-off passed 27 checks and failed routing and DRC on 54 router
+markers and 19 deck markers of corner-to-corner and end-of-line spacing,
+where the nets that it routed pass the wires that it held (listed in
+`signoff/pending`). One `make signoff` from a clean clone at a release
+commit, and `signoff run --release` after it, have not been run. Release
+1.0 (commit `7cccf2c`) stays the current release.
+
+The base was built from an empty `build/` with the flow of commit `2f961ab`
+and signed off by `signoff run --record` at `1fb6e9f` (sign-off record
+Sign-off, eighth whole run, [runs/signoff-9.rst](runs/signoff-9.rst)). The
+ECO revision was made by `make eco-layout` on that base's final database
+with the ECO stage of commit `12d4f02` and run through `signoff run
+--record` at `ef81271` (sign-off record Sign-off of the ECO revision,
+release 1.1, [runs/signoff-eco-3.rst](runs/signoff-eco-3.rst)). The ECO's
+routing was tried first on the base's routing-stage database (routing
+record ECO trial on the routed base of release 1.1,
+[runs/eco-trial-1.rst](runs/eco-trial-1.rst)).
+
+| Target | Required | Base 1.0 | Base 1.1 | ECO 1.0 | ECO 1.1 |
+|---|---|---|---|---|---|
+| Setup at SS (FF) | no violation at 1.25 ns | +26.6 ps (+259.4) | +46.6 ps (+267.2) | +32.0 ps (+261.4) | +41.8 ps (+268.6) |
+| Hold at SS (FF) | no violation | +3.9 ps (+3.6) | +25.9 ps (+2.6) | +5.2 ps (+4.6) | +22.9 ps (+3.1) |
+| Port-register spread at SS | within 62.5 ps | 58.7 ps | 59.0 ps | 59.8 ps | 59.0 ps |
+| Static IR drop, VDD and VSS | at most 3% | 0.80%, 0.85% | 0.86%, 0.60% | 0.80%, 0.85% | 0.86%, 0.60% |
+| Admission compare's end at SS | | +116.6 ps | +208.9 ps | -33.0 ps before swaps, repaired by 16 | +195.3 ps through the join, on the base's extraction |
+| Cells on the final layout, SLVT | at most 28% SLVT | 66,671, 0.2% | 66,965, 0.4% | 66,771, 0.3% | 66,965, 0.4% |
+| Utilization, floorplan and final | 52% at the floorplan | 51.9%, 54.5% | 51.9%, 54.5% | | |
+| Cells added, resized, moved | ECO 1.1: none | | | 100, 16, 0 | 0, 0, 0 |
+| Nets rerouted | ECO 1.1: at most 300 | | | 35,608 of 69,496 | 267 |
+| Base layers kept | ECO 1.1: all | | | none | all (frozen `base_layers`: 0 changes) |
+| Power, workload at TT | | 221.4 mW | 221.5 mW | 221.4 mW | 221.5 mW |
+| Sign-off | SIGNOFF PASS | 27 passed | 28 passed | 29 passed | not signed off: 27 passed; routing and DRC failed |
+
+Closed in release 1.1: the spare stage and its floorplan count, the
+admission compare's margin in the base (DR-20: +208.9 ps at SS through the
+compare's end, +195.3 ps with the ECO's join), the spares limited to the
+tie rule's own with their cells counted (DR-22), the base's sign-off and
+own checks, an ECO that adds, removes, moves and resizes no cell and keeps
+every base layer, the views of both revisions, the shared sign-off file,
+the layout picture and CI in about 20 minutes (1,164 s and 1,227 s on
+three cores, against 2,622 s for the old sequence).
+
+Open in release 1.1:
+
+- DR-21 is met only in part: the ECO routes 267 nets and keeps every
+  other wire, in two attempts with no router violation, but the router
+  keeps only plain spacing against the held wires, so 54 corner and
+  end-of-line markers stay on M2 to M5 (sign-off record Sign-off of the ECO
+  revision, release 1.1, and `signoff/pending`);
+- the release itself: one `make signoff` from a clean clone at the release
+  commit, started at the beginning of a session, then `signoff run
+  --release` on both revisions;
+- hold at FF is +2.6 ps on the base (an input port path of the north band)
+  and the port-register spread at SS is 59.0 ps against 62.5 ps;
+- mutant 23 of the base testbench survives, as in release 1.0;
+- the memory paths rest on the kit's typical-only memory models with a 10%
+  derate.
+
+
+## Release 1.0
 
 The base revision is signed off: `make signoff` from a clean clone with an
 empty `build/` built every stage and gave SIGNOFF PASS, 27 checks passed, with
@@ -101,6 +176,15 @@ Open items:
 - mutant 23 of the base testbench survives, as the specification,
   section Verification, explains.
 
+Release 1.0 stays buildable from its commit, in a clone or worktree of its
+own, since its flow, ECO and configuration differ from later commits:
+
+```
+git worktree add ../erc-1.0 7cccf2c
+cd ../erc-1.0 && ln -s /var/cache/erc-1.0 build && mkdir -p /var/cache/erc-1.0
+make signoff SIGNOFF_ARGS="-j 10"
+```
+
 The hand-off views of both revisions (`make views`) pass their own check:
 the Liberty models now carry the derates and agree with the block's own
 timing within 0.64 ps at every corner (integration notes, section Hand-off
@@ -151,8 +235,8 @@ also needs Rumur (Debian package `rumur`) and a C compiler.
 | `make bench` | the lock, design and testbench checks of the sign-off |
 | `make model` | the Murphi models and their seeded faults, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `repair`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (clock-pin, slew and hold repair on the extracted layout, then global and detailed routing again); `repair` is the post-route repair stage on the closing stage's routed database (slew and hold repair on its extraction, detailed routing again on the database's guides, then threshold-voltage swaps for the slew that the new routing leaves) |
-| `make signoff` | both revisions from a clean checkout: the base's stages to GDS and views, its sign-off and own checks, then the ECO revision on the base's final database, its views, sign-off and own checks |
-| `make eco-source`, `eco-synth`, `eco-layout`, `eco-views` | the ECO revision into `build/erc_slice_eco/`: the patched copy of the sources, its synthesis (for the equivalence check), the ECO stage on the base's final database with its routing, final stage and GDS, and its views |
+| `make signoff` | both revisions from a clean checkout: the base's stages to GDS and views, then the base's sign-off beside the ECO revision's layout and views on the base's final database, then the ECO revision's sign-off beside the own checks of both |
+| `make eco-source`, `eco-synth`, `eco-layout`, `eco-views` | the ECO revision into `build/erc_slice_eco/`: the patched copy of the sources, its synthesis (for the equivalence check), the ECO stage on the base's final database (spares connected, changed nets routed around the held wires), final stage and GDS, and its views |
 | `make views` | the hand-off views of both revisions in `build/erc_slice/views/` and `build/erc_slice_eco/views/`; `make base-views` those of the base alone |
 
 `make test` runs `signoff run signoff/erc_slice.toml --only
@@ -160,7 +244,11 @@ lock,design,bench,coverage,mutants`, compares the workload's port trace with
 `tests/cases/workload_trace.txt`, takes the flow through global placement
 (which stops on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an open supply), holds the placed design to the floorplan
-and scan targets, and runs `signoff run --early` on the placed database.
+and scan targets, runs `signoff run --early` on the placed database, and
+checks that the ECO's patches apply and its bench passes. The steps run in
+two lanes on three cores, and each writes its log to `build/ci/logs/`. A
+clean clone of commit `00b3e87` with an empty HOME passed `.ci/run`, 9 of 9
+steps, in 1,087 s.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
 committed.
