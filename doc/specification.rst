@@ -1365,9 +1365,11 @@ The ECO revision's own checks (``ECO=1 scripts/own_checks.sh``) run the
 base's on the ECO's layout and add a check of the supply wiring, macro
 places, new flops' clock leaves and scan links against the base's final
 database, with its faults, and the trace comparison of the two revisions
-with its faults. All 13 pass on the layout of the second sign-off of the ECO
-revision, with 13,272 scan flops on the nine chains and SLVT at 0.3% of
-66,771 cells.
+with its faults. From release 1.1 the ECO checks hold the clock network and
+every chain equal to the base's, with no new sink and no new link. All 13
+pass on the layout of the ECO revision of release 1.1, with 13,272 scan
+flops on the nine chains and SLVT at 0.4% of 66,965 cells (sign-off record
+Sign-off of the ECO revision, release 1.1).
 
 Verification
 ------------
