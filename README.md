@@ -76,7 +76,7 @@ Closed in release 1.1: the spare stage and its floorplan count, the
 admission compare's margin in the base (DR-20: +208.9 ps at SS through the
 compare's end, +195.3 ps with the ECO's join), the spares limited to the
 tie rule's own with their cells counted (DR-22), the base's sign-off and
-own checks, an ECO that adds, removes, moves and resizes no cell and keeps
+own checks (10 of 10), the ECO revision's own checks (13 of 13), an ECO that adds, removes, moves and resizes no cell and keeps
 every base layer, the views of both revisions, the shared sign-off file,
 the layout picture and CI in about 20 minutes (1,164 s and 1,227 s on
 three cores, against 2,622 s for the old sequence).
