@@ -95,6 +95,7 @@ module erc_control (
   logic        l1_fill_second;
   logic        l1_replay;
   logic        l1_special;
+  logic        lookup_waiting;
 
   logic        next_replay;
   logic        next_special;
@@ -181,8 +182,11 @@ module erc_control (
   assign after_fill = available - 4'(fill_take);
 
   // replays, first one in the cycle after F2's L5
+  // A lookup that waits in the request register goes ahead of the next replay, so that it is
+  // performed within two cycles of its transfer and register accesses meet it in transfer order.
+  assign lookup_waiting = request_valid & l1_special;
   assign replay_wanted = (fill_complete & fill_length > 9'd1) | replay_remaining != 8'd0;
-  assign next_replay = replay_wanted & after_fill != 4'd0;
+  assign next_replay = replay_wanted & after_fill != 4'd0 & !lookup_waiting;
   assign after_replay = after_fill - 4'(next_replay);
   assign next_special = fill_new | l1_fill_first | next_replay;
 
@@ -328,13 +332,16 @@ module erc_control (
   // no transfer is lost to a full pipeline
   // the checks start after a reset edge, because the synchronized reset holds its power-up value until the
   // first clk edge and the first edge sees flops that no reset has set
+  // and a lookup that has waited one cycle never meets a replay in L1
   logic reset_seen;
+  logic lookup_waited;
 
   initial begin
     reset_seen = 1'b0;
   end
 
   always_ff @(posedge clk) begin
+    lookup_waited <= rst_n & lookup_waiting;
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
@@ -342,6 +349,7 @@ module erc_control (
       assert (!(lookup_transfer && request_valid && l1_special));
       assert (!(next_replay && (fill_new || l1_fill_first)));
       assert (!(fill_transfer && fill_busy));
+      assert (!(lookup_waited && l1_replay));
     end
   end
 
