@@ -655,17 +655,31 @@ registered state, with this priority:
 
 #. F1, in the cycle after a fill's transfer edge;
 #. F2, in the cycle after F1;
-#. a replay, when replays remain to be scheduled and a credit is free;
+#. a replay, when replays remain to be scheduled, a credit is free and no
+   lookup waits in the request register;
 #. otherwise the lookup in the request register, or an empty slot.
 
 The request register is loaded at every edge at which ``lkp_valid`` and
 ``lkp_ready`` are both high. While the L1 slot is F1, F2 or a replay, it
-holds its lookup. The lookup transferred at the edge after a fill therefore
-waits two cycles and enters after F2. A lookup transferred at the fill's own
-edge is in L1 in the cycle before F1, because the fill was not known when
-that slot was chosen. Both give operation order. A fill is never transferred
-while replays remain, so no replay can take the slot of a lookup that
-precedes a fill.
+holds its lookup, which then waits. The lookup transferred at the edge after
+a fill therefore waits two cycles and enters after F2. A lookup transferred
+at the fill's own edge is in L1 in the cycle before F1, because the fill was
+not known when that slot was chosen. Both give operation order. A fill is
+never transferred while replays remain, so no replay can take the slot of a
+lookup that precedes a fill.
+
+A lookup transferred while replays remain can meet at most the one replay
+that was chosen before its transfer was known, because the next replay
+yields to a waiting lookup. Every lookup is therefore in L1 at most two
+cycles after its transfer and in L5 at most six, whatever ``resp_ready``
+does, since its credit was taken when ``lkp_ready`` was loaded. An APB
+access reaches the core at least eleven ``clk`` cycles after its transfer
+starts (one ``pclk`` cycle of 10 ns, the request synchronizer and
+``reg_valid``), so the register file meets every lookup in transfer order:
+a lookup transferred before the access starts has read ``HALVE_PERIOD`` in
+L1 and ``TIE_LIMIT`` in L5 and counted its events before the access is
+performed. During a long replay run with lookups waiting, lookups and
+replays take alternate slots.
 
 ``lkp_ready``
 ~~~~~~~~~~~~~
@@ -1620,7 +1634,8 @@ Choices made in this design
    * - fill that is not served
      - takes F1 and F2 as empty slots and counts the error at F2's L5
    * - replay priority
-     - above lookups
+     - above a lookup that has not yet waited, below one that waits in the
+       request register
    * - lookup count
      - 16 bits, saturating at 65,535
    * - owed-count reads
