@@ -1,4 +1,6 @@
 SHELL := /bin/bash
+# a recipe that fails leaves no target that a later run would take as built
+.DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
 CONFIG := signoff/erc_slice.toml

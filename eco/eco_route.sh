@@ -1,20 +1,24 @@
 #!/bin/sh
-# Routing of the ECO stage's changed nets: eco/eco_route.tcl, run again at most five times while
-# the router stops with DRT-1231 (a pin without access point) on a pin that no earlier attempt
-# named, or ends with violations against held nets. The pins go to the build folder's
-# 5_eco_pins.txt and the held nets of the violations to 5_eco_more_nets.txt, and both are routed
-# with the changed nets in the next attempt. The routed nets are then spliced into the edited
-# design's DEF, which becomes the stage's database. Arguments: the build folder and the thread count.
+# Routing of the ECO stage's changed nets: eco/eco_route.tcl, run again while the router stops with
+# DRT-1231 (a pin without access point) on a pin that no earlier attempt named, ends with violations
+# against held nets, or leaves markers that the router's checker finds on the merged database
+# beside held nets (eco/eco_check.tcl), since the router reads held nets as special nets and keeps
+# only their plain spacing. The pins go to the build folder's 5_eco_pins.txt and the held nets to
+# 5_eco_more_nets.txt, and both are routed with the changed nets in the next attempt. The routed
+# nets are spliced into the edited design's DEF, which becomes the stage's database. Arguments:
+# the build folder and the thread count.
 set -u
 build=$1
 threads=$2
 pins=$build/5_eco_pins.txt
 more=$build/5_eco_more_nets.txt
 report=$build/reports/5_eco_drc.rpt
+check=$build/reports/5_eco_check.rpt
 : > "$pins"
 : > "$more"
 attempt=1
-while [ $attempt -le 5 ]; do
+attempts=${ECO_ROUTE_ATTEMPTS:-6}
+while [ $attempt -le $attempts ]; do
   log=$build/logs/5_eco_route_$attempt.log
   rm -f "$report"
   if ECO_PINS_FILE=$pins ECO_NETS_FILE=$more FLOW_BUILD=$build FLOW_THREADS=$threads openroad -no_init -no_splash -exit \
@@ -29,8 +33,27 @@ while [ $attempt -le 5 ]; do
       python3 eco/eco_splice.py "$build/5_eco_edit.def" "$build/5_eco_route.def" "$build/5_eco_routed_nets.txt" \
         "$build/5_eco.def" || exit 1
       FLOW_BUILD=$build FLOW_THREADS=$threads openroad -no_init -no_splash -exit -threads "$threads" \
-        -log "$build/logs/5_eco_merge.log" eco/eco_merge.tcl
-      exit $?
+        -log "$build/logs/5_eco_merge.log" eco/eco_merge.tcl || exit 1
+      # the checker's markers between a routed net and a held one
+      rm -f "$check"
+      FLOW_BUILD=$build FLOW_THREADS=$threads openroad -no_init -no_splash -exit -threads "$threads" \
+        -log "$build/logs/5_eco_check_$attempt.log" eco/eco_check.tcl || exit 1
+      if [ ! -f "$check" ]; then
+        echo "eco route: the check of attempt $attempt wrote no report" >&2
+        exit 1
+      fi
+      python3 eco/eco_markers.py "$check" "$build/5_eco_routed_nets.txt" > "$build/5_eco_check_nets.txt" || exit 1
+      added=0
+      for net in $(cat "$build/5_eco_check_nets.txt"); do
+        printf '%s\n' "$net" >> "$more"
+        added=$((added + 1))
+      done
+      echo "eco route: attempt $attempt routed without violations; the check found $added held nets beside routed ones"
+      if [ $added -eq 0 ]; then
+        exit 0
+      fi
+      attempt=$((attempt + 1))
+      continue
     fi
     # the held nets among the violations' sources
     added=0
@@ -61,5 +84,6 @@ while [ $attempt -le 5 ]; do
   fi
   attempt=$((attempt + 1))
 done
-echo "eco route: no routed database after five attempts" >&2
+echo "eco route: no clean routing after $attempts attempts" >&2
+rm -f "$build/5_eco.odb"
 exit 1

@@ -1,0 +1,76 @@
+source flow/setup.tcl
+read_db $build/5_eco.odb
+set block [ord::get_db_block]
+set reports $build/reports
+
+# The ECO's router keeps only plain spacing to the wires of held nets, which it reads as special
+# nets, so the router's checker runs again on the merged database around the routed nets, with every
+# rule and every net regular. The held nets that it finds beside a routed net are routed in the next
+# attempt (eco/eco_route.sh).
+proc read_lines {path} {
+  set lines {}
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] ne ""} { lappend lines [string trim $line] }
+  }
+  close $stream
+  return $lines
+}
+
+proc wire_box {wire} {
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  set box {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      set edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$box eq {}} {
+        set box $edges
+      } else {
+        lassign $box x1 y1 x2 y2
+        lassign $edges u1 v1 u2 v2
+        set box [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $item
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  return $box
+}
+
+# One box around every routed net, in database units. The checker reports only markers some microns
+# inside the upper and right edges of its box (on a small block, a marker 3.5 um below the upper
+# edge was left out), so the box reaches 8 um beyond the wires there. Each call of the checker reads
+# the whole design again, so the nets share one box.
+set routed [read_lines $build/5_eco_routed_nets.txt]
+set box {}
+foreach name $routed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco check: routed net $name is not in the database" }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { error "eco check: routed net $name has no wires" }
+  lassign [wire_box $wire] x1 y1 x2 y2
+  if {$box eq {}} {
+    set box [list $x1 $y1 $x2 $y2]
+  } else {
+    lassign $box u1 v1 u2 v2
+    set box [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
+  }
+}
+set die [$block getDieArea]
+set low [ord::microns_to_dbu 2.0]
+set high [ord::microns_to_dbu 8.0]
+lassign $box x1 y1 x2 y2
+set box [list [expr {max($x1 - $low, [$die xMin])}] [expr {max($y1 - $low, [$die yMin])}] \
+  [expr {min($x2 + $high, [$die xMax])}] [expr {min($y2 + $high, [$die yMax])}]]
+puts "eco check: [llength $routed] routed nets within [lmap value $box {ord::dbu_to_microns $value}] um"
+
+set report $reports/5_eco_check.rpt
+file delete $report
+drt::check_drc -box $box -output_file $report
+if {![file exists $report]} { error "eco check: the checker wrote no report" }
+elapsed "check"
