@@ -176,7 +176,8 @@ Handshakes
 
 Every ``clk`` interface is valid/ready. A transfer takes place at a rising
 edge of ``clk`` at which both signals are high. An output ``valid``, once
-high, stays high with its payload unchanged until the transfer. The slice
+high, stays high with its payload unchanged until the transfer. An input
+payload may change at any edge at which no transfer takes place. The slice
 does not require an input ``valid`` to stay high, and its ``ready`` outputs
 do not depend combinationally on any input.
 
@@ -238,11 +239,12 @@ Admission
   Otherwise the candidate's estimate is the minimum of ``k``'s four counters
   after its own increment, the victim's estimate is the minimum of the four
   counters of the victim line's key in the same sketch state, and the miss is
-  admitted only if the candidate's estimate is strictly greater. An admitted
-  miss replaces the victim way with ``k`` as a pending line owned by the new
-  entry. If the replaced line was pending, its entry is marked not admitted,
-  so its fill only answers requesters. A line that is not admitted leaves the
-  set unchanged. Admission never changes the pseudo-LRU state.
+  admitted only if the candidate's estimate is strictly greater, or, in the
+  ECO revision, an equal one when ``k[31:24]`` is at or below ``TIE_LIMIT``.
+  An admitted miss replaces the victim way with ``k`` as a pending line owned
+  by the new entry. If the replaced line was pending, its entry is marked not
+  admitted, so its fill only answers requesters. A line that is not admitted
+  leaves the set unchanged. Admission never changes the pseudo-LRU state.
 
 Fill
   A fill is served if its ``fill_id`` names an entry whose miss request
@@ -281,10 +283,16 @@ Every lookup gets exactly one response, with its own ``lkp_tag``. The tile
 never reuses a tag before that tag's response has been transferred. A hit's
 response follows its lookup by at most seven cycles, from the edge that
 transfers the lookup to the first edge at which ``resp_valid`` is high for
-it, when nothing else competes. A fill's responses go out after it, one per
-requester. Responses are matched to lookups by tag. Their order across
-different tags is free, except that the responses of hits leave in the order
-of their lookups.
+it, when ``resp_ready`` is high from the lookup's transfer on, no fill was
+transferred at either of the two edges before it, and no response is owed
+except those of hits transferred in the seven cycles before it.
+
+A fill's responses go out after it, one per requester. While ``resp_ready``
+is high, a served fill's second response is offered within five cycles of
+its first, and every later one within two cycles of the one before.
+Responses are matched to lookups by tag. Their order across different tags
+is free, except that the responses of hits leave in the order of their
+lookups.
 
 Throughput
 ----------
@@ -292,8 +300,9 @@ Throughput
 With ``resp_ready`` high and every lookup hitting, the slice takes and
 answers one lookup per cycle without a gap. With every lookup missing, it
 sustains ``MISS_ENTRIES`` misses for each fabric round trip plus the slice's
-own turnaround of about 18 cycles from a fill to the next miss request that
-reuses its entry.
+own turnaround of 18 cycles, from the transfer of a fill to the next miss
+request that reuses its entry. The slice takes at most one fill every eight
+cycles.
 
 ``lkp_ready`` falls while a fill is being taken into the pipeline, while the
 response queue has no free credit (``resp_ready`` held low), during the
@@ -323,7 +332,7 @@ ignored without an error. Fields not listed read as zero.
    * - 0x000
      - ``SLICE_ID``
      - RO
-     - 0x4552_4301
+     - 0x4552_4301 (base), 0x4552_4302 (ECO)
      - Design and revision.
    * - 0x008
      - ``HALVE_PERIOD``
@@ -342,6 +351,12 @@ ignored without an error. Fields not listed read as zero.
      - RO
      - parameter
      - Number of miss-table entries.
+   * - 0x014
+     - ``TIE_LIMIT``
+     - RW
+     - 0
+     - ECO revision only, unmapped in the base revision. Bits 7:0: highest
+       table ID whose ties are admitted.
    * - 0x020
      - ``LOOKUPS``
      - RW
@@ -384,17 +399,21 @@ ignored without an error. Fields not listed read as zero.
      - Halvings of the sketch.
 
 The statistics registers from 0x020 to 0x03C count events in operation order
-and wrap at 2^32. A write of any value clears the counter. An event and a
-clearing write in the same cycle leave the counter at zero, and a discarded
-fill and a write that clears ``FILL_ERROR`` in the same cycle leave the bit
-clear.
+and wrap at 2^32. A read or clearing write includes every event of an
+operation transferred before its APB transfer starts, and none of one
+transferred after it ends. A write of any value clears the counter. An event
+and a clearing write in the same cycle leave the counter at zero, and a
+discarded fill and a write that clears ``FILL_ERROR`` in the same cycle leave
+the bit clear.
 
-A write to ``HALVE_PERIOD`` applies to every lookup transferred after the
-write's APB transfer has ended. For a lookup transferred while the write is in
-progress, the old or the new value may apply.
+A write to ``HALVE_PERIOD`` or ``TIE_LIMIT`` applies to every lookup
+transferred after the write's APB transfer has ended. For a lookup transferred
+while the write is in progress, the old or the new value may apply.
 
 APB transfers take several ``pclk`` cycles, because every access is
-performed by the core domain. The number of wait states is not fixed.
+performed by the core domain. The number of wait states is not fixed, but
+the access phase ends within 5 ``pclk`` cycles, or within 8 when a reset
+asserts or is released during the transfer or just before it.
 
 Resets
 ------
@@ -432,19 +451,22 @@ While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low.
 A reset shorter than its minimum is outside this specification.
 
 An APB transfer that starts while ``rst_n`` is low, or that is still in
-progress at the fourth rising edge of ``pclk`` after ``rst_n`` falls, ends with
-``apb_pslverr`` and has no effect after the reset. A transfer that ends at one
-of the first three ``pclk`` edges after the fall may end normally, because
-the ``pclk`` side sees the core reset through a synchronizer. A read then
-returns the value from before the reset, and the reset clears whatever a write
-changed. A transfer that starts after ``rst_n`` has been high for four
-``pclk`` cycles is performed normally.
-A transfer that starts in the four ``pclk`` cycles after the release either
-ends with ``apb_pslverr`` and has no effect, or is performed normally.
+progress at the fourth rising edge of ``pclk`` after ``rst_n`` falls, ends
+with ``apb_pslverr`` and has no effect after the reset, except that the first
+transfer after ``presetn`` rises may instead be performed normally. A transfer
+that ends at one of the first three ``pclk`` edges after the fall may end
+normally, because the ``pclk`` side sees the core reset through a
+synchronizer. A read then returns the value from before the reset, and the
+reset clears whatever a write changed. A transfer that starts after ``rst_n``
+has been high for four ``pclk`` cycles is performed normally. A transfer that
+starts in the four ``pclk`` cycles after the release either ends with
+``apb_pslverr`` and has no effect, or is performed normally.
 
-A transfer that ``presetn`` interrupts may or may not take effect. The APB
-master is taken to be reset with the bridge, so no transfer is completed on
-the bus. The first transfer after ``presetn`` rises is performed normally.
+A transfer that ``presetn`` interrupts may or may not take effect, and if it
+does, it has done so before ``presetn`` rises. The APB master is taken to be
+reset with the bridge, so no transfer is completed on the bus. Apart from
+the cases of ``rst_n`` above, the first transfer after ``presetn`` rises is
+performed normally.
 
 Order and outcome where requests meet
 -------------------------------------
