@@ -841,9 +841,12 @@ the 76 of an even rate, and the run reports 36.
 
 ``fill_ready`` rises again only when the previous fill's last slot
 commits, so the slice takes at most one fill every eight cycles (125 per
-1,000 cycles). At 48 entries the fill port would be busy 92% of the time,
-and fills that wait lengthen ``R`` and bring the rate a little below the
-table's.
+1,000 cycles). With the two-cycle wait behind the next fill, the turnaround
+from a fill's transfer to the next miss request that reuses its entry is 18
+cycles. At 48 entries and ``R`` = 400 that allows at most 48 misses every 418
+cycles (115 per 1,000 cycles), with the fill port busy 92% of the time, and
+every cycle that a fill waits for the port adds to ``R`` and lowers the rate
+further.
 
 Response path and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -862,11 +865,12 @@ Microarchitecture of the slice core, section Slot arbitration.
 Hit latency is six cycles from the transferring edge to the first edge at
 which ``resp_valid`` is high, within the seven allowed. The workload run
 measures 1,000 lookups in a 1,000-cycle all-hit window and a longest
-uncontended hit latency of 6 cycles. The back-pressure run measures 500
-lookups in the first 500 cycles after ``resp_ready`` returns high, and 500
-responses per 1,000 cycles with ``resp_ready`` high at every other edge, so
-every edge with ready high transfers a response. All three are from
-commit ``2c8f56e``.
+uncontended hit latency of 6 cycles. After a full stall, the first lookup is
+transferred at the second edge after the first edge at which ``resp_ready`` is
+high. The back-pressure run measures 500 lookups in the 500 cycles that start
+30 cycles after ``resp_ready`` returns high, and 500 responses per 1,000
+cycles with ``resp_ready`` high at every other edge, so every edge with ready
+high transfers a response. All three are from commit ``2c8f56e``.
 
 Port budgets
 ~~~~~~~~~~~~
