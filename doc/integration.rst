@@ -217,7 +217,8 @@ Clocks and resets
 
 ``clk`` (800 MHz) and ``pclk`` (100 MHz) enter on the south edge. They need
 no phase relation, and the slice synchronizes everything that crosses
-between them. In scan shift both clocks run at 10 ns.
+between them. In scan shift both clocks run at 10 ns. ``pclk`` may be
+stopped while no APB transfer is in progress. The core does not need it.
 
 Each reset asserts asynchronously and is released through its own
 synchronizer. While ``rst_n`` is low, ``lkp_ready``, ``fill_ready``,
@@ -435,6 +436,10 @@ a chain inverts the data. The memories are disabled while ``scan_en`` is
 high, and their contents are not reached by scan. The eight spare flops
 that hold ``TIE_LIMIT`` in the ECO revision are links of the chains in both
 revisions, so the chains are the same in both.
+
+``rst_n`` and ``presetn`` stay under the tester's control during scan. The
+four flops of the two reset synchronizers are plain flops with asynchronous
+clears and are not on the chains.
 
 Hand-off views
 --------------

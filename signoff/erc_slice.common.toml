@@ -127,4 +127,4 @@ reason = "the flow swaps flops to scan flops at the floorplan and stitches the n
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
-reason = "the test mode input is held by case analysis in both modes and selects no logic, since no flop has an asynchronous reset to bypass"
+reason = "the test mode input is held by case analysis in both modes and selects no logic, since the reset synchronizers need no test bypass while rst_n and presetn stay under the control of the tester in test"
