@@ -42,7 +42,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_lengths",
-      "+test=registers"
+      "+test=registers",
+      "+test=ordering"
     ]
   },
   "spec": "doc/specification.rst",

@@ -129,7 +129,7 @@ diff -ruN a/tb/erc_eco_model.svh b/tb/erc_eco_model.svh
 diff -ruN a/tb/erc_eco_tests.svh b/tb/erc_eco_tests.svh
 --- a/tb/erc_eco_tests.svh
 +++ b/tb/erc_eco_tests.svh
-@@ -0,0 +1,353 @@
+@@ -0,0 +1,406 @@
 +  // ECO tie admission and TIE_LIMIT
 +
 +  localparam bit [31:0] ECO_SLICE_ID = 32'h4552_4302;
@@ -483,6 +483,59 @@ diff -ruN a/tb/erc_eco_tests.svh b/tb/erc_eco_tests.svh
 +    check_statistics();
 +    read_expect(ADDRESS_TIE_LIMIT, {24'h0, model.tie_limit}, 0, "TIE_LIMIT after the writes in traffic");
 +  endtask
++
++  // ordering run: H ties its victim in table 5 and is transferred before a TIE_LIMIT write from 0 to 255, so it
++  // is refused, and the next lookup of its key misses again
++  task automatic eco_ordering_case();
++    bit [31:0] avoid [$];
++    bit [31:0] lines [$];
++    bit [31:0] k;
++    bit [31:0] h;
++    bit [31:0] v;
++    bit [31:0] value;
++    bit error;
++    bit [7:0] s;
++    longint fill_edge;
++    int h_index;
++    int left;
++    string edges;
++    string name;
++    name = "TIE_LIMIT 0 to 255 behind replays";
++    set_tie_limit(8'h00);
++    tie_set(s, lines, avoid);
++    v = way_key(s, model.victim_way(s));
++    k = find_key(empty_set(), -1, 0, avoid, 1);
++    avoid.push_back(k);
++    h = tie_key(s, 8'h05, avoid);
++    hold_requesters(k);
++    write_expect(ADDRESS_ADMISSIONS, 0, 0, "ADMISSIONS");
++    expect_scenario(model.estimate(v) == 1 && model.estimate(h) == 0 && model.victim_way(s) == model.find_way(v, LINE_VALID),
++                    {name, ": counters before the miss"});
++
++    lookup_behind_replays(k, h, fill_edge, h_index);
++    expect_scenario(model.candidate_estimate == 1 && model.victim_estimate == 1, {name, ": estimates"});
++    expect_tie(h_index, 0, 0, name);
++    apb_post_near(log_cycle[h_index] + 19, 1, ADDRESS_TIE_LIMIT, 32'h0000_00FF);
++    apb_finish(value, error);
++    left = order_tags_left();
++    edges = order_edges(fill_edge, log_cycle[h_index], left);
++    check_access(1, ADDRESS_TIE_LIMIT, 0, error, 0, 0, "TIE_LIMIT");
++    expect_inside_replays(log_cycle[h_index], left, name);
++    drain(8);
++    apb_read(ADDRESS_ADMISSIONS, value, error);
++    note($sformatf("%s: %s; ADMISSIONS %0d, expected 0", name, edges, value));
++    check_access(0, ADDRESS_ADMISSIONS, value, error, 0, 0, {"ADMISSIONS after ", name});
++
++    // the refused key misses again
++    h_index = lookups_issued;
++    issue(h);
++    wait_lookup(h_index);
++    expect_scenario(log_outcome[h_index] == OUTCOME_MISS && log_admitted[h_index], {name, ": next lookup of H"});
++    wait_request(h);
++    drain(8);
++    set_tie_limit(8'h00);
++    check_statistics();
++  endtask
 diff -ruN a/tb/erc_ref_model.sv b/tb/erc_ref_model.sv
 --- a/tb/erc_ref_model.sv
 +++ b/tb/erc_ref_model.sv
@@ -623,7 +676,7 @@ diff -ruN a/tb/erc_slice_tb.sv b/tb/erc_slice_tb.sv
                  12'h001, 12'h002, 12'h003, 12'h009, 12'h00A, 12'h00B, 12'h00D, 12'h011, 12'h021, 12'h022, 12'h023, 12'h03F};
      build_pool(16, 5);
      look(pool);
-@@ -3173,6 +3177,8 @@
+@@ -3412,6 +3416,8 @@
      check_statistics();
    endtask
  
@@ -632,7 +685,7 @@ diff -ruN a/tb/erc_slice_tb.sv b/tb/erc_slice_tb.sv
    // run
  
    initial begin
-@@ -3349,6 +3355,7 @@
+@@ -3589,6 +3595,7 @@
      wait (test_started);
      if (test_name == "hazards") begin
        test_hazards();
@@ -640,11 +693,19 @@ diff -ruN a/tb/erc_slice_tb.sv b/tb/erc_slice_tb.sv
        finish_run();
      end
    end
-@@ -3389,6 +3396,7 @@
+@@ -3629,6 +3636,7 @@
      wait (test_started);
      if (test_name == "registers") begin
        test_registers();
 +      eco_register_cases();
+       finish_run();
+     end
+   end
+@@ -3637,6 +3645,7 @@
+     wait (test_started);
+     if (test_name == "ordering") begin
+       test_ordering();
++      eco_ordering_case();
        finish_run();
      end
    end

@@ -3173,6 +3173,245 @@ module erc_slice_tb;
     check_statistics();
   endtask
 
+  // ordering of register accesses against a lookup that waits behind replays
+
+  localparam int ORDER_REQUESTERS = 100;
+
+  longint apb_start_cycle;
+  longint apb_end_cycle;
+  int order_tags [$];
+
+  // an APB transfer starts when apb_psel rises and ends at the pclk edge that samples apb_pready
+  always @(posedge apb_psel)
+    apb_start_cycle = cycle;
+
+  always @(negedge apb_psel)
+    apb_end_cycle = cycle;
+
+  // Posted four edges ahead, the request is taken at the next pclk edge, so the transfer starts within
+  // four clk edges of the one asked for.
+  task automatic apb_post_near(longint start_edge, bit write, bit [11:0] address, bit [31:0] data);
+    while (cycle < start_edge - 4)
+      tick();
+    apb_post(write, address, data);
+  endtask
+
+  task automatic apb_finish(output bit [31:0] rdata, output bit error);
+    bit aborted;
+    apb_collect(rdata, error, aborted);
+    if (aborted)
+      fail("apb transfer aborted in the ordering run");
+  endtask
+
+  function automatic int order_tags_left();
+    int left;
+    left = 0;
+    foreach (order_tags[i])
+      if (tag_state[order_tags[i]] == TAG_OUTSTANDING)
+        left++;
+    return left;
+  endfunction
+
+  // K misses and every further lookup of it merges, while the fabric holds its fill
+  task automatic hold_requesters(bit [31:0] k);
+    int first;
+    fabric_auto = 0;
+    first = lookups_issued;
+    look_repeat(k, ORDER_REQUESTERS);
+    wait_lookup(first + ORDER_REQUESTERS - 1);
+    wait_request(k);
+    tick(8);
+    order_tags = model.entry_requesters[model.find_entry(k)];
+    expect_scenario(order_tags.size() == ORDER_REQUESTERS, "every lookup of K waits on its entry");
+  endtask
+
+  // K's fill is transferred at edge f and h is offered from the falling edge before f + 7, so it is
+  // transferred while K's fill still has most of its replays to produce
+  task automatic lookup_behind_replays(bit [31:0] k, bit [31:0] h, output longint fill_edge, output int h_index);
+    int fill_index;
+    fill_index = fill_log_cycle.size();
+    expect_scenario(release_fill_of(k), "K's miss request held by the fabric");
+    while (fill_log_cycle.size() <= fill_index)
+      tick();
+    fill_edge = fill_log_cycle[fill_index];
+    while (cycle < fill_edge + 6)
+      tick();
+    h_index = lookups_issued;
+    issue(h);
+    wait_lookup(h_index);
+    expect_scenario(log_cycle[h_index] == fill_edge + 7, "lookup transferred at the seventh edge after the fill");
+    expect_scenario(order_tags_left() >= ORDER_REQUESTERS - 10, "lookup transferred while K's replays remain");
+  endtask
+
+  // the APB transfer started after h's transfer and ended while K's responses were still going out
+  function automatic void expect_inside_replays(longint h_edge, int left, string name);
+    expect_scenario(apb_start_cycle > h_edge && left > 0, {name, ": transfer between the lookup and the last replay"});
+  endfunction
+
+  function automatic string order_edges(longint fill_edge, longint h_edge, int left);
+    return $sformatf("fill at edge %0d, lookup at f+%0d, transfer f+%0d to f+%0d, %0d of K's responses left at its end",
+                     fill_edge, h_edge - fill_edge, apb_start_cycle - fill_edge, apb_end_cycle - fill_edge, left);
+  endfunction
+
+  // H is looked up under the old HALVE_PERIOD, the two hits after the write under the new one
+  task automatic halving_order_case(bit [15:0] old_period, bit [15:0] new_period, bit [31:0] hits [$]);
+    bit [31:0] k;
+    bit [31:0] value;
+    bit error;
+    longint fill_edge;
+    int h_index;
+    int left;
+    int expected;
+    string edges;
+    string name;
+    name = $sformatf("HALVE_PERIOD %0d to %0d behind replays", old_period, new_period);
+    set_halve_period(old_period);
+    k = fresh_key(empty_set());
+    hold_requesters(k);
+    write_expect(ADDRESS_HALVINGS, 0, 0, "HALVINGS");
+    lookup_behind_replays(k, hits[0], fill_edge, h_index);
+    apb_post_near(log_cycle[h_index] + 16, 1, ADDRESS_HALVE_PERIOD, {16'h0, new_period});
+    apb_finish(value, error);
+    left = order_tags_left();
+    edges = order_edges(fill_edge, log_cycle[h_index], left);
+    check_access(1, ADDRESS_HALVE_PERIOD, 0, error, 0, 0, "HALVE_PERIOD");
+    expect_inside_replays(log_cycle[h_index], left, name);
+    drain(8);
+    look(hits[1:2]);
+    drain(8);
+    expected = (old_period == 1) + 2 * (new_period == 1);
+    expect_scenario(model.halvings == expected, {name, ": halvings of the model"});
+    apb_read(ADDRESS_HALVINGS, value, error);
+    note($sformatf("%s: %s; HALVINGS %0d, expected %0d", name, edges, value, expected));
+    check_access(0, ADDRESS_HALVINGS, value, error, expected, 0, {"HALVINGS after ", name});
+    set_halve_period(0);
+  endtask
+
+  // a clearing write after H's transfer leaves only the two lookups after it
+  task automatic clear_order_case(bit [11:0] address, bit [31:0] hits [$]);
+    bit [31:0] k;
+    bit [31:0] value;
+    bit error;
+    longint fill_edge;
+    int h_index;
+    int left;
+    string edges;
+    string name;
+    name = $sformatf("clearing write to 0x%03x behind replays", address);
+    k = fresh_key(empty_set());
+    hold_requesters(k);
+    lookup_behind_replays(k, hits[0], fill_edge, h_index);
+    apb_post_near(log_cycle[h_index] + 12, 1, address, 0);
+    apb_finish(value, error);
+    left = order_tags_left();
+    edges = order_edges(fill_edge, log_cycle[h_index], left);
+    check_access(1, address, 0, error, 0, 0, "statistics counter");
+    expect_inside_replays(log_cycle[h_index], left, name);
+    drain(8);
+    look(hits[1:2]);
+    drain(8);
+    expect_scenario(model.read_register(address) == 2, {name, ": count of the model"});
+    apb_read(address, value, error);
+    note($sformatf("%s: %s; reads %0d, expected 2", name, edges, value));
+    check_access(0, address, value, error, 2, 0, {"statistics counter after ", name});
+  endtask
+
+  // a read that starts after H's transfer counts H
+  task automatic read_order_case(bit [31:0] hits [$]);
+    bit [31:0] k;
+    bit [31:0] value;
+    bit error;
+    longint fill_edge;
+    int h_index;
+    int left;
+    int expected;
+    string name;
+    name = "LOOKUPS read behind replays";
+    write_expect(ADDRESS_LOOKUPS, 0, 0, "LOOKUPS");
+    k = fresh_key(empty_set());
+    hold_requesters(k);
+    lookup_behind_replays(k, hits[0], fill_edge, h_index);
+    expected = ORDER_REQUESTERS + 1;
+    expect_scenario(model.lookups == expected, {name, ": count of the model"});
+    apb_post_near(log_cycle[h_index] + 21, 0, ADDRESS_LOOKUPS, 0);
+    apb_finish(value, error);
+    left = order_tags_left();
+    expect_inside_replays(log_cycle[h_index], left, name);
+    expect_scenario(log_key.size() == h_index + 1, {name, ": no lookup transferred during the read"});
+    note($sformatf("%s: %s; reads %0d, expected %0d", name, order_edges(fill_edge, log_cycle[h_index], left),
+                   value, expected));
+    check_access(0, ADDRESS_LOOKUPS, value, error, expected, 0, "LOOKUPS");
+    drain(8);
+  endtask
+
+  // H is transferred, then resp_ready is held low while a HALVE_PERIOD write and a LOOKUPS read run, and
+  // both must end with no response taken
+  task automatic stalled_order_case(bit [31:0] hits [$]);
+    bit [31:0] k;
+    bit [31:0] value;
+    bit [31:0] count;
+    bit error;
+    longint fill_edge;
+    int h_index;
+    int left;
+    int responses;
+    string name;
+    name = "HALVE_PERIOD write and LOOKUPS read with resp_ready low behind replays";
+    set_halve_period(0);
+    write_expect(ADDRESS_LOOKUPS, 0, 0, "LOOKUPS");
+    k = fresh_key(empty_set());
+    hold_requesters(k);
+    write_expect(ADDRESS_HALVINGS, 0, 0, "HALVINGS");
+    lookup_behind_replays(k, hits[0], fill_edge, h_index);
+    resp_mode = READY_NEVER;
+    tick();
+    responses = response_transfers;
+    apb_post_near(log_cycle[h_index] + 4, 1, ADDRESS_HALVE_PERIOD, 1);
+    apb_finish(value, error);
+    check_access(1, ADDRESS_HALVE_PERIOD, 0, error, 0, 0, "HALVE_PERIOD");
+    note($sformatf("%s: write %s", name, order_edges(fill_edge, log_cycle[h_index], order_tags_left())));
+    apb_post(0, ADDRESS_LOOKUPS, 0);
+    apb_finish(count, error);
+    left = order_tags_left();
+    note($sformatf("%s: read %s; reads %0d, expected %0d", name, order_edges(fill_edge, log_cycle[h_index], left),
+                   count, ORDER_REQUESTERS + 1));
+    check_access(0, ADDRESS_LOOKUPS, count, error, ORDER_REQUESTERS + 1, 0, {"LOOKUPS in ", name});
+    expect_scenario(response_transfers == responses && resp_ready === 1'b0 && resp_valid === 1'b1 && left > 0,
+                    {name, ": both transfers ended while responses were held at the port"});
+    resp_mode = READY_ALWAYS;
+    drain(8);
+    look(hits[1:2]);
+    drain(8);
+    expect_scenario(model.halvings == 2, {name, ": halvings of the model"});
+    apb_read(ADDRESS_HALVINGS, value, error);
+    note($sformatf("%s: HALVINGS %0d, expected 2", name, value));
+    check_access(0, ADDRESS_HALVINGS, value, error, 2, 0, {"HALVINGS after ", name});
+    set_halve_period(0);
+  endtask
+
+  task automatic test_ordering();
+    bit [31:0] hits [$];
+    start_run();
+    cycle_limit = 20000;
+    fabric_latency_min = 10;
+    fabric_latency_max = 40;
+    build_pool(3, 1);
+    look(pool);
+    drain(8);
+    valid_keys(hits, 3);
+    expect_scenario(hits.size() == 3, "three valid lines for the hits");
+    note($sformatf("MISS_ENTRIES %0d", miss_entries));
+
+    halving_order_case(0, 1, hits);
+    halving_order_case(1, 0, hits);
+    clear_order_case(ADDRESS_LOOKUPS, hits);
+    clear_order_case(ADDRESS_HITS, hits);
+    read_order_case(hits);
+    stalled_order_case(hits);
+    drain();
+    check_statistics();
+  endtask
+
   // run
 
   initial begin
@@ -3312,7 +3551,8 @@ module erc_slice_tb;
 
     note($sformatf("test %s seed %0d clk %0.3f ns", test_name, seed, period_ns));
     case (test_name)
-      "workload", "random", "backpressure", "hazards", "fills", "core_reset", "apb_reset", "reset_lengths", "registers":
+      "workload", "random", "backpressure", "hazards", "fills", "core_reset", "apb_reset", "reset_lengths", "registers",
+      "ordering":
         test_started = 1;
       default:
         abort_run({"unknown test ", test_name});
@@ -3389,6 +3629,14 @@ module erc_slice_tb;
     wait (test_started);
     if (test_name == "registers") begin
       test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ordering") begin
+      test_ordering();
       finish_run();
     end
   end
