@@ -1441,8 +1441,19 @@ Testbench runs
      - Every register field, unmapped and unaligned addresses, the status
        clear, each statistics counter cleared alone, and clearing writes
        that meet a stream of hits.
+   * - ``test=ordering``
+     - Register accesses against a lookup that waits behind a fill's
+       replays. A fill with 100 requesters is followed by a hit at the
+       seventh edge after it, and then by a ``HALVE_PERIOD`` write from 0
+       to 1 and from 1 to 0, a clearing write to ``LOOKUPS`` and to
+       ``HITS``, or a read of ``LOOKUPS``, each started after the hit's
+       transfer and ended while the replays run. A write and a read with
+       ``resp_ready`` held low must end with no response taken. The ECO
+       revision adds a tie in table 5 transferred before a ``TIE_LIMIT``
+       write from 0 to 255, which must be refused.
 
-All ten runs pass. At commit ``86b87b1``
+All eleven runs pass on both revisions (run record Register accesses behind
+a fill's replays). At commit ``86b87b1``
 ``signoff run signoff/erc_slice.toml --only lock,design,bench,coverage,mutants``
 passes all ten runs, covers 664 of 664 lines and 266 of 267 branches, the
 one left being the saturation of the lookup count at 65,535, and catches 29
