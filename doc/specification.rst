@@ -1457,9 +1457,9 @@ Testbench runs
        write from 0 to 255, which must be refused.
 
 All eleven runs pass on both revisions (run record Register accesses behind
-a fill's replays). At commit ``86b87b1``
+a fill's replays). At commit ``3ed48bc``
 ``signoff run signoff/erc_slice.toml --only lock,design,bench,coverage,mutants``
-passes all ten runs, covers 664 of 664 lines and 266 of 267 branches, the
+passes all eleven runs, covers 666 of 666 lines and 266 of 267 branches, the
 one left being the saturation of the lookup count at 65,535, and catches 29
 of 30 mutants, against a bar of 85%, and 20 of 20 control mutants. Of the
 30 mutants one is proved equivalent, and the check sets aside a memory
