@@ -133,7 +133,7 @@ proc through_buffers {net} {
   }
   return $loads
 }
-set first_stage [flop_named {u_core_reset.stage$_*}]
+set first_stage [flop_named u_core_reset.stage_reg]
 set second_stage {}
 foreach iterm [through_buffers [pin_net $first_stage QN]] {
   if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {

@@ -1,7 +1,7 @@
 diff -ru a/rtl/erc_admit.sv b/rtl/erc_admit.sv
 --- a/rtl/erc_admit.sv
 +++ b/rtl/erc_admit.sv
-@@ -3,18 +3,28 @@
+@@ -3,11 +3,16 @@
    input  logic [15:0] victim_counts,
    input  logic        victim_invalid,
    input  logic        miss,
@@ -16,6 +16,9 @@ diff -ru a/rtl/erc_admit.sv b/rtl/erc_admit.sv
 +  logic       equal;
 +  logic       tie_allowed;
  
+   // The compare's end stays a net, because the ECO revision's tie term joins it there. Synthesis
+   // had otherwise folded it into the gate with the miss.
+@@ -16,10 +21,15 @@
    // the estimate beats the minimum exactly when it beats one of the four
    for (genvar row = 0; row < 4; row++) begin : g_row
      assign above[row] = candidate_estimate > victim_counts[4*row +: 4];
@@ -23,12 +26,13 @@ diff -ru a/rtl/erc_admit.sv b/rtl/erc_admit.sv
    end
  
    assign greater = |above;
--  assign admit = miss & (victim_invalid | greater);
+   assign compare = victim_invalid | greater;
+-  assign admit = miss & compare;
 +
 +  // where no row is below the estimate, one row at its level is the minimum
 +  assign equal = |level;
 +  assign tie_allowed = candidate_table <= tie_limit;
-+  assign admit = miss & (victim_invalid | greater | (tie_allowed & equal));
++  assign admit = miss & (compare | (tie_allowed & equal));
  
  endmodule
 diff -ru a/rtl/erc_regfile.sv b/rtl/erc_regfile.sv

@@ -9,7 +9,7 @@ read_constraints constraints/func.sdc
 set_parasitics
 
 # scan flops before sizing, because they set the cell area
-set synchronizer_paths [split [string trim [read [open $build/1_synth_synchronizers.txt]]] "\n"]
+set synchronizer_flops [read_synchronizer_flops $build/1_synth_synchronizers.txt]
 swap_scan_flops
 
 set block [ord::get_db_block]

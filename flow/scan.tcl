@@ -1,12 +1,22 @@
 # scan flops and chains, by odb
 
-# Synchronizer flops stay plain, because a scan path into a first stage would break the synchronizer's
-# structure and a chain must never end on one.
-proc synchronizer_flop {name} {
-  foreach prefix $::synchronizer_paths {
-    if {[string first "$prefix." $name] == 0} { return 1 }
+# The synchronizer flops that synthesis lists stay plain flops off the chains, because a scan path
+# into a first stage would break the synchronizer and a chain must never end on one. A listed flop
+# that is missing or not a flop stops the swap, since it would be swapped or left off unseen.
+proc read_synchronizer_flops {file} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach name [split [string trim [read [open $file]]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "scan: synchronizer flop $name is not in the netlist" }
+    set master [$inst getMaster]
+    if {![$master isSequential] || ![string match *DFF* [$master getName]]} {
+      error "scan: synchronizer flop $name is a [$master getName], not a flop"
+    }
+    dict set flops $name 1
   }
-  return 0
+  if {![dict size $flops]} { error "scan: $file lists no synchronizer flop" }
+  return $flops
 }
 
 proc swap_scan_flops {} {
@@ -18,7 +28,7 @@ proc swap_scan_flops {} {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} continue
     set name [$inst getName]
-    if {[synchronizer_flop $name]} continue
+    if {[dict exists $::synchronizer_flops $name]} continue
     set nets {}
     foreach pin {D CLK QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]

@@ -31,18 +31,34 @@ read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $::env(DESIGN
   {*}$::env(FLOW_RTL)
 hierarchy -check -top $::env(DESIGN)
 
-# slang names each module copy after its instance path, which finds the synchronizers for the scan swap
-set synchronizers [open $build/1_synth_synchronizers.txt w]
-foreach line [split [tee -q -s result.string ls] "\n"] {
-  if {[regexp "^\\s*erc_(?:reset_)?sync\\\$$::env(DESIGN)\\.(\\S+)\$" $line -> path]} { puts $synchronizers $path }
+# Synchronizer flops are marked by instance path before flattening, because the flop passes slice
+# and rename them. slang names each module copy after its path and each flop after its register.
+set synchronizer_flops {}
+foreach module [tee -q -s result.string select -list-mod erc_sync\$* erc_reset_sync\$*] {
+  if {$module eq ""} continue
+  set path [string range $module [string first . $module]+1 end]
+  foreach cell [tee -q -s result.string select -list $module/t:\$*dff*] {
+    if {$cell eq ""} continue
+    if {![regexp {/\$driver\$(\w+)$} $cell -> register]} { error "synth: no register name for $cell" }
+    setattr -set synchronizer "\"$path.${register}_reg\"" $cell
+    lappend synchronizer_flops $path.${register}_reg
+  }
 }
-close $synchronizers
+if {![llength $synchronizer_flops]} { error "synth: no synchronizer flops found" }
 
 synth -top $::env(DESIGN) -flatten -run :fine
 synth -top $::env(DESIGN) -run fine:check
 opt -purge
 
-# keep register names for the equivalence and scan scripts
+# synchronizer flops by path, every other register after the net it drives
+yosys cd $::env(DESIGN)
+foreach name $synchronizer_flops {
+  set cells [lsearch -all -inline -not [split [tee -q -s result.string select -list a:synchronizer=$name] "\n"] ""]
+  if {[llength $cells] != 1} { error "synth: [llength $cells] flops for synchronizer register $name" }
+  set cell [lindex $cells 0]
+  yosys rename [string range $cell [string first / $cell]+1 end] $name
+}
+yosys cd ..
 yosys rename -wire t:*DFF*
 
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib {*}$dont_use_args
@@ -61,3 +77,11 @@ tee -o $build/reports/1_synth_stat.txt stat {*}$liberty_args
 check -assert -mapped
 
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+
+# the synchronizer flops as mapped, which the scan swap keeps plain
+set synchronizers [open $build/1_synth_synchronizers.txt w]
+foreach name $synchronizer_flops {
+  yosys select -assert-count 1 $::env(DESIGN)/$name t:*DFF* %i
+  puts $synchronizers $name
+}
+close $synchronizers

@@ -9,12 +9,17 @@ module erc_admit (
   logic [3:0] above;
   logic       greater;
 
+  // The compare's end stays a net, because the ECO revision's tie term joins it there. Synthesis
+  // had otherwise folded it into the gate with the miss.
+  (* keep *) logic compare;
+
   // the estimate beats the minimum exactly when it beats one of the four
   for (genvar row = 0; row < 4; row++) begin : g_row
     assign above[row] = candidate_estimate > victim_counts[4*row +: 4];
   end
 
   assign greater = |above;
-  assign admit = miss & (victim_invalid | greater);
+  assign compare = victim_invalid | greater;
+  assign admit = miss & compare;
 
 endmodule
