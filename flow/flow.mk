@@ -202,10 +202,16 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 	ODB=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	ODB=$< openroad -no_init -no_splash -exit scripts/vt_share.tcl
 
-# the check must fail on a database with known faults
+# the check must fail on a database with known faults, and name each one
 check-floorplan-faults: $(FLOW_BUILD)/3_place.odb
 	ODB=$< FAULTS_ODB=$(FLOW_BUILD)/faults.odb openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl
-	! ODB=$(FLOW_BUILD)/faults.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	! ODB=$(FLOW_BUILD)/faults.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/reports/floorplan_faults.txt
+	cat $(FLOW_BUILD)/reports/floorplan_faults.txt
+	grep -q '^FAIL .* is R180' $(FLOW_BUILD)/reports/floorplan_faults.txt
+	grep -q '^FAIL lkp_valid is not on the north edge' $(FLOW_BUILD)/reports/floorplan_faults.txt
+	grep -q '^FAIL [0-9]* scan flops are on no chain' $(FLOW_BUILD)/reports/floorplan_faults.txt
+	grep -q '^FAIL synchronizer flop u_apb_bridge.u_request_sync.q_reg is a scan flop' $(FLOW_BUILD)/reports/floorplan_faults.txt
+	grep -q '^FAIL synchronizer flop u_apb_bridge.u_request_sync.q_reg is on chain 0' $(FLOW_BUILD)/reports/floorplan_faults.txt
 
 # CI: the flow to a legal placement without repair, its checks, and the early sign-off on it
 .PHONY: flow-ci

@@ -182,6 +182,38 @@ foreach inst [$block getInsts] {
 }
 if {$unlinked} { fault "$unlinked scan flops are on no chain" }
 
+# synchronizer flops, as synthesis listed them: plain flops, on no chain and driving no link
+set synchronizer_file [file join [file dirname $database] 1_synth_synchronizers.txt]
+if {[info exists ::env(SYNCHRONIZERS)]} { set synchronizer_file $::env(SYNCHRONIZERS) }
+set synchronizers {}
+if {[catch {open $synchronizer_file} channel]} {
+  fault "no synchronizer list $synchronizer_file"
+} else {
+  set synchronizers [split [string trim [read $channel]] "\n"]
+  close $channel
+  if {![llength $synchronizers]} { fault "$synchronizer_file lists no synchronizer flop" }
+}
+set plain 0
+foreach name $synchronizers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { fault "synchronizer flop $name is not in the database"; continue }
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    fault "synchronizer flop $name is a scan flop ($master)"
+  } elseif {![string match *DFF* $master]} {
+    fault "synchronizer flop $name is a $master, not a flop"
+  } else {
+    incr plain
+  }
+  if {[dict exists $linked $name]} { fault "synchronizer flop $name is on chain [dict get $linked $name]" }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [chain_step [$iterm getNet]] next port
+    if {[llength $next] || $port ne ""} { fault "synchronizer flop $name drives a chain link" }
+  }
+}
+puts "synchronizer flops: $plain plain of [llength $synchronizers]"
+
 # routing layers of the flow
 source flow/layers.tcl
 set levels {M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7 M8 8 M9 9}
