@@ -93,7 +93,7 @@ reason = "the APB reset asserts asynchronously and is released through its own t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "g_slice[0].u_data_slice.rst_n"]
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_core_reset.rst_out_n_reg"]
 reason = "the APB bridge's four-phase request and acknowledge, and the core's synchronized reset seen from pclk"
 
 [[crossing]]
