@@ -6,12 +6,13 @@
 proc read_synchronizer_flops {file} {
   set block [ord::get_db_block]
   set flops {}
-  foreach name [split [string trim [read [open $file]]] "\n"] {
+  foreach line [split [string trim [read [open $file]]] "\n"] {
+    set name [string map {[ \\[ ] \\]} $line]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "scan: synchronizer flop $name is not in the netlist" }
     set master [$inst getMaster]
     if {![$master isSequential] || ![string match *DFF* [$master getName]]} {
-      error "scan: synchronizer flop $name is a [$master getName], not a flop"
+      error "scan: synchronizer flop $name is not a flop ([$master getName])"
     }
     dict set flops $name 1
   }

@@ -194,14 +194,15 @@ if {[catch {open $synchronizer_file} channel]} {
   if {![llength $synchronizers]} { fault "$synchronizer_file lists no synchronizer flop" }
 }
 set plain 0
-foreach name $synchronizers {
+foreach line $synchronizers {
+  set name [string map {[ \\[ ] \\]} $line]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { fault "synchronizer flop $name is not in the database"; continue }
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     fault "synchronizer flop $name is a scan flop ($master)"
   } elseif {![string match *DFF* $master]} {
-    fault "synchronizer flop $name is a $master, not a flop"
+    fault "synchronizer flop $name is not a flop ($master)"
   } else {
     incr plain
   }
