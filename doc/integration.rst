@@ -432,10 +432,14 @@ Scan
 scan shift both clocks run at 10 ns with ``scan_en`` and ``scan_mode`` high.
 Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``, with
 ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain ``i``. Every link of
-a chain inverts the data. The memories are disabled while ``scan_en`` is
-high, and their contents are not reached by scan. The eight spare flops
-that hold ``TIE_LIMIT`` in the ECO revision are links of the chains in both
-revisions, so the chains are the same in both.
+a chain inverts the data. Chain 8 holds the flops of the ``pclk`` side of
+the APB bridge, and the chain lengths are given in the specification
+(section Scan). The flops of the reset and data synchronizers are plain
+flops on no chain, so the tester neither loads nor observes them. The
+memories are disabled while ``scan_en`` is high, and their contents are not
+reached by scan. The eight spare flops that hold ``TIE_LIMIT`` in the ECO
+revision are links of the chains in both revisions, so the chains are the
+same in both.
 
 ``rst_n`` and ``presetn`` stay under the tester's control during scan. The
 four flops of the two reset synchronizers are plain flops with asynchronous

@@ -775,10 +775,10 @@ restructuring for timing.
      - 9,107 um2
    * - Scan flops on ``clk``
      - about 14,400
-     - 13,196 (chains of 1,649 and 1,650)
+     - 13,195, and the eight spare flops
    * - Scan flops on ``pclk``
      - about 80
-     - 68
+     - 66
    * - Macros
      - 20, 25,715 um2
      - 20, 25,715 um2
@@ -796,8 +796,10 @@ restructuring for timing.
      - section Vt mix
 
 The cell area with scan flops is that of the floorplan of the frozen RTL
-(run record Clock tree on the frozen RTL), and the other figures of the
-last column are from the sign-off record Sign-off, seventh whole run.
+(run record Clock tree on the frozen RTL), the scan flop counts are from
+the placement in run record Synchronizer flops off the scan chains, and the
+other figures of the last column are from the sign-off record Sign-off,
+seventh whole run.
 
 Miss throughput
 ~~~~~~~~~~~~~~~
@@ -1117,12 +1119,17 @@ Scan
 Every flop except the reset synchronizers and the data synchronizers is
 replaced by a scan flop (``SDFHx1``, which has only an inverted output, so
 every link of a chain inverts). The synchronizer flops stay plain flops off
-the chains, so no chain can end on a synchronizer's first stage. Chains are
-stitched by placement. Chains 0 to 7 take eight strips of the core from west
-to east, and each runs north up the west half of its strip and back south
-down the east half, with the flops of one clock leaf kept together. Both
-ends then lie near the scan pins on the south edge, and few links cross
-between the gated and free branches of the clock tree.
+the chains, so no chain can end on a synchronizer's first stage. They are
+found by hierarchy. Before the design is flattened, synthesis names every
+flop of each ``erc_sync`` and ``erc_reset_sync`` copy after its instance
+path and register (``u_apb_bridge.u_request_sync.q_reg``) and lists the ten
+flops that it maps. The floorplan step keeps exactly those flops plain, and
+stops if a listed flop is missing or is not a flop. Chains are stitched by
+placement. Chains 0 to 7 take eight strips of the core from west to east,
+and each runs north up the west half of its strip and back south down the
+east half, with the flops of one clock leaf kept together. Both ends then
+lie near the scan pins on the south edge, and few links cross between the
+gated and free branches of the clock tree.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1131,17 +1138,21 @@ between the gated and free branches of the clock tree.
      - Clock
      - Ports
      - Flops, planned
-     - Flops at commit ``f3e2cf8``
+     - Flops at placement
    * - 0 to 7
      - ``clk``
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - about 1,800 each
-     - 1,648 to 1,649 each
+     - 1,650 or 1,651 each, 13,203 in all with the eight spare flops
    * - 8
      - ``pclk``
      - ``scan_in[8]``, ``scan_out[8]``
      - about 80
-     - 68, the ``pclk`` side of the APB bridge
+     - 66, the ``pclk`` side of the APB bridge without its synchronizers
+
+The counts are those of the placement in run record Synchronizer flops off
+the scan chains. The clock tree stage links each chain again leaf by leaf
+and keeps its flops, so the counts hold on the final layout.
 
 ``scan_en`` selects shift, opens every clock gate and holds every memory
 enable off. In the RTL ``scan_out`` is tied low, and the chains are added
@@ -1373,7 +1384,9 @@ with its faults. From release 1.1 the ECO checks hold the clock network and
 every chain equal to the base's, with no new sink and no new link. All 13
 pass on the layout of the ECO revision of release 1.1, with 13,272 scan
 flops on the nine chains and SLVT at 0.4% of 66,965 cells (sign-off record
-Sign-off of the ECO revision, release 1.1).
+Sign-off of the ECO revision, release 1.1). Three of those flops are the
+data synchronizers' second stages, which the current flow keeps off the
+chains, so its chains hold 13,269 (section Scan).
 
 Verification
 ------------
@@ -1538,8 +1551,10 @@ Own checks
      - pass on both: 1,517 cycles, no control output unknown after the clearing pass
    * - floorplan (``scripts/check_floorplan.tcl``)
      - Outline, utilization with fill cells left out, halos, pin sides and
-       order, bank pairing, supply pins, scan chains and routing layers. A
-       faulty database fails.
+       order, bank pairing, supply pins, scan chains, synchronizer flops
+       (plain and on no chain, as synthesis lists them) and routing layers.
+       A faulty database fails on each of its faults, among them a
+       synchronizer flop made a scan flop at the head of chain 0.
      - pass (utilization 54.5%), at the utilization of section Sizes and margins
    * - SLVT share (``scripts/vt_share.tcl``)
      - SLVT share of the standard cells, fill cells left out.
@@ -1548,7 +1563,10 @@ Own checks
      - The workload trace, as above.
      - pass: 5,938 transfers equal
 
-The results are from the sign-off record Sign-off, seventh whole run.
+The results are from the sign-off record Sign-off, seventh whole run. Its
+layout had the second stages of the three data synchronizers on chains, so
+three of its 13,264 chain flops were synchronizer flops. The current flow
+places 13,269 chain flops, the eight spare flops among them (section Scan).
 
 The sign-off's clocks check holds the port registers' arrivals to the
 larger of 5% of the period and 30 ps of the mean on the extracted final

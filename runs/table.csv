@@ -46,3 +46,6 @@ signoff-eco-2,eco,0.0320,0.0,0.0046,,0,36574
 signoff-9,final,0.0466,0.0,0.0026,,0,36591
 eco-trial-1,eco-route,0.0246,0.0,,0,0,
 signoff-eco-3,eco,0.0418,0.0,0.0031,,19,36591
+scan-sync-1,place,-0.0209,-0.0438,,,,35699
+scan-sync-1-prev,place,-0.038,-0.306,,,,35670
+scan-sync-1-old,place,-0.161,-1.525,,,,35692
