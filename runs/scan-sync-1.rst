@@ -42,14 +42,15 @@ On the RTL of commit ``5c46bb6`` placement stopped in the spare step with the ne
    Error: place.tcl, 17 query: the admission compare ends in 0 nets:
 
 The same query on the old script's floorplan database of that RTL found no net with all 21 inputs
-of the compare either, 17 at most in both. In the new script's netlist an ``AND3x1`` of
-``event_lookup``, ``l5_hit`` and ``u_control.match5[6]`` feeds the compare's last gates. The stop
-therefore does not come from this change. Both runs below use the RTL of the commit before it,
-``5c46bb6^``, with ``FLOW_QUICK=1``: the old script at ``FLOW_THREADS=1`` (build folder
-``before``) and the new one at ``FLOW_THREADS=3`` (``make place check-floorplan check-floorplan-
-faults flow-faults``, build folder ``prev``).
+of the compare either, 17 at most in both, so the stop did not come from this change. Commit
+``846dc4c`` mended it by keeping the compare's end as a wire (``u_admit.compare``). The scripts
+were therefore run on the RTL of the commit before ``5c46bb6`` (``5c46bb6^``) with
+``FLOW_QUICK=1``, the old one at ``FLOW_THREADS=1`` (build folder ``before``) and the new one at
+``FLOW_THREADS=3`` (build folder ``prev``), and then the new one on the tree of this record, with
+the compare's end kept (``make place check-floorplan check-floorplan-faults flow-faults
+FLOW_QUICK=1 FLOW_THREADS=3``, build folder ``erc_slice``).
 
-Swap and stitch, ``2_floorplan`` and ``3_place`` logs:
+Swap and stitch, ``2_floorplan`` and ``3_place`` logs (both new placements gave the same lines):
 
 .. code-block:: text
 
@@ -80,7 +81,8 @@ The check on the old placement, with the ten flops listed by their old names
 With the list that the old script wrote, which holds instance paths, the check fails on each
 of its five lines (``synchronizer flop u_core_reset is not in the database``).
 
-The check on the new placement, and on its faulted copy:
+The check on the new placement of the current tree, and on its faulted copy (the placement of
+``5c46bb6^`` gave the same lines):
 
 .. code-block:: text
 
@@ -93,39 +95,47 @@ The check on the new placement, and on its faulted copy:
    synchronizer flops: 9 plain of 10
    check_floorplan: FAIL, 33 findings
 
-``make flow-faults`` caught every fault. ``signoff run --only design,equiv,structure,crossings
--D stage=3_place_named`` on the new placement (a copy of ``3_place.odb`` with nets renamed apart
-from instances as ``flow/names.tcl`` does, since Yosys stops on the placement's shared names)
-passed design 14 of 14, structure 7 of 7 and equiv 6 of 6. Crossings passed 5 of 7 while the
-entry still named ``g_slice[0].u_data_slice.rst_n``, and 7 of 7 with
-``u_core_reset.rst_out_n_reg``.
+``make flow-faults`` caught every fault on both new placements. ``signoff run --only
+design,equiv,structure,crossings -D stage=3_place_named -j 3`` on the placement of the current
+tree (a copy of ``3_place.odb`` with nets renamed apart from instances as ``flow/names.tcl`` does,
+since Yosys stops on the placement's shared names) passed design 14 of 14, structure 7 of 7, equiv
+6 of 6 and crossings 7 of 7. On the placement of ``5c46bb6^``, crossings had passed 5 of 7 while
+the synchroniser entry still named ``g_slice[0].u_data_slice.rst_n``, which is no longer a flop or
+net of the netlist, and the unlisted crossing was ``u_core_reset.rst_out_n_reg (clk) to
+u_apb_bridge.u_core_ready_sync.stage_reg (pclk)``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Placement, RTL of ``5c46bb6^``
-     - Old script
-     - New script
+   * - Placement
+     - Old script, ``5c46bb6^``
+     - New script, ``5c46bb6^``
+     - New script, current tree
    * - Flops swapped to ``SDFHx1``
      - 13,264
+     - 13,261
      - 13,261
    * - Chains 0 to 7 (``clk``), with the eight spare flops
      - 1,650 or 1,651 each, 13,204
      - 1,650 or 1,651 each, 13,203
+     - 1,650 or 1,651 each, 13,203
    * - Chain 8 (``pclk``)
      - 68
+     - 66
      - 66
    * - Synchronizer flops on a chain
      - 3
      - 0
+     - 0
    * - Setup at SS, placement parasitics
      - -160.9 ps (``FLOW_THREADS=1``)
-     - -38.0 ps (``FLOW_THREADS=3``)
+     - -38.0 ps
+     - -20.9 ps
    * - Design area
      - 35,692 um2
      - 35,670 um2
+     - 35,699 um2
 
-The two placements ran at different thread counts, so their setup figures do not compare the
-scripts, and setup at placement with ``FLOW_QUICK=1`` is not a closing figure. The flow beyond
-placement, the scan shift simulation and the whole sign-off were not run on either build.
-Placement of the RTL of ``5c46bb6`` stops as shown above and was not mended here.
+The old placement ran at another thread count, so its setup figure does not compare the scripts,
+and setup at placement with ``FLOW_QUICK=1`` is not a closing figure. The flow beyond placement,
+the scan shift simulation and the whole sign-off were not run on any of these builds.
