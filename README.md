@@ -28,6 +28,37 @@ pins as marks on the north and south edges. It was drawn by
 `make layout-picture` (`scripts/layout_picture.py`) from the GDS of that
 run.
 
+## Changes after the release 1.1 runs
+
+The RTL and flow have changed since the runs that release 1.1's figures
+below come from, and the current tree has not yet been laid out and signed
+off as a whole:
+
+- a lookup that waits in the request register goes ahead of the next
+  replay, so it is in L1 at most two cycles after its transfer and every
+  register access meets lookups in transfer order (microarchitecture,
+  section Slot arbitration; commit `5c46bb6`). The workload's port trace is
+  equal up to cycle 7,073 and was recorded again (run record Lookups ahead
+  of replays: the workload's port trace), and the bench run `test=ordering`
+  fails on the RTL before the change and passes on it in both revisions
+  (run record Register accesses behind a fill's replays);
+- the admission compare's end is a kept net (`u_admit.compare`), where the
+  ECO's tie term joins it (commit `846dc4c`);
+- synthesis names the ten synchronizer flops by hierarchy, the scan swap
+  keeps exactly those plain and off the chains, and the floorplan check
+  fails on one that is a scan flop or on a chain; chain 8 now has 66 flops
+  (run record Synchronizer flops off the scan chains);
+- the ECO stage's routing runs the router's checker on its merged
+  database and routes the held nets that it finds beside routed ones in
+  the next attempt (commit `e8df856`); this loop has not yet run on the
+  design.
+
+On the current tree the eleven bench runs pass in both revisions, with
+coverage and mutants as the specification gives, and CI passes. The base
+layout of commit `846dc4c` was started and stopped in its routing stage
+(run record Routing stage of the current tree), so no sign-off figure of
+the current tree exists yet.
+
 ## Release 1.1
 
 Release 1.1 makes the ECO revision a change of metal alone. The base
