@@ -48,11 +48,17 @@ proc wire_box {wire} {
 # the whole design again, so the nets share one box.
 set routed [read_lines $build/5_eco_routed_nets.txt]
 set box {}
+set bare 0
 foreach name $routed {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco check: routed net $name is not in the database" }
+  # a net that the edits left with one pin, such as a spare's tie net, has nothing to route
   set wire [$net getWire]
-  if {$wire eq "NULL"} { error "eco check: routed net $name has no wires" }
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { error "eco check: routed net $name has no wires" }
+    incr bare
+    continue
+  }
   lassign [wire_box $wire] x1 y1 x2 y2
   if {$box eq {}} {
     set box [list $x1 $y1 $x2 $y2]
@@ -67,7 +73,7 @@ set high [ord::microns_to_dbu 8.0]
 lassign $box x1 y1 x2 y2
 set box [list [expr {max($x1 - $low, [$die xMin])}] [expr {max($y1 - $low, [$die yMin])}] \
   [expr {min($x2 + $high, [$die xMax])}] [expr {min($y2 + $high, [$die yMax])}]]
-puts "eco check: [llength $routed] routed nets within [lmap value $box {ord::dbu_to_microns $value}] um"
+puts "eco check: [llength $routed] routed nets, $bare of them with one pin, within [lmap value $box {ord::dbu_to_microns $value}] um"
 
 set report $reports/5_eco_check.rpt
 file delete $report
