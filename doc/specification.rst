@@ -1338,7 +1338,8 @@ with every later difference up to where the lookup streams part traced to a
 set that had an earlier tie admitted.
 
 The ECO stage (``make eco-layout``, ``eco/eco.tcl``, ``eco/eco_route.sh``,
-``eco/eco_route.tcl``, ``eco/eco_splice.py`` and ``eco/eco_merge.tcl``)
+``eco/eco_route.tcl``, ``eco/eco_splice.py``, ``eco/eco_merge.tcl``,
+``eco/eco_check.tcl`` and ``eco/eco_markers.py``)
 starts from the base revision's final database and its SPEF. It finds the
 registers by their synthesized names and the end of the admission compare
 by structure, as the placement stage does, and connects the spares group by
@@ -1354,9 +1355,13 @@ session of their own read from the edited DEF, in which every other signal
 net is made a special net with its own wires as special wires, so that the
 router keeps them and routes around them. Should the router stop on a pin
 without access point (DRT-1231), that pin's net is routed with the changed
-nets in the next attempt, at most five times. The routed nets are spliced
-into the edited DEF, which is read into the stage's database, and the base
-revision's final stage and stream then run on the ECO's build folder.
+nets in the next attempt. The routed nets are spliced into the edited DEF,
+which is read into the stage's database. Because the router keeps only
+plain spacing to special wires, its checker then runs on that database with
+every net regular, over one box around the routed nets, and every held net
+of a marker that touches a routed net is routed with them in the next
+attempt, at most six in all. The base revision's final stage and stream
+then run on the ECO's build folder.
 
 On the final database of the base of release 1.1 the stage connected 101
 spares, changed 263 nets and routed them around 69,388 held nets; the
@@ -1366,7 +1371,11 @@ at 10.7 GB). Sign-off found no cell added, removed, resized or moved, no
 change on the base layers, and setup at +41.8 ps at SS, but the router had
 kept only plain spacing against the held wires, and 54 corner and
 end-of-line spacing markers on M2 to M5 remain (sign-off record Sign-off
-of the ECO revision, release 1.1).
+of the ECO revision, release 1.1). The checker's pass was added for them.
+On the routing stage's database of the current tree it found 57 markers at
+the routed nets after the first attempt, of the same rules and layers, and
+named 40 held nets beside them (routing record ECO trial on the routing
+stage of the current tree).
 
 In release 1.0 the stage added its cells by the register file, the key
 registers and the compare's end, legalized them, repaired what the new nets

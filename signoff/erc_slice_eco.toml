@@ -24,7 +24,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the routing trial on the routed base rerouted 267 nets
+# the ECO changes 263 nets, and the trial on the current tree's routing stage routed 40 held nets
+# beside them again to clear the checker's spacing markers
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 400

@@ -55,9 +55,12 @@ off as a whole:
 
 On the current tree the eleven bench runs pass in both revisions, with
 coverage and mutants as the specification gives, and CI passes. The base
-layout of commit `846dc4c` was started and stopped in its routing stage
-(run record Routing stage of the current tree), so no sign-off figure of
-the current tree exists yet.
+layout of commit `846dc4c` was built through its routing stage and stopped
+there (run record Routing stage of the current tree), so no sign-off figure
+of the current tree exists yet. On the machine of that run the base's flow
+to GDS takes about ten hours, so a `make signoff` of both revisions no
+longer fits in one working session there until the flow's three full
+detailed routings are cut down.
 
 ## Release 1.1
 
@@ -98,7 +101,7 @@ record ECO trial on the routed base of release 1.1,
 | Cells on the final layout, SLVT | at most 28% SLVT | 66,671, 0.2% | 66,965, 0.4% | 66,771, 0.3% | 66,965, 0.4% |
 | Utilization, floorplan and final | 52% at the floorplan | 51.9%, 54.5% | 51.9%, 54.5% | | |
 | Cells added, resized, moved | ECO 1.1: none | | | 100, 16, 0 | 0, 0, 0 |
-| Nets rerouted | ECO 1.1: at most 300 | | | 35,608 of 69,496 | 267 |
+| Nets rerouted | ECO 1.1: at most 400 | | | 35,608 of 69,496 | 267 |
 | Base layers kept | ECO 1.1: all | | | none | all (frozen `base_layers`: 0 changes) |
 | Power, workload at TT | | 221.4 mW | 221.5 mW | 221.4 mW | 221.5 mW |
 | Sign-off | SIGNOFF PASS | 27 passed | 28 passed | 29 passed | not signed off: 27 passed; routing and DRC failed |
@@ -278,8 +281,9 @@ an illegal macro or an open supply), holds the placed design to the floorplan
 and scan targets, runs `signoff run --early` on the placed database, and
 checks that the ECO's patches apply and its bench passes. The steps run in
 two lanes on three cores, and each writes its log to `build/ci/logs/`. A
-clean clone of commit `00b3e87` with an empty HOME passed `.ci/run`, 9 of 9
-steps, in 1,087 s.
+clean clone of commit `8a677d8` with an empty HOME passed `.ci/run`, 9 of 9
+steps, in 1,691 s, on a machine whose cores are slower than those of the
+release 1.1 runs (run record Routing stage of the current tree).
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
 committed.
