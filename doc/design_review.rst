@@ -280,13 +280,17 @@ in runs/ and are named by their titles.
        routes only the nets that it changes, in a session in which every
        other net is held as a special net on its own wires; a net that the
        router names at a pin without access point is routed with them in
-       the next attempt.
+       the next attempt. The router's checker then runs on the merged
+       database, and the held nets of its markers at routed nets are routed
+       in the next attempt.
      - The routing trial's record (record ECO trial on the routed base of
        release 1.1: 267 nets in two attempts, 0 router violations) and
-       ``nets_rerouted`` in the ECO revision's sign-off (267, at most 300).
+       ``nets_rerouted`` in the ECO revision's sign-off (267, at most 400).
        Open: that sign-off fails routing and DRC on 54 and 19 corner and
        end-of-line spacing markers against the held wires (sign-off record
-       Sign-off of the ECO revision, release 1.1).
+       Sign-off of the ECO revision, release 1.1). The checker's pass moved
+       more markers than it removed, 57 to 47 in one attempt (record ECO
+       trial on the routing stage of the current tree).
    * - DR-22
      - serious
      - A general spare field adds cells that serve no function of either

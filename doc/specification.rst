@@ -1374,8 +1374,10 @@ end-of-line spacing markers on M2 to M5 remain (sign-off record Sign-off
 of the ECO revision, release 1.1). The checker's pass was added for them.
 On the routing stage's database of the current tree it found 57 markers at
 the routed nets after the first attempt, of the same rules and layers, and
-named 40 held nets beside them (routing record ECO trial on the routing
-stage of the current tree).
+named 40 held nets beside them. With those routed too, the second attempt
+left 47 markers beside 40 other held nets, so the pass moves the markers
+more than it clears them, and DR-21 stays open (routing record ECO trial
+on the routing stage of the current tree).
 
 In release 1.0 the stage added its cells by the register file, the key
 registers and the compare's end, legalized them, repaired what the new nets

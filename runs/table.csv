@@ -50,3 +50,4 @@ scan-sync-1,place,-0.0209,-0.0438,,,,35699
 scan-sync-1-prev,place,-0.038,-0.306,,,,35670
 scan-sync-1-old,place,-0.161,-1.525,,,,35692
 route-11,route,-0.0059,-0.0059,0.0100,,0,36472
+eco-trial-2,eco-route,,,,0,47,36472

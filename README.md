@@ -50,8 +50,10 @@ off as a whole:
   (run record Synchronizer flops off the scan chains);
 - the ECO stage's routing runs the router's checker on its merged
   database and routes the held nets that it finds beside routed ones in
-  the next attempt (commit `e8df856`); this loop has not yet run on the
-  design.
+  the next attempt (commit `e8df856`). On the current tree's routing stage
+  it found 57 markers after the first attempt and 47 after the second, so
+  it does not yet clear the ECO's spacing misses (routing record ECO trial
+  on the routing stage of the current tree).
 
 On the current tree the eleven bench runs pass in both revisions, with
 coverage and mutants as the specification gives, and CI passes. The base
