@@ -52,47 +52,7 @@ set cells_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-# A register clock pin on a net that also drives tree buffers sits on an upper tree net, whose long
-# wire gives it a slow edge: on the third whole run's layout such a port register saw 90.8 ps at TT
-# against 60 ps. Each such pin over the limit at the slow corner gets a clock buffer of its own,
-# placed at the register.
-proc buffer_slow_clock_pins {limit_ps} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![get_property $pin is_register_clock]} continue
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $limit_ps} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    set upper 0
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} { set upper 1 }
-    }
-    if {!$upper} continue
-    set inst [$iterm getInst]
-    set before_ps [arrival $pin]
-    while {[$block findInst clkbuf_fix_$count] ne "NULL"} { incr count }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name clkbuf_fix_$count -net_name clknet_fix_$count
-    # the command may append a number to the names that it is given: the new net is the pin's
-    set new_net [$iterm getNet]
-    set buffer ""
-    foreach other [$new_net getITerms] {
-      if {[$other isOutputSignal]} { set buffer [$other getInst] }
-    }
-    if {$new_net eq $net || $buffer eq ""} {
-      error "fix: no clock buffer was inserted at [get_full_name $pin]"
-    }
-    $new_net setSigType CLOCK
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "fix: clock pin %s at %.1f ps on upper tree net %s gets buffer %s (arrival %.1f ps before)" \
-      [get_full_name $pin] $slew [$net getName] [$buffer getName] $before_ps]
-    incr count
-  }
-  return $count
-}
+source flow/clock_pins.tcl
 # Sign-off's limit is 60 ps at TT, and 106.9 ps at SS was 90.8 ps at TT, so 70 ps at SS is about
 # 59.5 ps at TT. A lower bound buffered port registers that met the limit: on the third whole run's
 # layout, a bound of 65 ps at SS took two port registers at 608.8 ps, 56.5 ps after the mean port

@@ -15,17 +15,22 @@ FLOW_ROUTE_ITERATIONS ?= 8
 # under a minute.
 FLOW_REPAIR_ROUTE_ITERATIONS ?= 10
 # The closing stage (clock-pin, slew and hold repair on the extracted layout, then global and
-# detailed routing again) runs between routing and the final stage; a first pass can go without it.
-FLOW_FIX ?= 1
-# The post-route repair stage repairs what the closing stage's second routing left, on the
-# extraction of that routing, and routes only the nets that it changes.
+# detailed routing of every net from fresh guides) can run between routing and the post-route
+# repair stage. By default it does not: the repair stage takes the routing stage's database with the
+# closing stage's margins and routes on the guides that the database holds, which saves one whole
+# routing from fresh guides (the routing stage took 9,736 s in the run record Routing stage of the
+# current tree).
+FLOW_FIX ?= 0
+# The post-route repair stage repairs on the extraction of the routed database, and routes every
+# net again on the guides that the database holds (new nets on new guides).
 FLOW_REPAIR ?= 1
-FLOW_FINAL_INPUT = $(if $(filter 1,$(FLOW_FIX)),$(if $(filter 1,$(FLOW_REPAIR)),5_4_repair,5_3_fix),5_route)
+FLOW_REPAIR_INPUT = $(if $(filter 1,$(FLOW_FIX)),5_3_fix,5_route)
+FLOW_FINAL_INPUT = $(if $(filter 1,$(FLOW_REPAIR)),5_4_repair,$(FLOW_REPAIR_INPUT))
 FLOW_CLOCK_PS ?= 1250
 FLOW_QUICK ?= 0
 FLOW_TIMING_DRIVEN ?= 1
 
-export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_REPAIR_ROUTE_ITERATIONS FLOW_FINAL_INPUT FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
+export DESIGN FLOW_BUILD FLOW_RTL FLOW_PARAMETERS FLOW_THREADS FLOW_ROUTE_THREADS FLOW_ROUTE_ITERATIONS FLOW_REPAIR_ROUTE_ITERATIONS FLOW_REPAIR_INPUT FLOW_FINAL_INPUT FLOW_CLOCK_PS FLOW_QUICK FLOW_TIMING_DRIVEN
 
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_SETUP = flow/setup.tcl constraints/func.sdc
@@ -50,7 +55,7 @@ STAMPS = $(FLOW_BUILD)/stamps
 # settings of one stage only (not a target-specific variable, which its prerequisites would inherit)
 STAGE_SETTINGS_5_route = :route $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS)
 STAGE_SETTINGS_5_3_fix = :route $(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ITERATIONS)
-STAGE_SETTINGS_5_4_repair = :route $(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_ROUTE_ITERATIONS)
+STAGE_SETTINGS_5_4_repair = :route $(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_ROUTE_ITERATIONS) :from $(FLOW_REPAIR_INPUT)
 STAGE_SETTINGS_6_final = :from $(FLOW_FINAL_INPUT)
 
 define stamp
@@ -76,10 +81,10 @@ $(STAMPS)/4_cts: $(FLOW_BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl flow/clock
 $(STAMPS)/5_route: $(FLOW_BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl flow/query.tcl flow/tie_rule.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/clock.tcl flow/extract.tcl flow/names.tcl flow/query.tcl flow/tie_rule.tcl FORCE
+$(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/clock.tcl flow/clock_pins.tcl flow/extract.tcl flow/names.tcl flow/query.tcl flow/tie_rule.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/5_4_repair: $(FLOW_BUILD)/5_3_fix.odb $(FLOW_SETUP) flow/repair.tcl flow/repair_route.tcl flow/repair_route.sh flow/repair_swap.tcl flow/extract.tcl flow/names.tcl flow/query.tcl flow/tie_rule.tcl FORCE
+$(STAMPS)/5_4_repair: $(FLOW_BUILD)/$(FLOW_REPAIR_INPUT).odb $(FLOW_SETUP) flow/repair.tcl flow/clock.tcl flow/clock_pins.tcl flow/repair_route.tcl flow/repair_route.sh flow/repair_swap.tcl flow/extract.tcl flow/names.tcl flow/query.tcl flow/tie_rule.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/6_final: $(FLOW_BUILD)/$(FLOW_FINAL_INPUT).odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE

@@ -1,7 +1,12 @@
 source flow/setup.tcl
 source flow/query.tcl
 source flow/tie_rule.tcl
-read_stage 5_3_fix
+source flow/clock.tcl
+source flow/clock_pins.tcl
+# the routed database that the stage repairs: the routing stage's, or the closing stage's where
+# that stage runs (FLOW_FIX = 1)
+set input $::env(FLOW_REPAIR_INPUT)
+read_stage $input
 source flow/names.tcl
 puts "repair: [rename_nets_apart] nets renamed apart from their instances"
 set ::clock_tree_built 1
@@ -12,17 +17,25 @@ set_dont_use $dont_use_cells
 set reports $build/reports
 proc setting {name default} { expr {[info exists ::env($name)] ? $::env($name) : $default} }
 
-# Post-route repair on the closing stage's routed database, for what its second routing left:
-# slew and hold are repaired on the extraction of that routing, and the design is routed again on
-# the guides that the database holds, so that every net that the edits do not change keeps the
-# topology that was extracted. Detailed routing runs in sessions of its own (flow/repair_route.sh),
-# so that this session's memory is free while it runs; slew that the new routing leaves is then
-# mended by threshold-voltage swaps on its extraction (flow/repair_swap.tcl), which need no routing.
+# Post-route repair on a routed database (the routing stage's, or the closing stage's where that
+# stage runs): clock pins, slew and hold are repaired on the extraction of that routing, and the
+# design is routed again on the guides that the database holds, so that every net that the edits do
+# not change keeps the topology that was extracted. Detailed routing runs in sessions of its own
+# (flow/repair_route.sh), so that this session's memory is free while it runs; slew that the new
+# routing leaves is then mended by threshold-voltage swaps on its extraction (flow/repair_swap.tcl),
+# which need no routing.
+#
+# On the routing stage's database the stage takes the closing stage's margins (slew 30%,
+# capacitance 20%, hold 20 ps) and its clock-pin step, since it is the only repair on an extracted
+# layout; after the closing stage it takes small ones (10%, 10%, 5 ps) for what that stage's second
+# routing left. Routing on the held guides saves the closing stage's routing from fresh guides,
+# which took as long as the routing stage's (run record Routing stage of the current tree).
 #
 # A repair route that kept the untouched wires did not serve: the router stopped four times with
 # DRT-1231 (a pin without access point) on flop pins of nets that the edits had not touched, in
 # its first three iterations and with 346 to 880 violations, with fresh guides for every net and
 # with the database's own guides alike (routing record Post-route repair stage).
+set first_repair [expr {$input eq "5_route"}]
 
 proc report_slacks {label} {
   puts "repair: $label"
@@ -48,7 +61,7 @@ proc net_snapshot {} {
 
 # Extraction runs in a session of its own, because it drops the router's patches from the
 # database that it reads.
-set ::env(EXTRACT_DB) $build/5_3_fix.odb
+set ::env(EXTRACT_DB) $build/$input.odb
 set ::env(EXTRACT_SPEF) $build/5_4_repair.spef
 exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
 elapsed "extraction"
@@ -77,19 +90,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Register clock pins on upper tree nets, as in the closing stage (flow/clock_pins.tcl), where that
+# stage has not run: 70 ps at SS is about 59.5 ps at TT against the sign-off's 60 ps.
+if {$first_repair} {
+  puts "repair: [buffer_slow_clock_pins [setting FIX_CLOCK_SLEW_PS 70]] register clock pins buffered"
+}
+
 # Slew and capacitance with the scan enables free, as in the earlier stages. The margin covers the
 # routing of the new nets; the other nets are routed again on their own guides, and the swaps after
 # routing take what that leaves.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin [setting REPAIR_SLEW_MARGIN 10] -cap_margin [setting REPAIR_CAP_MARGIN 10]
+repair_design -slew_margin [setting REPAIR_SLEW_MARGIN [expr {$first_repair ? 30 : 10}]] \
+  -cap_margin [setting REPAIR_CAP_MARGIN [expr {$first_repair ? 20 : 10}]]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_slacks "after slew repair"
 # Hold, for what the slew repair moved, first on branches with setup to spare. A last pass with a
 # small setup margin takes any endpoint that those leave under the margin, since nothing repairs
 # hold after this stage.
-repair_hold [setting REPAIR_HOLD_MARGIN 5]
+set hold_margin [setting REPAIR_HOLD_MARGIN [expr {$first_repair ? 20 : 5}]]
+puts "repair: margins slew [setting REPAIR_SLEW_MARGIN [expr {$first_repair ? 30 : 10}]]%, hold $hold_margin ps"
+repair_hold $hold_margin
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin [setting REPAIR_HOLD_MARGIN 5] -setup_margin 5
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5
 set_dont_use [get_lib_cells HB*]
 
 # Only new and resized cells are legalized; every other cell is locked while the placer runs.
