@@ -85,7 +85,7 @@ STAGE_SETTINGS_eco_final = :from 5_eco
 # the final stage writes the SPEF with the database
 $(ECO_START).spef: $(ECO_START).odb ;
 
-$(ECO_STAMPS)/5_eco: $(ECO_START).odb $(ECO_START).spef $(FLOW_SETUP) eco/eco.tcl eco/eco_route.sh eco/eco_route.tcl eco/eco_splice.py eco/eco_merge.tcl flow/query.tcl FORCE
+$(ECO_STAMPS)/5_eco: $(ECO_START).odb $(ECO_START).spef $(FLOW_SETUP) eco/eco.tcl eco/eco_route.sh eco/eco_route.tcl eco/eco_splice.py eco/eco_merge.tcl eco/eco_check.tcl eco/eco_markers.py flow/query.tcl FORCE
 	$(stamp)
 
 $(ECO_STAMPS)/eco_final: $(ECO_BUILD)/5_eco.odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE

@@ -17,7 +17,8 @@ check=$build/reports/5_eco_check.rpt
 : > "$pins"
 : > "$more"
 attempt=1
-attempts=${ECO_ROUTE_ATTEMPTS:-6}
+attempts=${ECO_ROUTE_ATTEMPTS:-3}
+checked=0
 while [ $attempt -le $attempts ]; do
   log=$build/logs/5_eco_route_$attempt.log
   rm -f "$report"
@@ -52,6 +53,7 @@ while [ $attempt -le $attempts ]; do
       if [ $added -eq 0 ]; then
         exit 0
       fi
+      checked=$attempt
       attempt=$((attempt + 1))
       continue
     fi
@@ -84,6 +86,14 @@ while [ $attempt -le $attempts ]; do
   fi
   attempt=$((attempt + 1))
 done
+# Markers that the checker still finds after the last attempt stay in the database, which the
+# sign-off's routing and DRC checks then judge; a last attempt that the router itself left with
+# violations, or that stopped, gives no database.
+if [ $checked -eq $attempts ]; then
+  markers=$(grep -c '^violation type' "$check")
+  echo "eco route: the checker's $markers markers of attempt $attempts remain ($check)" >&2
+  exit 0
+fi
 echo "eco route: no clean routing after $attempts attempts" >&2
 rm -f "$build/5_eco.odb"
 exit 1

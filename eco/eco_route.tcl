@@ -83,11 +83,31 @@ foreach net [$block getNets] {
 }
 puts "eco route: [dict size $routed] nets routed, $held held as special nets with $boxes shapes"
 
+# The router keeps only plain spacing against special nets, and the checker then finds corner and
+# end-of-line markers between routed and held wires (57 after the first attempt of the run record
+# ECO trial on the routing stage of the current tree, 35 of them corner spacing on M3). The routed
+# nets take twice the spacing on M3 and above, which covers those rules. M2 keeps its own spacing,
+# because a wider one there blocks the tracks beside the cells' pins.
+set spacing_layers [expr {[info exists ::env(ECO_SPACING_LAYERS)] ? $::env(ECO_SPACING_LAYERS) : "M3:M7"}]
+if {$spacing_layers ne ""} {
+  create_ndr -name eco_spacing -spacing [list $spacing_layers *2]
+  set rule [$block findNonDefaultRule eco_spacing]
+  foreach name [dict keys $routed] {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  puts "eco route: routed nets take twice the spacing on $spacing_layers"
+}
+
 set_layer_adjustments
 global_route -verbose -congestion_report_file $reports/5_eco_congestion.rpt
 elapsed "global route"
 detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(FLOW_REPAIR_ROUTE_ITERATIONS) -verbose 1
 elapsed "detailed route"
+
+# the wider spacing is the router's only, and the spliced nets carry no rule
+foreach name [dict keys $routed] {
+  [$block findNet $name] setNonDefaultRule NULL
+}
 write_def $build/5_eco_route.def
 set stream [open $build/5_eco_routed_nets.txt w]
 puts $stream [join [dict keys $routed] "\n"]

@@ -44,7 +44,8 @@ def main():
             key = escaped if escaped in routed else None
         if key is None or key not in entries:
             sys.exit(f"eco splice: net {name} is missing from one of the DEFs")
-        entries[key] = routed[key]
+        # the routing rule of eco/eco_route.tcl exists only in the routing session
+        entries[key] = [line.replace(" TAPERRULE eco_spacing", "") for line in routed[key]]
     out = edit[:start + 1] + [line for name in order for line in entries[name]] + edit[end:]
     open(out_path, "w").writelines(out)
     print(f"eco splice: {len(wanted)} nets taken from {route_path}")
