@@ -17,7 +17,7 @@ check=$build/reports/5_eco_check.rpt
 : > "$pins"
 : > "$more"
 attempt=1
-attempts=${ECO_ROUTE_ATTEMPTS:-3}
+attempts=${ECO_ROUTE_ATTEMPTS:-2}
 checked=0
 while [ $attempt -le $attempts ]; do
   log=$build/logs/5_eco_route_$attempt.log
