@@ -535,9 +535,10 @@ The final figures are from the sign-off record Sign-off, seventh whole run.
 Routing and timing repair
 -------------------------
 
-The routed layout is made in three stages, each of which repairs timing on
-better parasitics than the one before. The final stage and the views are
-taken from the last of them (``5_4_repair``).
+The routed layout is made in two stages. The routing stage routes on the
+estimates of placement and global routing, and the post-route repair stage
+repairs on the extraction of that routing and routes again. The final stage
+and the views are taken from the second (``5_4_repair``).
 
 .. list-table:: Stages after the clock tree
    :header-rows: 1
@@ -550,20 +551,24 @@ taken from the last of them (``5_4_repair``).
      - ``make route``, ``5_route``
      - Global routing, slew, setup and hold repair on the global routes,
        detailed routing bounded at iteration 8
-   * - Closing stage
-     - ``make fix``, ``5_3_fix``
-     - Repair on the extracted layout, then global and detailed routing of
-       every net again
    * - Post-route repair stage
      - ``make repair``, ``5_4_repair``
-     - Repair on the extraction of the closing stage's routing, detailed
-       routing of every net again on the database's guides, threshold-voltage
-       swaps
+     - Repair on the extraction of the routing stage's layout, detailed
+       routing of every net again on the database's guides,
+       threshold-voltage swaps
+
+A closing stage (``make fix``, ``5_3_fix``) can run between the two with
+``FLOW_FIX=1``. It repairs on the extraction and routes every net again
+from fresh guides, and the post-route repair stage then repairs what that
+second routing leaves with small margins. Release 1.1 was built that way.
+The closing stage's routing took as long as the routing stage's (9,736 s on
+the machine of the run record Routing stage of the current tree), so the
+default flow leaves it out.
 
 Hold repair
 ~~~~~~~~~~~
 
-The three stages repair hold with the ``HB`` delay cells in two passes
+Every stage repairs hold with the ``HB`` delay cells in two passes
 (``repair_hold`` in ``flow/setup.tcl``). The first pass may put a delay cell
 only where the path through it keeps 150 ps of setup slack, and the second
 takes what the first leaves with a margin of 100 ps. The margins are wide
@@ -588,16 +593,16 @@ so that the buffers are routed with the rest. The router runs to iteration 8
 (``FLOW_ROUTE_ITERATIONS``), where its count stops falling (run record
 Routing of the padded placement).
 
-Closing stage
-~~~~~~~~~~~~~
+Post-route repair stage
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The closing stage (``flow/fix.tcl``) extracts the routed layout in a session
-of its own, since extraction drops the router's patches from the database
-that it reads. Nets that share their name with an instance are renamed
-first (``flow/names.tcl``), so that their parasitics are read. The stage
-estimates the placement parasitics and then reads the SPEF for both
-corners, so that the resizer can estimate the nets that it makes while
-every extracted net keeps its extracted figures. It then:
+The post-route repair stage (``flow/repair.tcl``) extracts the routed
+layout in a session of its own, since extraction drops the router's patches
+from the database that it reads. Nets that share their name with an
+instance are renamed first (``flow/names.tcl``), so that their parasitics
+are read. The stage estimates the placement parasitics and then reads the
+SPEF for both corners, so that the resizer can estimate the nets that it
+makes while every extracted net keeps its extracted figures. It then:
 
 1. gives each register clock pin on an upper tree net (a net that also
    drives tree buffers) that sees more than 70 ps at SS a ``BUFx4`` clock
@@ -605,43 +610,35 @@ every extracted net keeps its extracted figures. It then:
    against the sign-off's 60 ps;
 2. repairs slew with a 30% margin and capacitance with 20%, with the scan
    enables free;
-3. repairs hold with a 20 ps margin;
+3. repairs hold with a 20 ps margin, in the two passes and then in a last
+   pass with a 5 ps setup margin, since no later stage repairs hold;
 4. legalizes only the new and resized cells, every other cell locked;
-5. gives the default rule to each leaf clock net at one of the routing
-   stage's markers;
-6. unroutes every signal net and runs global and detailed routing as the
-   routing stage does.
+5. gives the changed nets guides by incremental global routing, unroutes
+   every signal net and routes them again on the guides that the database
+   holds, so that every net that the edits do not change keeps the topology
+   that was extracted;
+6. extracts the new routing and gives the driver of any net still over its
+   slew limit the SLVT flavor of its cell (``flow/repair_swap.tcl``), which
+   has the same layout and needs no routing.
 
-The margins cover the second routing, which changes every wire a little
-(sign-off record Sign-off, fourth whole run). The stage routes every net
-again because a routing that kept the untouched wires stopped on pins
-without access points (``DRT-1231``), and it balances no clock branches,
-because the estimate of the global routes is no guide to the extracted
-timing (run records Closing stage: repair on the extracted layout and a
-second routing, and Routing of the padded placement).
-
-Post-route repair stage
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The post-route repair stage (``make repair``, ``flow/repair.tcl``) repairs
-what the closing stage's second routing leaves, on the extraction of that
-routing. It repairs slew and capacitance with 10% margins and hold with a 5
-ps margin, in the two passes and then in a last pass with a 5 ps setup
-margin, since no later stage repairs hold. It legalizes only the new and
-resized cells, gives the changed nets guides by incremental global routing,
-unroutes every signal net, and routes them again on the guides that the
-database holds, so that every net that the edits do not change keeps the
-topology that was extracted. The router (``flow/repair_route.sh``) runs to
+The margins cover the routing of the new nets, which are estimated on
+placement parasitics until then, and the small changes that routing again
+makes to every other net. The router (``flow/repair_route.sh``) runs to
 iteration 10 (``FLOW_REPAIR_ROUTE_ITERATIONS``), two more than the routing
-stage's, because a late marker can stand through iterations 7 and 8 and such
-late iterations take under a minute. Should it stop on a pin without access
-point, the pin's net loses its wires and the router runs again, at most five
-times. The new routing is then extracted, and the driver of any net still
-over its slew limit gets the SLVT flavor of its cell
-(``flow/repair_swap.tcl``), which has the same layout and needs no routing.
-A routing that kept the untouched wires, or keep-outs at the memories' pin
-edges, did not serve (run record Post-route repair stage: repair on the
-extraction of the closing stage's routing).
+stage's, because a late marker can stand through iterations 7 and 8 and
+such late iterations take under a minute. Should it stop on a pin without
+access point (``DRT-1231``), the pin's net loses its wires and the router
+runs again, at most five times. A routing that kept the untouched wires, or
+keep-outs at the memories' pin edges, did not serve (run record Post-route
+repair stage: repair on the extraction of the closing stage's routing).
+
+With ``FLOW_FIX=1`` the stage reads the closing stage's database instead,
+and repairs with margins of 10%, 10% and 5 ps and without the clock-pin
+step, for what that stage's second routing leaves. The closing stage
+(``flow/fix.tcl``) makes the same edits with the margins above, gives the
+default rule to each leaf clock net at one of the routing stage's markers,
+and runs global and detailed routing of every net again as the routing
+stage does.
 
 .. list-table:: Timing of the final layout, ``func`` mode
    :header-rows: 1
@@ -1320,8 +1317,8 @@ end from +116.6 ps to -33.0 ps at SS, and only threshold-voltage swaps of
 base cells mended it. The ECO revision can now swap nothing, so the base
 flow repairs paths through the compare's end to a setup margin of 150 ps
 (``admission_margin``, a ``set_max_delay`` through that net read by the
-repair steps of the placement, tree, routing, closing and post-route repair
-stages; sign-off's constraints are unchanged). A trial of the ECO on the
+repair steps of the placement, tree, routing, post-route repair and (when it
+runs) closing stages; sign-off's constraints are unchanged). A trial of the ECO on the
 tree stage's database with unbuffered estimate compares showed where the
 cost lies: the four compares on each estimate bit, 9.4 fF on the register's
 output with their wire, took 65.8 ps at the register and 26.9 ps at the

@@ -270,7 +270,7 @@ also needs Rumur (Debian package `rumur`) and a C compiler.
 | `make test` | the checks of every change, run by CI (`.ci/run`) |
 | `make bench` | the lock, design and testbench checks of the sign-off |
 | `make model` | the Murphi models and their seeded faults, outside CI |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `repair`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `fix` is the closing stage after routing (clock-pin, slew and hold repair on the extracted layout, then global and detailed routing again); `repair` is the post-route repair stage on the closing stage's routed database (slew and hold repair on its extraction, detailed routing again on the database's guides, then threshold-voltage swaps for the slew that the new routing leaves) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `fix`, `repair`, `final`, `gds`, `views` | the flow, stage by stage, into `build/erc_slice/`; `repair` is the post-route repair stage on the routing stage's database (clock-pin, slew and hold repair on its extraction, detailed routing again on the database's guides, then threshold-voltage swaps for the slew that the new routing leaves); `fix` is the optional closing stage between them (`FLOW_FIX=1`: the same repair, then global and detailed routing again from fresh guides) |
 | `make signoff` | both revisions from a clean checkout: the base's stages to GDS and views, then the base's sign-off beside the ECO revision's layout and views on the base's final database, then the ECO revision's sign-off beside the own checks of both |
 | `make eco-source`, `eco-synth`, `eco-layout`, `eco-views` | the ECO revision into `build/erc_slice_eco/`: the patched copy of the sources, its synthesis (for the equivalence check), the ECO stage on the base's final database (spares connected, changed nets routed around the held wires), final stage and GDS, and its views |
 | `make views` | the hand-off views of both revisions in `build/erc_slice/views/` and `build/erc_slice_eco/views/`; `make base-views` those of the base alone |
