@@ -1354,11 +1354,16 @@ router keeps them and routes around them. Should the router stop on a pin
 without access point (DRT-1231), that pin's net is routed with the changed
 nets in the next attempt. The routed nets are spliced into the edited DEF,
 which is read into the stage's database. Because the router keeps only
-plain spacing to special wires, its checker then runs on that database with
-every net regular, over one box around the routed nets, and every held net
-of a marker that touches a routed net is routed with them in the next
-attempt, at most six in all. The base revision's final stage and stream
-then run on the ECO's build folder.
+plain spacing to special wires, the routed nets take twice the default
+spacing on M3 to M7 (a non-default rule of the routing session alone),
+which covers the corner and end-of-line rules there. M2 keeps its own
+spacing, since a wider one blocks the tracks beside the cells' pins. The
+router's checker then runs on the stage's database with every net regular,
+over one box around the routed nets, and every held net of a marker that
+touches a routed net is routed with them in the next attempt, at most two
+in all. Markers that remain after the last attempt stay in the database
+for sign-off's routing and DRC checks to judge. The base revision's final
+stage and stream then run on the ECO's build folder.
 
 On the final database of the base of release 1.1 the stage connected 101
 spares, changed 263 nets and routed them around 69,388 held nets; the
