@@ -288,8 +288,9 @@ transferred at either of the two edges before it, and no response is owed
 except those of hits transferred in the seven cycles before it.
 
 A fill's responses go out after it, one per requester. While ``resp_ready``
-is high, a served fill's second response is offered within five cycles of
-its first, and every later one within two cycles of the one before.
+stays high from the fill's transfer on, a served fill's second response is
+offered within five cycles of its first, and every later one within two
+cycles of the one before.
 Responses are matched to lookups by tag. Their order across different tags
 is free, except that the responses of hits leave in the order of their
 lookups.
@@ -298,11 +299,10 @@ Throughput
 ----------
 
 With ``resp_ready`` high and every lookup hitting, the slice takes and
-answers one lookup per cycle without a gap. With every lookup missing, it
-sustains ``MISS_ENTRIES`` misses for each fabric round trip plus the slice's
-own turnaround of 18 cycles, from the transfer of a fill to the next miss
-request that reuses its entry. The slice takes at most one fill every eight
-cycles.
+answers one lookup per cycle without a gap. With every lookup missing, the
+entries are reused every R + 18 cycles on average, where R is the fabric
+round trip, so the slice sustains ``MISS_ENTRIES`` misses every R + 18
+cycles. The slice takes at most one fill every eight cycles.
 
 ``lkp_ready`` falls while a fill is being taken into the pipeline, while the
 response queue has no free credit (``resp_ready`` held low), during the
@@ -413,7 +413,8 @@ while the write is in progress, the old or the new value may apply.
 APB transfers take several ``pclk`` cycles, because every access is
 performed by the core domain. The number of wait states is not fixed, but
 the access phase ends within 5 ``pclk`` cycles, or within 8 when a reset
-asserts or is released during the transfer or just before it.
+asserts or is released during the transfer or in the four ``pclk`` cycles
+before it starts.
 
 Resets
 ------

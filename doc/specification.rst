@@ -840,10 +840,11 @@ the 76 of an even rate, and the run reports 36.
 
 ``fill_ready`` rises again only when the previous fill's last slot
 commits, so the slice takes at most one fill every eight cycles (125 per
-1,000 cycles). With the two-cycle wait behind the next fill, the turnaround
-from a fill's transfer to the next miss request that reuses its entry is 18
-cycles. At 48 entries and ``R`` = 400 that allows at most 48 misses every 418
-cycles (115 per 1,000 cycles), with the fill port busy 92% of the time, and
+1,000 cycles). With the two-cycle wait behind the next fill, the entries
+are reused every ``R`` + 18 cycles on average. A single entry's next miss
+request may come sooner or later after its fill, since a lookup takes the
+lowest free entry. At 48
+entries and ``R`` = 400 that allows at most 48 misses every 418 cycles (115 per 1,000 cycles), with the fill port busy 92% of the time, and
 every cycle that a fill waits for the port adds to ``R`` and lowers the rate
 further.
 
