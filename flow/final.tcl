@@ -13,6 +13,24 @@ source flow/names.tcl
 set renamed [rename_nets_apart]
 puts "final: $renamed nets renamed apart from their instances"
 
+# Port-register clock trim on the extraction of the routed database, in the base only, since the ECO
+# changes no cell. Sign-off's bound on the spread is 62.5 ps at SS with a 5% derate on the clock
+# path; the flow times without the derate, so 57 ps here. On the post-route repair stage's layout of
+# the current tree five port registers of clk were 63.3 ps after the mean at sign-off.
+if {$::env(FLOW_FINAL_INPUT) ne "5_eco"} {
+  source flow/clock.tcl
+  source flow/clock_trim.tcl
+  set ::env(EXTRACT_DB) $build/$::env(FLOW_FINAL_INPUT).odb
+  set ::env(EXTRACT_SPEF) $build/6_final_trim.spef
+  exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_final_trim.spef
+  }
+  puts "final: [llength [trim_late_port_clocks 57 3]] clock cells in a faster flavor"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build/6_final.odb
 write_def $build/6_final.def

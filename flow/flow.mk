@@ -87,7 +87,7 @@ $(STAMPS)/5_3_fix: $(FLOW_BUILD)/5_route.odb $(FLOW_SETUP) flow/fix.tcl flow/clo
 $(STAMPS)/5_4_repair: $(FLOW_BUILD)/$(FLOW_REPAIR_INPUT).odb $(FLOW_SETUP) flow/repair.tcl flow/clock.tcl flow/clock_pins.tcl flow/repair_route.tcl flow/repair_route.sh flow/repair_swap.tcl flow/extract.tcl flow/names.tcl flow/query.tcl flow/tie_rule.tcl FORCE
 	$(stamp)
 
-$(STAMPS)/6_final: $(FLOW_BUILD)/$(FLOW_FINAL_INPUT).odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE
+$(STAMPS)/6_final: $(FLOW_BUILD)/$(FLOW_FINAL_INPUT).odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl flow/clock.tcl flow/clock_trim.tcl flow/extract.tcl FORCE
 	$(stamp)
 
 $(STAMPS)/6_final_gds: $(FLOW_BUILD)/6_final.odb FORCE
