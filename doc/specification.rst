@@ -640,6 +640,20 @@ default rule to each leaf clock net at one of the routing stage's markers,
 and runs global and detailed routing of every net again as the routing
 stage does.
 
+Final stage
+~~~~~~~~~~~
+
+The final stage (``flow/final.tcl``) renames nets apart from instances,
+and in the base revision trims the port registers' clock arrivals on the
+extraction of the post-route repair stage's layout
+(``flow/clock_trim.tcl``): the leaf clock buffer or clock gate of each port
+register more than 57 ps after its clock's mean takes the next faster
+flavor (R to L to SL), in at most three rounds. The flavors share one
+layout, so no wire moves. The bound is 57 ps because the flow times the
+clock path without the sign-off's 5% derate. The ECO revision changes no
+cell and has no trim. The stage then writes the database, the netlist, the
+abstract and the extraction.
+
 .. list-table:: Timing of the final layout, ``func`` mode
    :header-rows: 1
 
@@ -1354,11 +1368,12 @@ net is made a special net with its own wires as special wires, so that the
 router keeps them and routes around them. Should the router stop on a pin
 without access point (DRT-1231), that pin's net is routed with the changed
 nets in the next attempt. The routed nets are spliced into the edited DEF,
-which is read into the stage's database. Because the router keeps only
-plain spacing to special wires, the routed nets take twice the default
-spacing on M3 to M7 (a non-default rule of the routing session alone),
-which covers the corner and end-of-line rules there. M2 keeps its own
-spacing, since a wider one blocks the tracks beside the cells' pins. The
+which is read into the stage's database. The router keeps only plain
+spacing to special wires. Twice the default spacing for the routed nets on
+M3 to M7 (``ECO_SPACING_LAYERS``, a non-default rule of the routing session
+alone) is an option and off by default: on the current tree's final
+database it left 2,280 router violations after the first iteration and 151
+after two hours (run record Sign-off of the current tree). The
 router's checker then runs on the stage's database with every net regular,
 over one box around the routed nets, and every held net of a marker that
 touches a routed net is routed with them in the next attempt, at most two

@@ -84,11 +84,13 @@ foreach net [$block getNets] {
 puts "eco route: [dict size $routed] nets routed, $held held as special nets with $boxes shapes"
 
 # The router keeps only plain spacing against special nets, and the checker then finds corner and
-# end-of-line markers between routed and held wires (57 after the first attempt of the run record
-# ECO trial on the routing stage of the current tree, 35 of them corner spacing on M3). The routed
-# nets take twice the spacing on M3 and above, which covers those rules. M2 keeps its own spacing,
-# because a wider one there blocks the tracks beside the cells' pins.
-set spacing_layers [expr {[info exists ::env(ECO_SPACING_LAYERS)] ? $::env(ECO_SPACING_LAYERS) : "M3:M7"}]
+# end-of-line markers between routed and held wires. ECO_SPACING_LAYERS (for example M3:M7) gives
+# the routed nets twice the spacing on those layers. It is off by default: on the final database of
+# the current tree's base the rule on M3 to M7 left 2,280 router violations after the first
+# iteration and 151 after two hours (run record Sign-off of the current tree), where the routing
+# without it ended at 0 in 1,157 s on the routing stage's database (run record ECO trial on the
+# routing stage of the current tree).
+set spacing_layers [expr {[info exists ::env(ECO_SPACING_LAYERS)] ? $::env(ECO_SPACING_LAYERS) : ""}]
 if {$spacing_layers ne ""} {
   create_ndr -name eco_spacing -spacing [list $spacing_layers *2]
   set rule [$block findNonDefaultRule eco_spacing]
