@@ -1,25 +1,25 @@
 name,figure,value
 erc_slice,bench_alternating_resp_per_kcycle,500
-erc_slice,bench_cycles,12396
+erc_slice,bench_cycles,12365
 erc_slice,bench_hit_latency_cycles,6
 erc_slice,bench_hit_lookups_per_kcycle,1000
-erc_slice,bench_hot_key_lookups_per_kcycle,621
+erc_slice,bench_hot_key_lookups_per_kcycle,602
 erc_slice,bench_miss_lookups_per_kcycle,36
 erc_slice,bench_recovered_hit_lookups_per_kcycle,1000
-erc_slice,bench_trace_crc,9.89096e+08
-erc_slice,cell_area_um2,10634.3
+erc_slice,bench_trace_crc,4.17279e+09
+erc_slice,cell_area_um2,10623
 erc_slice,core_area_um2,67096.9
 erc_slice,die_area_um2,69557.6
 erc_slice,excepted_endpoints,276
 erc_slice,exceptions,20
-erc_slice,hold_slack_ns,0.002608
+erc_slice,hold_slack_ns,0.011756
 erc_slice,max_delays_ns,11.25
 erc_slice,period_ns,1.25
-erc_slice,power_mw,221.518
-erc_slice,setup_slack_ns,0.046611
-erc_slice,synth_cells,53407
-erc_slice,timed_endpoints,61762
-erc_slice,wire_length_um,757343
+erc_slice,power_mw,221.473
+erc_slice,setup_slack_ns,0.016027
+erc_slice,synth_cells,53536
+erc_slice,timed_endpoints,61756
+erc_slice,wire_length_um,750378
 erc_slice_eco,bench_alternating_resp_per_kcycle,500
 erc_slice_eco,bench_cycles,12396
 erc_slice_eco,bench_hit_latency_cycles,6

@@ -51,3 +51,5 @@ scan-sync-1-prev,place,-0.038,-0.306,,,,35670
 scan-sync-1-old,place,-0.161,-1.525,,,,35692
 route-11,route,-0.0059,-0.0059,0.0100,,0,36472
 eco-trial-2,eco-route,,,,0,47,36472
+signoff-10-first,final,0.0160,0.0,0.0115,,0,36580
+signoff-10,final,0.0160,0.0,0.0118,,0,36580
