@@ -525,12 +525,14 @@ check judges them on the extracted final layout.
      - Final layout
    * - Port registers of ``clk``, worst from the mean arrival, at SS, TT and FF
      - 62.5 ps
-     - 58.7, 32.4 and 24.5 ps
+     - 44.4, 37.5 and 32.7 ps, at ``u_control.request_tag[4]``
    * - Clock slew at a register clock pin, worst at TT
      - 60 ps
-     - 54.3 ps, at ``u_miss_table.g_next[128].tag[5]``
+     - 57.0 ps, at ``u_miss_table.g_next[27].tag[0]``
 
-The final figures are from the sign-off record Sign-off, seventh whole run.
+The final figures are from the sign-off record Sign-off of the current tree:
+base revision, after the final stage's clock trim (below); before it the
+spread at SS was 63.3 ps.
 
 Routing and timing repair
 -------------------------
@@ -661,20 +663,23 @@ abstract and the extraction.
      - Setup slack
      - Hold slack
    * - SS
-     - +26.6 ps, ``resp_ready`` to ``g_slice[7].u_data_slice.select``
-     - +3.9 ps
+     - +16.0 ps, ``l5_victim_way[1]`` to the read address of
+       ``u_sketch.g_row[2].u_victim.u_ram``
+     - +29.8 ps
    * - TT
-     - +186.5 ps
-     - +8.0 ps
+     - +204.4 ps
+     - +22.7 ps
    * - FF
-     - +259.4 ps
-     - +3.6 ps, the scan input of ``u_resp_queue.g_store[6].word[6]``
+     - +268.9 ps
+     - +11.8 ps, the scan input of
+       ``g_slice[1].u_data_slice.g_store[0].word[60]``
 
 The router leaves
 no violation on the final layout
 and the ``shift`` mode has
-+4.28 ns
-of setup slack at SS (sign-off record Sign-off, seventh whole run).
++4.31 ns
+of setup slack at SS (sign-off record Sign-off of the current tree: base
+revision).
 
 Resets
 ------
@@ -809,8 +814,8 @@ restructuring for timing.
 The cell area with scan flops is that of the floorplan of the frozen RTL
 (run record Clock tree on the frozen RTL), the scan flop counts are from
 the placement in run record Synchronizer flops off the scan chains, and the
-other figures of the last column are from the sign-off record Sign-off,
-seventh whole run.
+other figures of the last column are from the sign-off record Sign-off of
+the current tree: base revision.
 
 Miss throughput
 ~~~~~~~~~~~~~~~
@@ -939,9 +944,10 @@ the north band provides. The scan ports and the ``shift`` mode have budgets
 of their own, derived in section Scan.
 
 The sign-off times every port against these budgets on the extracted final
-layout. There the worst output path has +72.6 ps of setup slack at SS, at
-``miss_id[3]``, and the worst input path, from ``resp_ready``, is the
-design's worst setup path at SS, +26.6 ps (sign-off record Sign-off, seventh whole run).
+layout. There the worst output path has +95.2 ps of setup slack at SS, at
+``fill_ready``, and the worst input path, from ``resp_ready`` to
+``g_slice[7].u_data_slice.select``, has +53.7 ps (sign-off record Sign-off
+of the current tree: base revision).
 
 IR drop
 ~~~~~~~
@@ -990,29 +996,33 @@ netlist.
      - Place
    * - ``VDD``
      - 21 mV (3%)
-     - 5.59 mV (0.80%)
+     - 5.45 mV (0.78%)
      - ``clkbuf_memory_9`` at (43.2, 33.75)
    * - ``VSS``
      - 21 mV (3%)
-     - 5.98 mV (0.85%)
-     - ``clkbuf_memory_9`` at (43.2, 34.02)
+     - 5.53 mV (0.79%)
+     - ``clkbuf_memory_9`` at (43.2, 33.48)
 
 The block draws
-221.4 mW, of which the memories 203.8 mW
+221.5 mW, of which the memories 203.8 mW
 on the sustained workload. The figures are from the sign-off record
-Sign-off, seventh whole run.
+Sign-off of the current tree: base revision.
 
 Vt mix
 ~~~~~~
 
 At most 28% of the cells may be SLVT, which is 13,440 cells at 48,000. The
 flops alone are about a quarter of the cells, so flops and clock buffers
-are never SLVT, and SLVT is kept for the logic of the paths that need it
+are not SLVT, except the leaf clock buffers that the final stage's clock
+trim swaps (two on the current layout), and SLVT is kept for the logic of the paths that need it
 (the admission loop, the L3 victim guess and the port paths). Synthesis
 chooses no SLVT cell, and the SLVT cells of the layout are those that the
-repair stages choose, among them the post-route repair stage's swaps. The
-final layout holds 144 SLVT cells of 66,671 (0.2%)
-(``scripts/vt_share.tcl``, sign-off record Sign-off, seventh whole run).
+repair stages choose, among them the post-route repair stage's swaps, and
+the final stage's trim. The
+final layout holds 251 SLVT cells of 66,844 (0.4%), two of them the
+final stage's trimmed leaf clock buffers
+(``scripts/vt_share.tcl``, sign-off record Sign-off of the current tree:
+base revision).
 
 Timing targets
 --------------
@@ -1590,12 +1600,12 @@ Own checks
      - The share of section Vt mix
    * - trace comparison
      - The workload trace, as above.
-     - pass: 5,938 transfers equal
+     - pass: 5,914 transfers equal
 
-The results are from the sign-off record Sign-off, seventh whole run. Its
-layout had the second stages of the three data synchronizers on chains, so
-three of its 13,264 chain flops were synchronizer flops. The current flow
-places 13,269 chain flops, the eight spare flops among them (section Scan).
+The results are from the sign-off record Sign-off of the current tree:
+base revision (10 of 10 passed), whose layout places 13,269 chain flops,
+the eight spare flops among them, and no synchronizer flop on a chain
+(section Scan).
 
 The sign-off's clocks check holds the port registers' arrivals to the
 larger of 5% of the period and 30 ps of the mean on the extracted final
