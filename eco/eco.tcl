@@ -155,6 +155,15 @@ reset_tree_nets [pin_net [lindex $second_stage 0] QN]
 set compare [admission_compare_end]
 set compare_driver [net_driver $compare]
 puts "eco: the admission compare ends in net [$compare getName], driven by [$compare_driver getName] ([[$compare_driver getMaster] getName])"
+# A repair buffer on the compare's end also has the compare's whole support, so the query names the
+# buffer's output, while the net in front of the buffer can keep loads of its own (on the current
+# tree's base, place3362 drives ten of them and u_admit.compare still drives a NAND2). The join
+# goes in front of every such buffer, so that it drives every load of the compare.
+while {[string match BUF* [[$compare_driver getMaster] getName]]} {
+  set compare [pin_net $compare_driver A]
+  set compare_driver [net_driver $compare]
+  puts "eco: the join goes in front of the buffer, on net [$compare getName], driven by [$compare_driver getName] ([[$compare_driver getMaster] getName])"
+}
 
 # TIE_LIMIT: the eight spare flops, each holding through the OAI22 in front of it, since no clock
 # gate may be added
@@ -285,6 +294,19 @@ set admit_compare [new_net eco_admit_compare_net]
 set join [take_spare join AO21x1]
 connect_spare $join [list A1 $equal A2 $within_limit B $compare Y $admit_compare]
 move_loads $compare $admit_compare [list [$join findITerm B]]
+# From the join back to the compare's logic, through any buffers, each net must drive one pin
+# alone (the join or the next buffer), or some of the compare's loads miss the tie term.
+set net $compare
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  if {[llength $loads] != 1} { error "eco: net [$net getName] in front of the join drives [join $loads {, }]" }
+  set driver [net_driver $net]
+  if {![string match BUF* [[$driver getMaster] getName]]} break
+  set net [pin_net $driver A]
+}
 global_connect
 puts "eco: [dict size $used] spares connected, [llength $new_nets] nets added"
 

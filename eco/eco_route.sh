@@ -1,9 +1,9 @@
 #!/bin/sh
 # Routing of the ECO stage's changed nets: eco/eco_route.tcl, run again while the router stops with
 # DRT-1231 (a pin without access point) on a pin that no earlier attempt named, ends with violations
-# against held nets, or leaves markers that the router's checker finds on the merged database
-# beside held nets (eco/eco_check.tcl), since the router reads held nets as special nets and keeps
-# only their plain spacing. The pins go to the build folder's 5_eco_pins.txt and the held nets to
+# against held nets, or (with ECO_CHECK_RETRIES above 0) leaves markers that the router's checker
+# finds on the merged database beside held nets (eco/eco_check.tcl), since the router reads held
+# nets as special nets and keeps only their plain spacing. The pins go to the build folder's 5_eco_pins.txt and the held nets to
 # 5_eco_more_nets.txt, and both are routed with the changed nets in the next attempt. The routed
 # nets are spliced into the edited design's DEF, which becomes the stage's database. Arguments:
 # the build folder and the thread count.
@@ -18,6 +18,11 @@ check=$build/reports/5_eco_check.rpt
 : > "$more"
 attempt=1
 attempts=${ECO_ROUTE_ATTEMPTS:-2}
+# Routing again for the checker's markers (the held nets beside them routed too) is off by default:
+# on the current tree's final database it took the markers at routed nets from 63 to 83, and on its
+# routing stage's database from 57 to 47, about half an hour an attempt, so neither cleared them.
+check_retries=${ECO_CHECK_RETRIES:-0}
+retries=0
 checked=0
 while [ $attempt -le $attempts ]; do
   log=$build/logs/5_eco_route_$attempt.log
@@ -54,6 +59,12 @@ while [ $attempt -le $attempts ]; do
         exit 0
       fi
       checked=$attempt
+      if [ $retries -ge $check_retries ]; then
+        markers=$(grep -c '^violation type' "$check")
+        echo "eco route: the checker's $markers markers of attempt $attempt remain ($check)" >&2
+        exit 0
+      fi
+      retries=$((retries + 1))
       attempt=$((attempt + 1))
       continue
     fi
