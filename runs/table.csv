@@ -53,3 +53,5 @@ route-11,route,-0.0059,-0.0059,0.0100,,0,36472
 eco-trial-2,eco-route,,,,0,47,36472
 signoff-10-first,final,0.0160,0.0,0.0115,,0,36580
 signoff-10,final,0.0160,0.0,0.0118,,0,36580
+signoff-eco-4-ndr,eco-route,,,,,151,
+signoff-eco-4,eco,0.0150,0.0,0.0113,,17,36580
