@@ -281,16 +281,20 @@ in runs/ and are named by their titles.
        other net is held as a special net on its own wires; a net that the
        router names at a pin without access point is routed with them in
        the next attempt. The router's checker then runs on the merged
-       database, and the held nets of its markers at routed nets are routed
-       in the next attempt.
+       database and reports the markers at routed nets, which stay for
+       sign-off to judge.
      - The routing trial's record (record ECO trial on the routed base of
        release 1.1: 267 nets in two attempts, 0 router violations) and
        ``nets_rerouted`` in the ECO revision's sign-off (267, at most 400).
        Open: that sign-off fails routing and DRC on 54 and 19 corner and
        end-of-line spacing markers against the held wires (sign-off record
-       Sign-off of the ECO revision, release 1.1). The checker's pass moved
-       more markers than it removed, 57 to 47 in one attempt (record ECO
-       trial on the routing stage of the current tree).
+       Sign-off of the ECO revision, release 1.1). Routing the held nets of
+       the checker's markers again did not clear them: 57 to 47 on the
+       current tree's routing stage (record ECO trial on the routing stage
+       of the current tree) and 63 to 83 on its final database, so it is
+       off by default; twice the spacing for the routed nets on M3 to M7
+       left 151 router violations after two hours there (sign-off record
+       Sign-off of the current tree: ECO revision).
    * - DR-22
      - serious
      - A general spare field adds cells that serve no function of either

@@ -72,52 +72,53 @@ the SLVT and LVT flavors.
      - Driving a load
    * - ``equal``
      - AND4x1 SL x5, BUFx2 SL x1, OR4x1 SL x2
-     - 107.2 to 109.8, 38.1 to 39.1
+     - 104.8 to 106.5, 42.9 to 44.5
      - 5 of 8
    * - ``estimate``
      - BUFx2 SL x5
-     - 125.3 to 126.1, 38.9 to 40.0
+     - 97.0 to 98.1, 41.9 to 43.2
      - 4 of 5
    * - ``join``
      - AO21x1 SL x2, BUFx2 SL x1
-     - 96.6 to 96.7, 38.1 to 39.4
+     - 99.2 to 100.1, 45.9 to 46.4
      - 1 of 3
    * - ``limit``
      - AND2x2 L x4, AND4x1 L x3, AND5x1 L x3, BUFx2 L x2, HB1xp67 L x4, INVx1 L x3, INVx3 SL x9, NAND2x1 L x4, NOR2x1 L x2, OAI22x1 L x9, OR2x2 L x3, SDFHx1 SL x8
-     - 255.7 to 268.4, 2.2 to 5.4
+     - 296.1 to 309.1, 3.0 to 6.2
      - 39 of 54
    * - ``readback``
      - AND2x2 L x2, AO211x2 L x2, AO21x1 L x7, AO22x1 L x2, HB1xp67 L x2
-     - 275.6 to 278.9, 4.0 to 5.9
+     - 310.3 to 313.6, 4.3 to 6.8
      - 9 of 15
    * - ``row0``
      - XNOR2x1 SL x5
-     - 52.2 to 53.0, 38.1 to 39.7
+     - 63.9 to 63.9, 44.8 to 45.9
      - 4 of 5
    * - ``row1``
      - XNOR2x1 SL x5
-     - 90.6 to 90.6, 38.6 to 39.7
+     - 95.5 to 95.5, 43.7 to 44.8
      - 4 of 5
    * - ``row2``
      - XNOR2x1 SL x5
-     - 117.7 to 118.4, 38.1 to 39.1
+     - 118.6 to 118.7, 44.5 to 45.6
      - 4 of 5
    * - ``row3``
      - XNOR2x1 SL x5
-     - 158.5 to 160.0, 38.1 to 38.6
+     - 157.0 to 157.0, 41.0 to 42.1
      - 4 of 5
    * - ``table``
      - AND2x2 SL x5, AO21x1 SL x7, AOI21x1 SL x2, BUFx2 SL x1, BUFx4f SL x2, NOR2x1 SL x9, XOR2x1 SL x8
-     - 208.8 to 216.6, 52.9 to 55.4
+     - 206.4 to 214.4, 53.7 to 56.4
      - 27 of 34
 
 The two revisions' GDS files were compared layer by layer, flattened
-(``scripts/layer_diff.py`` on the layouts of the sign-off records Sign-off,
-eighth whole run and Sign-off of the ECO revision, release 1.1). Every
-layer of the cells, wells, implants and fill, M8, M9 and the pin and label
-layers is the same in both. The ECO revision differs on the 13 routing
-layers M1 to M7 and vias V1 to V6, in the wires of the 267 nets that it
-routes again:
+(``scripts/layer_diff.py`` on the layouts of the sign-off records Sign-off
+of the current tree: base revision and Sign-off of the current tree: ECO
+revision; the spare table above is from the same ECO layout). Every layer
+of the cells, wells, implants and fill, M8, M9 and the pin and label layers
+is the same in both (28 of 41 layers). The ECO revision differs on the 13
+routing layers M1 to M7 and vias V1 to V6, in the wires of the 263 nets
+that it routes again:
 
 .. list-table:: Layers that differ between the revisions
    :header-rows: 1
@@ -126,26 +127,26 @@ routes again:
      - Shapes that differ
      - Area that differs (um2)
    * - M1 (19/0), V1 (21/0)
-     - 229, 705
-     - 0.04, 0.23
+     - 219, 620
+     - 0.04, 0.20
    * - M2 (20/0), V2 (25/0)
-     - 1,800, 2,996
-     - 21.0, 0.97
+     - 1,684, 2,780
+     - 16.2, 0.90
    * - M3 (30/0), V3 (35/0)
-     - 2,154, 1,463
-     - 20.1, 0.63
+     - 2,145, 1,603
+     - 18.8, 0.69
    * - M4 (40/0), V4 (45/0)
-     - 892, 379
-     - 36.4, 0.22
+     - 953, 349
+     - 36.5, 0.20
    * - M5 (50/0), V5 (55/0)
-     - 356, 337
-     - 2.2, 0.26
+     - 321, 297
+     - 3.5, 0.23
    * - M6 (60/0), V6 (65/0)
-     - 167, 4
-     - 19.8, 0.004
+     - 154, 12
+     - 19.9, 0.012
    * - M7 (70/0)
-     - 2
-     - 0.05
+     - 6
+     - 0.37
 
 The M1 differences are the via landings at the pins of the connected
 spares and of the cells whose pins moved to new nets; no cell's own M1
@@ -375,13 +376,13 @@ The clock uncertainty inside is 40 ps for setup on ``clk``, 300 ps on
 ``pclk`` and 8 ps for hold. These budgets are the sign-off's limits, and the
 derivation is in Specification of the embedding cache slice, sections Port
 budgets and Scan. On the base revision's final layout the worst output path
-has +72.6 ps of setup slack at SS, at ``miss_id[3]``, and the port
-registers of ``clk`` lie within 58.7, 32.4 and 24.5 ps of their mean at SS,
-TT and FF. The figures are from the sign-off record Sign-off, seventh
-whole run. On the ECO revision's final layout the worst output path has
-+66.7 ps at SS, at ``miss_id[3]``, and the port registers of ``clk`` lie
-within 59.8, 32.5 and 24.7 ps of their mean (sign-off record Second sign-off
-of the ECO revision).
+has +95.2 ps of setup slack at SS, at ``fill_ready``, the worst input path
++53.7 ps, from ``resp_ready``, and the port registers of ``clk`` lie within
+44.4, 37.5 and 32.7 ps of their mean at SS, TT and FF (sign-off record
+Sign-off of the current tree: base revision). On the ECO revision's final layout the worst output path has +95.5 ps
+at SS, at ``fill_ready``, and the port registers of ``clk`` lie within
+44.2, 37.4 and 32.6 ps of their mean (sign-off record Sign-off of the
+current tree: ECO revision).
 
 Power
 -----
@@ -410,19 +411,19 @@ must fit within that tolerance.
      - Final layout
    * - ``VDD`` drop
      - 21 mV (3%)
-     - 5.59 mV (0.80%)
+     - 5.45 mV (0.78%)
    * - ``VSS`` drop
      - 21 mV (3%)
-     - 5.98 mV (0.85%)
+     - 5.53 mV (0.79%)
    * - Power on the sustained workload at TT
      -
-     - 221.4 mW, of which the memories 203.8 mW
+     - 221.5 mW, of which the memories 203.8 mW
 
-The figures are from the sign-off record Sign-off, seventh whole run. The
+The figures are from the sign-off record Sign-off of the current tree: base
+revision, both drops at ``clkbuf_memory_9``. The
 ECO revision keeps the grid, and its own figures are the same to the figure
-given: 5.59 mV (0.80%) on ``VDD`` and 5.98 mV (0.85%) on ``VSS``, both at
-``clkbuf_memory_9``, and 221.4 mW (sign-off record Second sign-off of the
-ECO revision).
+given: 5.45 mV (0.78%) on ``VDD`` and 5.53 mV (0.79%) on ``VSS``, and
+221.5 mW (sign-off record Sign-off of the current tree: ECO revision).
 
 Scan
 ----
@@ -526,17 +527,18 @@ timing at every corner. Two ports are left out, as an exception names them.
      - TT
      - FF
    * - Base
-     - 0.64 ps
-     - 0.55 ps
-     - 0.50 ps
+     - 0.75 ps
+     - 0.65 ps
+     - 0.60 ps
    * - ECO
-     - 0.63 ps
-     - 0.54 ps
-     - 0.49 ps
+     - 0.75 ps
+     - 0.65 ps
+     - 0.60 ps
 
 In both revisions the largest difference is on the clock-to-output arc of
-``resp_data[63]``. The figures are from the own checks of the run in the
-sign-off record Second sign-off of the ECO revision.
+``resp_data[75]``. The figures are from the own checks of the runs in the
+sign-off records Sign-off of the current tree: base revision and ECO
+revision.
 
 The memory timing in every view rests on the kit's typical-only memory
 models with a 10% derate, so the timing of paths through the memories is an

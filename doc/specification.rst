@@ -1368,7 +1368,9 @@ by structure, as the placement stage does, and connects the spares group by
 group, each type in index order: the ``TIE_LIMIT`` flops take their data
 from the ``limit`` group's OAI22 gates, the read hold registers of the
 bridge take theirs from the ``readback`` gates, and the join takes the
-compare's end and drives every load that the end had. An input that is
+compare's end, in front of any repair buffer on it, and drives every load
+that the end had; the stage stops if the end drives anything but the join
+afterwards. An input that is
 connected leaves its tie net. The stage then checks that no cell of the
 base was added, removed, moved, flipped or given another master, times each
 new net on a wire load of 0.21 fF per micron of its bounding box, and
@@ -1385,10 +1387,11 @@ alone) is an option and off by default: on the current tree's final
 database it left 2,280 router violations after the first iteration and 151
 after two hours (run record Sign-off of the current tree). The
 router's checker then runs on the stage's database with every net regular,
-over one box around the routed nets, and every held net of a marker that
-touches a routed net is routed with them in the next attempt, at most two
-in all. Markers that remain after the last attempt stay in the database
-for sign-off's routing and DRC checks to judge. The base revision's final
+over one box around the routed nets, and reports the markers that touch a
+routed net. They stay in the database for sign-off's routing and DRC checks
+to judge. With ``ECO_CHECK_RETRIES`` above 0 the held nets of those markers
+are routed with the changed nets in a next attempt; that is off by default,
+since it did not clear the markers (below). The base revision's final
 stage and stream then run on the ECO's build folder.
 
 On the final database of the base of release 1.1 the stage connected 101
@@ -1406,6 +1409,20 @@ named 40 held nets beside them. With those routed too, the second attempt
 left 47 markers beside 40 other held nets, so the pass moves the markers
 more than it clears them, and DR-21 stays open (routing record ECO trial
 on the routing stage of the current tree).
+
+On the current tree's final database the stage connected 101 spares,
+changed 263 nets and routed them around 69,245 held nets at 0 router
+violations (1,167 s); the checker found 64 markers at routed nets. A second
+attempt with their held nets, on an earlier layout of the same base, had
+taken 63 to 83, so the stage now routes once. Sign-off found no cell added,
+resized or moved, no change on the base layers and 263 nets rerouted, and
+passed equivalence, the gate-level benches and timing (setup +15.0 ps at
+SS, hold +11.3 ps at FF), but failed routing on 51 corner-spacing markers
+(M2 6, M3 44, M5 1), DRC on 17 corner-to-corner markers on M3, and slew on
+two pins of ``eco_tie_limit_2_net`` at 320.2 ps against 320 ps (sign-off
+record Sign-off of the current tree: ECO revision). An earlier layout of
+that run had joined the tie term behind a repair buffer on the compare's
+end and failed equivalence, which the join's check above now stops.
 
 In release 1.0 the stage added its cells by the register file, the key
 registers and the compare's end, legalized them, repaired what the new nets

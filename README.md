@@ -18,21 +18,19 @@ reference-model changes kept as patches that make applies to a copy of the
 sources. From release 1.1 the base carries the ECO's spare cells and the ECO
 connects them in metal alone, so the two revisions share every base layer.
 
-![Layout of erc_slice, base revision of release 1.1](runs/layout.png)
+![Layout of erc_slice, base revision of the current tree](runs/layout.png)
 
-The picture shows the final layout of the base revision of release 1.1
-(sign-off record Sign-off, eighth whole run): the eight data banks in one
-row under the north band of port registers, the twelve tag and sketch
-memories on the south edge, the standard cells as a density shade and the
-pins as marks on the north and south edges. It was drawn by
+The picture shows the final layout of the base revision of the current tree
+(sign-off record Sign-off of the current tree: base revision): the eight
+data banks in one row under the north band of port registers, the twelve
+tag and sketch memories on the south edge, the standard cells as a density
+shade and the pins as marks on the north and south edges. It was drawn by
 `make layout-picture` (`scripts/layout_picture.py`) from the GDS of that
 run.
 
-## Changes after the release 1.1 runs
+## Current tree
 
-The RTL and flow have changed since the runs that release 1.1's figures
-below come from, and the current tree has not yet been laid out and signed
-off as a whole:
+The RTL and flow have changed since release 1.1:
 
 - a lookup that waits in the request register goes ahead of the next
   replay, so it is in L1 at most two cycles after its transfer and every
@@ -48,21 +46,71 @@ off as a whole:
   keeps exactly those plain and off the chains, and the floorplan check
   fails on one that is a scan flop or on a chain; chain 8 now has 66 flops
   (run record Synchronizer flops off the scan chains);
+- the flow has two routed stages: the post-route repair stage repairs on
+  the routing stage's extraction and routes every net again on the held
+  guides (commit `a1be4c4`); the closing stage, a second full routing from
+  fresh guides, is an option (`FLOW_FIX=1`). The flow to GDS took about
+  6.3 hours on the machine of the run below, against about ten with the
+  closing stage;
+- the final stage swaps the leaf clock buffers of port registers that are
+  more than 57 ps after their clock's mean to a faster flavor, on the
+  routed layout's extraction (commit `8378340`; specification, section
+  Final stage);
 - the ECO stage's routing runs the router's checker on its merged
-  database and routes the held nets that it finds beside routed ones in
-  the next attempt (commit `e8df856`). On the current tree's routing stage
-  it found 57 markers after the first attempt and 47 after the second, so
-  it does not yet clear the ECO's spacing misses (routing record ECO trial
-  on the routing stage of the current tree).
+  database and reports the markers at routed nets; routing their held nets
+  again is an option (`ECO_CHECK_RETRIES`), off by default since it did
+  not clear them (commits `e8df856`, `0e08a34`);
+- the ECO stage joins the tie term in front of any repair buffer on the
+  compare's end and stops unless the join drives every load of the
+  compare (commit `0e08a34`).
 
-On the current tree the eleven bench runs pass in both revisions, with
-coverage and mutants as the specification gives, and CI passes. The base
-layout of commit `846dc4c` was built through its routing stage and stopped
-there (run record Routing stage of the current tree), so no sign-off figure
-of the current tree exists yet. On the machine of that run the base's flow
-to GDS takes about ten hours, so a `make signoff` of both revisions no
-longer fits in one working session there until the flow's three full
-detailed routings are cut down.
+The base revision of the current tree is signed off: SIGNOFF PASS, 28
+checks passed, and its own checks passed 10 of 10 (sign-off record Sign-off
+of the current tree: base revision, [runs/signoff-10.rst](runs/signoff-10.rst);
+`signoff run --record` at commit `8378340`). Its layout was made in steps,
+not by one `make signoff`: synthesis to the
+routing stage at commit `846dc4c`, the post-route repair stage with the
+scripts of `a1be4c4`, and `make final gds base-views` at `8378340`; the run
+record lists how each stage's stamp was kept. Its first sign-off, before the
+clock trim, failed the port-register spread at 63.3 ps against 62.5 ps.
+
+The ECO revision of the current tree is not signed off. `make eco-layout`
+at commit `0e08a34` on the base's final database connected 101 spares,
+added, resized and moved no cell, kept every base layer and rerouted 263
+nets, and `signoff run --record` on it gave SIGNOFF FAIL, 26 checks passed;
+its own checks passed 13 of 13, the workload trace comparison among them
+(sign-off record Sign-off of the current tree: ECO revision,
+[runs/signoff-eco-4.rst](runs/signoff-eco-4.rst)). It fails routing on 51
+corner-spacing markers and DRC on 17 corner-to-corner markers on M3, where
+routed nets pass held wires (DR-21, as in release 1.1), and slew on two
+pins at 320.2 ps against 320 ps at the end of a 155 um `TIE_LIMIT` wire.
+All three are listed in `signoff/pending`. An earlier ECO layout of this
+tree joined the tie term behind a repair buffer and failed equivalence and
+the gate-level benches; the stage now joins in front of such buffers and
+stops on the fault.
+
+| Target | Required | Base, current tree | ECO, current tree |
+|---|---|---|---|
+| Setup at SS (TT, FF) | no violation at 1.25 ns | +16.0 ps (+204.4, +268.9) | +15.0 ps (+202.8, +267.9) |
+| Hold at SS (TT, FF) | no violation | +29.8 ps (+22.7, +11.8) | +29.7 ps (+21.2, +11.3) |
+| Port-register spread at SS (TT, FF) | within 62.5 ps | 44.4 ps (37.5, 32.7) | 44.2 ps (37.4, 32.6) |
+| Clock slew at TT | at most 60 ps | 57.0 ps | 57.0 ps |
+| Data slew, capacitance at SS | Liberty's limits, 320 ps | 312.3 ps, 14.94 fF of 23.04 | 320.2 ps on 2 pins (fails), 14.94 fF |
+| Static IR drop, VDD and VSS | at most 3% | 0.78%, 0.79% | 0.78%, 0.79% |
+| Cells on the final layout, SLVT | at most 28% SLVT | 66,844, 251 (0.4%) | 66,844, 251 (0.4%) |
+| Utilization, final | | 54.5% | 54.5% |
+| Cells added, resized, moved | ECO: none | | 0, 0, 0 |
+| Nets rerouted | ECO: at most 400 | | 263 |
+| Base layers kept | ECO: all | | all (frozen `base_layers`: 0 changes; GDS differ on M1 to M7 and V1 to V6) |
+| Routing, DRC | no violation | 0, 0 | routing 51 corner-spacing markers, DRC 17 (fail) |
+| Power, workload at TT | | 221.5 mW | 221.5 mW |
+| Workload bench: hit, miss, hot key per 1,000 cycles | 1,000 hits | 1,000, 36, 602 | 1,000, 36, 602 |
+| Workload trace | equal to `tests/cases/workload_trace.txt` | 5,914 transfers equal | equal at `TIE_LIMIT` 0; at 255, 3,230 differences, each traced to a tie admission |
+| Own checks | all pass | 10 of 10 | 13 of 13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed; routing, DRC, electrical failed |
+
+Not run on the current tree: one `make signoff` from a clean clone, a
+release commit and `signoff run --release`.
 
 ## Release 1.1
 
@@ -283,9 +331,11 @@ an illegal macro or an open supply), holds the placed design to the floorplan
 and scan targets, runs `signoff run --early` on the placed database, and
 checks that the ECO's patches apply and its bench passes. The steps run in
 two lanes on three cores, and each writes its log to `build/ci/logs/`. A
-clean clone of commit `8a677d8` with an empty HOME passed `.ci/run`, 9 of 9
-steps, in 1,691 s, on a machine whose cores are slower than those of the
-release 1.1 runs (run record Routing stage of the current tree).
+clean clone of commit `559125a` with an empty HOME passed `.ci/run`, 9 of 9
+steps, in 2,175 s, beside the ECO revision's sign-off on the same machine; the function
+step's notes say that its mutant proofs' Yosys was killed (exit -9), so the
+surviving mutants were not tried for equivalence in that run. Later commits
+change the ECO stage's scripts, which CI does not run, and documents.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
 committed.
