@@ -186,7 +186,8 @@ layout 66,844: RVT 20,317, LVT 46,276, SLVT 251 (0.4%); utilization 54.5% (cells
 Thin margins
 ------------
 
-Setup at SS is +16.0 ps, on a memory address path, against +46.6 ps in release 1.1: the
-post-route repair stage now repairs on the routing stage's layout instead of on a second full
-routing, and leaves setup as that layout had it. The port-register spread is 44.4 ps against
+Setup at SS is +16.0 ps, on a memory address path, against +46.6 ps in release 1.1. The
+post-route repair stage, which now works on the routing stage's layout instead of a second full
+routing, repairs slew and hold but not setup: setup was +21.5 ps on the routing stage's extraction
+and +16.0 ps after the repair stage's routing, in the flow's own timing. The port-register spread is 44.4 ps against
 62.5 ps after the trim.
