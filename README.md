@@ -331,11 +331,8 @@ an illegal macro or an open supply), holds the placed design to the floorplan
 and scan targets, runs `signoff run --early` on the placed database, and
 checks that the ECO's patches apply and its bench passes. The steps run in
 two lanes on three cores, and each writes its log to `build/ci/logs/`. A
-clean clone of commit `559125a` with an empty HOME passed `.ci/run`, 9 of 9
-steps, in 2,175 s, beside the ECO revision's sign-off on the same machine; the function
-step's notes say that its mutant proofs' Yosys was killed (exit -9), so the
-surviving mutants were not tried for equivalence in that run. Later commits
-change the ECO stage's scripts, which CI does not run, and documents.
+clean clone of commit `093643a` with an empty HOME passed `.ci/run`, 9 of 9
+steps, in 1,994 s; later commits change only run records and this README.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
 committed.
