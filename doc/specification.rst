@@ -769,9 +769,9 @@ nearest, and ``MISS_ENTRIES`` is 16, the RTL's default. An entry costs about
 144 cells rather than the planned 250. The excess over the plan is mostly in
 the sketch (about 18,200 cells against 10,500, from its eight owed-count read
 ports and the update logic of its 512 owed counts) and in the data slices
-(about 16,700 against 13,900, from the F2 merge). The port trace of the
-sustained workload was recorded after the setting and before any
-restructuring for timing.
+(about 16,700 against 13,900, from the F2 merge). The frozen RTL's port
+trace of the sustained workload was recorded after the setting and before
+any restructuring for timing (section Trace comparison).
 
 .. list-table:: Size, planned and measured
    :header-rows: 1
@@ -1129,11 +1129,8 @@ chains were run back to their south pins (run record Placement after the
 RTL's victim and fill restructuring). The rules that these changes follow
 are part of Microarchitecture of the slice core.
 
-Every step kept the workload exact. The reference port trace was recorded on
-the RTL of commit ``5733749``, with ``MISS_ENTRIES`` at 16 and before any
-restructuring, and each change was checked against it. At commit
-``2c8f56e`` the trace comparison matches the reference in all 5,938
-transfers.
+Every step kept the workload exact: each change matched the port trace
+recorded on the frozen RTL in every transfer (section Trace comparison).
 
 Scan
 ----
@@ -1353,11 +1350,11 @@ groups keep that load off the loop's start registers.
 
 The trace comparison of the two revisions (``scripts/eco_trace_compare.sh``)
 runs the base and the ECO testbenches on the same workload, with
-``TIE_LIMIT`` at its reset value and at 255. At commit ``a469f7a`` the traces
-are equal at the reset value (5,938 transfers, since the workload has no
-tie in table 0), and at 255 they are equal up to the first admitted tie,
-with every later difference up to where the lookup streams part traced to a
-set that had an earlier tie admitted.
+``TIE_LIMIT`` at its reset value and at 255. On the current tree the traces
+are equal at the reset value (5,914 transfers, since the workload has no
+tie in table 0), and at 255 every difference up to where the lookup streams
+part is traced to a set that had an earlier tie admitted (run record
+Sign-off of the current tree: ECO revision, section Own checks).
 
 The ECO stage (``make eco-layout``, ``eco/eco.tcl``, ``eco/eco_route.sh``,
 ``eco/eco_route.tcl``, ``eco/eco_splice.py``, ``eco/eco_merge.tcl``,
@@ -1575,12 +1572,14 @@ cleared, so the stale count never reaches a port.
 Trace comparison
 ~~~~~~~~~~~~~~~~
 
-The workload run's port trace (one line per transfer, wide data as a CRC)
-was recorded on the RTL of commit ``5733749``, after ``MISS_ENTRIES`` was
-set and before any restructuring for timing, and is kept in
-``tests/cases/workload_trace.txt``. ``scripts/trace_compare.sh`` compares
-every later run with it, and a single differing transfer fails. It passes
-at commit ``2c8f56e`` with 5,938 transfers equal.
+The workload run's port trace has one line per transfer, wide data as a
+CRC. The reference trace in ``tests/cases/workload_trace.txt`` was recorded
+at commit ``5c46bb6``, after lookups went ahead of replays, and holds 5,914
+transfers. Its first 3,487 transfers equal the recording of the frozen RTL
+(commit ``5733749``, after ``MISS_ENTRIES`` was set and before any
+restructuring for timing), which the restructuring for timing matched in
+all 5,938 transfers. ``scripts/trace_compare.sh`` compares every later run
+with the reference, and a single differing transfer fails.
 
 Own checks
 ~~~~~~~~~~
