@@ -77,15 +77,15 @@ ECO_LOGS = $(ECO_BUILD)/logs
 eco-layout: $(ECO_BUILD)/6_final.gds
 eco-views: $(call view_files,$(ECO_BUILD))
 
-# the ECO routes only the nets that it changes, around the held wires, in a session of a few GB
-ECO_ROUTE_THREADS ?= 4
+# the ECO routes only the nets that it changes, around the held wires, in sessions of 10 to 16 GB
+ECO_ROUTE_THREADS ?= 8
 STAGE_SETTINGS_5_eco = :route $(ECO_ROUTE_THREADS) $(FLOW_REPAIR_ROUTE_ITERATIONS)
 STAGE_SETTINGS_eco_final = :from 5_eco
 
 # the final stage writes the SPEF with the database
 $(ECO_START).spef: $(ECO_START).odb ;
 
-$(ECO_STAMPS)/5_eco: $(ECO_START).odb $(ECO_START).spef $(FLOW_SETUP) eco/eco.tcl eco/eco_route.sh eco/eco_route.tcl eco/eco_splice.py eco/eco_merge.tcl eco/eco_check.tcl eco/eco_markers.py flow/query.tcl FORCE
+$(ECO_STAMPS)/5_eco: $(ECO_START).odb $(ECO_START).spef $(FLOW_SETUP) eco/eco.tcl eco/eco_route.sh eco/eco_route.tcl eco/eco_splice.py eco/eco_merge.tcl eco/eco_check.tcl eco/eco_markers.py eco/eco_repair.tcl eco/eco_util.tcl flow/query.tcl FORCE
 	$(stamp)
 
 $(ECO_STAMPS)/eco_final: $(ECO_BUILD)/5_eco.odb $(FLOW_SETUP) flow/final.tcl flow/names.tcl FORCE

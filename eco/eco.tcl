@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/query.tcl
+source eco/eco_util.tcl
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -318,16 +319,7 @@ set wire_ff_per_um [expr {$start_spef eq "" ? 0 : [setting ECO_WIRE_FF_PER_UM 0.
 if {$start_spef eq ""} { estimate_parasitics -placement }
 set long_nets {}
 foreach net $new_nets {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set box_um [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+  set box_um [expr {max([pin_span $net], 0) / 1000.0}]
   set_load [expr {$wire_ff_per_um * $box_um}] [get_nets [$net getName]]
   if {$box_um > 40} { lappend long_nets [format "%s %.0f um" [$net getName] $box_um] }
 }

@@ -1,46 +1,13 @@
 source flow/setup.tcl
+source eco/eco_util.tcl
 read_db $build/5_eco.odb
 set block [ord::get_db_block]
 set reports $build/reports
 
 # The ECO's router keeps only plain spacing to the wires of held nets, which it reads as special
 # nets, so the router's checker runs again on the merged database around the routed nets, with every
-# rule and every net regular. The held nets that it finds beside a routed net are routed in the next
-# attempt (eco/eco_route.sh).
-proc read_lines {path} {
-  set lines {}
-  set stream [open $path]
-  foreach line [split [read $stream] "\n"] {
-    if {[string trim $line] ne ""} { lappend lines [string trim $line] }
-  }
-  close $stream
-  return $lines
-}
-
-proc wire_box {wire} {
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set item [odb::new_dbWirePathShape]
-  set box {}
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [odb::dbWirePathShape_shape_get $item]
-      set edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {$box eq {}} {
-        set box $edges
-      } else {
-        lassign $box x1 y1 x2 y2
-        lassign $edges u1 v1 u2 v2
-        set box [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] [expr {max($x2, $u2)}] [expr {max($y2, $v2)}]]
-      }
-    }
-  }
-  odb::delete_dbWirePathShape $item
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathItr $paths
-  return $box
-}
+# rule and every net regular. Its markers at routed nets are the obstructions of the next repair
+# round (eco/eco_route.sh).
 
 # One box around every routed net, in database units. The checker reports only markers some microns
 # inside the upper and right edges of its box (on a small block, a marker 3.5 um below the upper
@@ -59,7 +26,7 @@ foreach name $routed {
     incr bare
     continue
   }
-  lassign [wire_box $wire] x1 y1 x2 y2
+  lassign [shapes_box [wire_shapes $wire]] x1 y1 x2 y2
   if {$box eq {}} {
     set box [list $x1 $y1 $x2 $y2]
   } else {

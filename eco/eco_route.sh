@@ -1,12 +1,19 @@
 #!/bin/sh
-# Routing of the ECO stage's changed nets: eco/eco_route.tcl, run again while the router stops with
-# DRT-1231 (a pin without access point) on a pin that no earlier attempt named, ends with violations
-# against held nets, or (with ECO_CHECK_RETRIES above 0) leaves markers that the router's checker
-# finds on the merged database beside held nets (eco/eco_check.tcl), since the router reads held
-# nets as special nets and keeps only their plain spacing. The pins go to the build folder's 5_eco_pins.txt and the held nets to
-# 5_eco_more_nets.txt, and both are routed with the changed nets in the next attempt. The routed
-# nets are spliced into the edited design's DEF, which becomes the stage's database. Arguments:
-# the build folder and the thread count.
+# Routing of the ECO stage's changed nets.
+#
+# Attempts: eco/eco_route.tcl routes the changed nets around every other net, held as a special
+# net on its own wires, and runs again while the router stops with DRT-1231 (a pin without access
+# point) on a pin that no earlier attempt named, or ends with violations against held nets. The
+# pins go to the build folder's 5_eco_pins.txt and the held nets to 5_eco_more_nets.txt, and both
+# are routed with the changed nets in the next attempt. The routed nets are spliced into the edited
+# design's DEF (5_eco.def), and eco/eco_merge.tcl makes it the stage's database.
+#
+# Repair rounds: the router keeps only plain spacing against special nets, so the router's checker
+# runs on the merged database (eco/eco_check.tcl), with every net regular. Each of its markers at a
+# routed net becomes a routing obstruction, and eco/eco_repair.tcl routes the routed nets that the
+# markers name again, alone (eco/eco_markers.py). A round is kept only if it leaves fewer markers at
+# routed nets than the database before it; the markers left after the last round stay for sign-off
+# to judge. Arguments: the build folder and the thread count.
 set -u
 build=$1
 threads=$2
@@ -14,16 +21,37 @@ pins=$build/5_eco_pins.txt
 more=$build/5_eco_more_nets.txt
 report=$build/reports/5_eco_drc.rpt
 check=$build/reports/5_eco_check.rpt
+blocks=$build/5_eco_blocks.txt
 : > "$pins"
 : > "$more"
+: > "$blocks"
 attempt=1
 attempts=${ECO_ROUTE_ATTEMPTS:-2}
-# Routing again for the checker's markers (the held nets beside them routed too) is off by default:
-# on the current tree's final database it took the markers at routed nets from 63 to 83, and on its
-# routing stage's database from 57 to 47, about half an hour an attempt, so neither cleared them.
-check_retries=${ECO_CHECK_RETRIES:-0}
-retries=0
-checked=0
+rounds=${ECO_REPAIR_ROUNDS:-6}
+
+run() {
+  # a session of OpenROAD on the build folder, its log named by the first argument
+  name=$1
+  script=$2
+  FLOW_BUILD=$build FLOW_THREADS=$threads openroad -no_init -no_splash -exit -threads "$threads" \
+    -log "$build/logs/$name.log" "$script" > /dev/null
+}
+
+merge_and_check() {
+  # the merged database and the checker's report on it; prints the markers at routed nets
+  run "5_eco_merge_$1" eco/eco_merge.tcl || return 1
+  rm -f "$check"
+  run "5_eco_check_$1" eco/eco_check.tcl || return 1
+  if [ ! -f "$check" ]; then
+    echo "eco route: the check $1 wrote no report" >&2
+    return 1
+  fi
+  python3 eco/eco_markers.py "$check" "$build/5_eco_routed_nets.txt" "$build/5_eco_repair_nets.txt" \
+    "$build/5_eco_blocks_next.txt" > "$build/reports/5_eco_markers_$1.sum" 2> "$build/reports/5_eco_markers_$1.txt" || return 1
+  sed -n 's/^eco markers: \([0-9][0-9]*\) markers at routed nets.*/\1/p' "$build/reports/5_eco_markers_$1.sum"
+}
+
+routed=0
 while [ $attempt -le $attempts ]; do
   log=$build/logs/5_eco_route_$attempt.log
   rm -f "$report"
@@ -38,35 +66,8 @@ while [ $attempt -le $attempts ]; do
     if [ "$count" -eq 0 ]; then
       python3 eco/eco_splice.py "$build/5_eco_edit.def" "$build/5_eco_route.def" "$build/5_eco_routed_nets.txt" \
         "$build/5_eco.def" || exit 1
-      FLOW_BUILD=$build FLOW_THREADS=$threads openroad -no_init -no_splash -exit -threads "$threads" \
-        -log "$build/logs/5_eco_merge.log" eco/eco_merge.tcl || exit 1
-      # the checker's markers between a routed net and a held one
-      rm -f "$check"
-      FLOW_BUILD=$build FLOW_THREADS=$threads openroad -no_init -no_splash -exit -threads "$threads" \
-        -log "$build/logs/5_eco_check_$attempt.log" eco/eco_check.tcl || exit 1
-      if [ ! -f "$check" ]; then
-        echo "eco route: the check of attempt $attempt wrote no report" >&2
-        exit 1
-      fi
-      python3 eco/eco_markers.py "$check" "$build/5_eco_routed_nets.txt" > "$build/5_eco_check_nets.txt" || exit 1
-      added=0
-      for net in $(cat "$build/5_eco_check_nets.txt"); do
-        printf '%s\n' "$net" >> "$more"
-        added=$((added + 1))
-      done
-      echo "eco route: attempt $attempt routed without violations; the check found $added held nets beside routed ones"
-      if [ $added -eq 0 ]; then
-        exit 0
-      fi
-      checked=$attempt
-      if [ $retries -ge $check_retries ]; then
-        markers=$(grep -c '^violation type' "$check")
-        echo "eco route: the checker's $markers markers of attempt $attempt remain ($check)" >&2
-        exit 0
-      fi
-      retries=$((retries + 1))
-      attempt=$((attempt + 1))
-      continue
+      routed=1
+      break
     fi
     # the held nets among the violations' sources
     added=0
@@ -97,14 +98,51 @@ while [ $attempt -le $attempts ]; do
   fi
   attempt=$((attempt + 1))
 done
-# Markers that the checker still finds after the last attempt stay in the database, which the
-# sign-off's routing and DRC checks then judge; a last attempt that the router itself left with
-# violations, or that stopped, gives no database.
-if [ $checked -eq $attempts ]; then
-  markers=$(grep -c '^violation type' "$check")
-  echo "eco route: the checker's $markers markers of attempt $attempts remain ($check)" >&2
-  exit 0
+if [ $routed -eq 0 ]; then
+  echo "eco route: no clean routing after $attempts attempts" >&2
+  rm -f "$build/5_eco.odb"
+  exit 1
 fi
-echo "eco route: no clean routing after $attempts attempts" >&2
-rm -f "$build/5_eco.odb"
-exit 1
+
+: > "$build/5_eco_blocks_next.txt"
+markers=$(merge_and_check 0) || exit 1
+[ -n "$markers" ] || { echo "eco route: the markers of check 0 were not counted" >&2; exit 1; }
+echo "eco route: the checker finds $markers markers at routed nets after attempt $attempt"
+round=1
+while [ "$markers" -gt 0 ] && [ $round -le $rounds ]; do
+  cat "$build/5_eco_blocks_next.txt" >> "$blocks"
+  cp "$build/5_eco.def" "$build/5_eco_kept.def"
+  cp "$check" "$build/reports/5_eco_check_kept.rpt"
+  cp "$build/5_eco_repair_nets.txt" "$build/5_eco_repair_nets_$round.txt"
+  echo "eco route: repair round $round routes $(grep -c . "$build/5_eco_repair_nets_$round.txt") nets with $(grep -c . "$blocks") obstructions"
+  rm -f "$build/reports/5_eco_repair_drc.rpt"
+  export ECO_REPAIR_NETS="$build/5_eco_repair_nets_$round.txt" ECO_BLOCKS_FILE="$blocks"
+  if ! run "5_eco_repair_$round" eco/eco_repair.tcl; then
+    echo "eco route: repair round $round stopped (logs/5_eco_repair_$round.log); the database before it is kept" >&2
+    cp "$build/5_eco_kept.def" "$build/5_eco.def"
+    cp "$build/reports/5_eco_check_kept.rpt" "$check"
+    run "5_eco_merge_kept" eco/eco_merge.tcl || exit 1
+    break
+  fi
+  left=$(grep -c '^violation type' "$build/reports/5_eco_repair_drc.rpt")
+  echo "eco route: repair round $round ended with $left router violations"
+  python3 eco/eco_splice.py "$build/5_eco_kept.def" "$build/5_eco_repair.def" "$build/5_eco_repair_nets_$round.txt" \
+    "$build/5_eco.def" || exit 1
+  : > "$build/5_eco_blocks_next.txt"
+  after=$(merge_and_check "$round") || exit 1
+  [ -n "$after" ] || { echo "eco route: the markers of check $round were not counted" >&2; exit 1; }
+  echo "eco route: the checker finds $after markers at routed nets after repair round $round"
+  if [ "$after" -ge "$markers" ]; then
+    echo "eco route: repair round $round did not lower the markers ($markers to $after); the database before it is kept"
+    cp "$build/5_eco_kept.def" "$build/5_eco.def"
+    cp "$build/reports/5_eco_check_kept.rpt" "$check"
+    run "5_eco_merge_kept" eco/eco_merge.tcl || exit 1
+    break
+  fi
+  markers=$after
+  round=$((round + 1))
+done
+if [ "$markers" -gt 0 ]; then
+  echo "eco route: $markers markers at routed nets remain ($check); sign-off judges them" >&2
+fi
+exit 0

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source eco/eco_util.tcl
 read_def $build/5_eco_edit.def
 set block [ord::get_db_block]
 set reports $build/reports
@@ -7,30 +8,19 @@ set reports $build/reports
 # route is made special, with its wires as special wires, and stays as it is. The nets that the
 # edits changed are routed, with those of pins that an earlier attempt found without access point
 # (DRT-1231) and the held nets that an earlier attempt's violations named.
-proc read_lines {path} {
-  set lines {}
-  if {[file exists $path]} {
-    set stream [open $path]
-    foreach line [split [read $stream] "\n"] {
-      if {[string trim $line] ne ""} { lappend lines [string trim $line] }
-    }
-    close $stream
-  }
-  return $lines
-}
 set routed {}
-foreach name [read_lines $build/5_eco_nets.txt] {
+foreach name [read_lines $build/5_eco_nets.txt 1] {
   if {[$block findNet $name] eq "NULL"} { error "eco route: changed net $name is not in the design" }
   dict set routed $name 1
 }
-foreach name [read_lines $::env(ECO_NETS_FILE)] {
+foreach name [read_lines $::env(ECO_NETS_FILE) 1] {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "eco route: net $name of an earlier attempt is not in the design" }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   dict set routed $name 1
   puts "eco route: net $name beside a violation of an earlier attempt is routed"
 }
-foreach pin [read_lines $::env(ECO_PINS_FILE)] {
+foreach pin [read_lines $::env(ECO_PINS_FILE) 1] {
   # the router's message names the pin as the database holds it, brackets escaped
   set slash [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -47,30 +37,7 @@ proc hold_as_special {net} {
   set wire [$net getWire]
   $net setSpecial
   if {$wire eq "NULL"} { return 0 }
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set item [odb::new_dbWirePathShape]
-  set boxes 0
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [odb::dbWirePathShape_shape_get $item]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        set point [$shape getViaXY]
-        odb::dbSBox_create $swire $via {*}$point NONE
-        incr boxes
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        incr boxes
-      }
-    }
-  }
-  odb::delete_dbWirePathShape $item
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathItr $paths
+  set boxes [special_wire $net [wire_shapes $wire]]
   odb::dbWire_destroy $wire
   return $boxes
 }
@@ -99,15 +66,39 @@ if {$spacing_layers ne ""} {
   puts "eco route: routed nets take twice the spacing on $spacing_layers"
 }
 
+# Long nets of the ECO (the TIE_LIMIT bits from their flops to the table compare, and the compare's
+# result to the join, over 100 um) reach their far loads through about 6 kohm when they take M2 and
+# M3 (46 and 36 ohm/um) as the router finds them, and a limit bit's far pins missed the slew limit
+# by 0.2 ps at SS (run record Sign-off of the current tree: ECO revision). A metal-only ECO can size
+# no cell, so these nets take the clock nets' layers (M4 to M7, 12 to 20 ohm/um) in global routing,
+# given here by the clock signal type, which the session's database alone holds.
+set upper_um [expr {[info exists ::env(ECO_UPPER_NET_UM)] ? $::env(ECO_UPPER_NET_UM) : 100}]
+set upper {}
+foreach name [dict keys $routed] {
+  set net [$block findNet $name]
+  set span [pin_span $net]
+  if {[string match eco_* $name] && $span > [ord::microns_to_dbu $upper_um]} {
+    $net setSigType CLOCK
+    lappend upper $name
+  }
+}
+set stream [open $build/5_eco_upper_nets.txt w]
+puts $stream [join $upper "\n"]
+close $stream
+puts "eco route: [llength $upper] nets over $upper_um um on the clock layers: [join $upper {, }]"
+
 set_layer_adjustments
 global_route -verbose -congestion_report_file $reports/5_eco_congestion.rpt
 elapsed "global route"
 detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(FLOW_REPAIR_ROUTE_ITERATIONS) -verbose 1
 elapsed "detailed route"
 
-# the wider spacing is the router's only, and the spliced nets carry no rule
+# the wider spacing and the clock type are the router's only, and the spliced nets carry neither
 foreach name [dict keys $routed] {
   [$block findNet $name] setNonDefaultRule NULL
+}
+foreach name $upper {
+  [$block findNet $name] setSigType SIGNAL
 }
 write_def $build/5_eco_route.def
 set stream [open $build/5_eco_routed_nets.txt w]
