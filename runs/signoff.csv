@@ -33,11 +33,11 @@ erc_slice_eco,core_area_um2,67096.9
 erc_slice_eco,die_area_um2,69557.6
 erc_slice_eco,excepted_endpoints,276
 erc_slice_eco,exceptions,20
-erc_slice_eco,hold_slack_ns,0.011337
+erc_slice_eco,hold_slack_ns,0.01051
 erc_slice_eco,max_delays_ns,11.25
 erc_slice_eco,period_ns,1.25
-erc_slice_eco,power_mw,221.49
-erc_slice_eco,setup_slack_ns,0.015
+erc_slice_eco,power_mw,221.488
+erc_slice_eco,setup_slack_ns,0.015983
 erc_slice_eco,synth_cells,53520
 erc_slice_eco,timed_endpoints,61772
-erc_slice_eco,wire_length_um,753252
+erc_slice_eco,wire_length_um,753218
