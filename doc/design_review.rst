@@ -281,20 +281,21 @@ in runs/ and are named by their titles.
        other net is held as a special net on its own wires; a net that the
        router names at a pin without access point is routed with them in
        the next attempt. The router's checker then runs on the merged
-       database and reports the markers at routed nets, which stay for
+       database. After the checker's pass, up to ``ECO_REPAIR_ROUNDS`` (6)
+       repair rounds make each marker at a routed net an obstruction and
+       route the nets that it names again, and a round is kept only if the
+       markers at routed nets fall. The markers that remain stay for
        sign-off to judge.
-     - The routing trial's record (record ECO trial on the routed base of
-       release 1.1: 267 nets in two attempts, 0 router violations) and
-       ``nets_rerouted`` in the ECO revision's sign-off (267, at most 400).
-       Open: that sign-off fails routing and DRC on 54 and 19 corner and
-       end-of-line spacing markers against the held wires (sign-off record
-       Sign-off of the ECO revision, release 1.1). Routing the held nets of
-       the checker's markers again did not clear them: 57 to 47 on the
-       current tree's routing stage (record ECO trial on the routing stage
-       of the current tree) and 63 to 83 on its final database, so it is
-       off by default; twice the spacing for the routed nets on M3 to M7
-       left 151 router violations after two hours there (sign-off record
-       Sign-off of the current tree: ECO revision).
+     - ``nets_rerouted`` in the ECO revision's sign-off (263, at most 400)
+       and its routing and DRC checks. On the current tree the rounds took
+       the checker's markers at routed nets from 69 to 1, and sign-off
+       fails routing on that one corner-spacing marker on M2, with DRC
+       clean (sign-off record Sign-off of the current tree: ECO revision
+       with repair rounds). Open: that marker. Routing the held nets beside
+       the markers as well took them from 12 to 27 in the same run, and
+       twice the spacing for the routed nets on M3 to M7 left 151 router
+       violations after two hours (sign-off record Sign-off of the current
+       tree: ECO revision).
    * - DR-22
      - serious
      - A general spare field adds cells that serve no function of either

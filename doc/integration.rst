@@ -111,14 +111,17 @@ the SLVT and LVT flavors.
      - 206.4 to 214.4, 53.7 to 56.4
      - 27 of 34
 
-The two revisions' GDS files were compared layer by layer, flattened
+The spare table is from the ECO layout of the sign-off record Sign-off of
+the current tree: ECO revision with repair rounds. The two revisions' GDS
+files were compared layer by layer, flattened, on the ECO layout before it
 (``scripts/layer_diff.py`` on the layouts of the sign-off records Sign-off
 of the current tree: base revision and Sign-off of the current tree: ECO
-revision; the spare table above is from the same ECO layout). Every layer
-of the cells, wells, implants and fill, M8, M9 and the pin and label layers
-is the same in both (28 of 41 layers). The ECO revision differs on the 13
-routing layers M1 to M7 and vias V1 to V6, in the wires of the 263 nets
-that it routes again:
+revision), which routed the same 263 nets without the repair rounds; the
+later layout was not compared, and its sign-off found no change on the base
+layers. Every layer of the cells, wells, implants and fill, M8, M9 and the
+pin and label layers is the same in both (28 of 41 layers). The ECO
+revision differs on the 13 routing layers M1 to M7 and vias V1 to V6, in
+the wires of the nets that it routes again:
 
 .. list-table:: Layers that differ between the revisions
    :header-rows: 1
@@ -379,10 +382,11 @@ budgets and Scan. On the base revision's final layout the worst output path
 has +95.2 ps of setup slack at SS, at ``fill_ready``, the worst input path
 +53.7 ps, from ``resp_ready``, and the port registers of ``clk`` lie within
 44.4, 37.5 and 32.7 ps of their mean at SS, TT and FF (sign-off record
-Sign-off of the current tree: base revision). On the ECO revision's final layout the worst output path has +95.5 ps
-at SS, at ``fill_ready``, and the port registers of ``clk`` lie within
-44.2, 37.4 and 32.6 ps of their mean (sign-off record Sign-off of the
-current tree: ECO revision).
+Sign-off of the current tree: base revision). On the ECO revision's final
+layout the worst output path has +100.3 ps at SS, at ``fill_ready``, and
+the port registers of ``clk`` lie within 43.6, 36.9 and 31.9 ps of their
+mean (sign-off record Sign-off of the current tree: ECO revision with
+repair rounds).
 
 Power
 -----
@@ -423,7 +427,8 @@ The figures are from the sign-off record Sign-off of the current tree: base
 revision, both drops at ``clkbuf_memory_9``. The
 ECO revision keeps the grid, and its own figures are the same to the figure
 given: 5.45 mV (0.78%) on ``VDD`` and 5.53 mV (0.79%) on ``VSS``, and
-221.5 mW (sign-off record Sign-off of the current tree: ECO revision).
+221.5 mW (sign-off record Sign-off of the current tree: ECO revision with
+repair rounds).
 
 Scan
 ----
@@ -538,7 +543,9 @@ timing at every corner. Two ports are left out, as an exception names them.
 In both revisions the largest difference is on the clock-to-output arc of
 ``resp_data[75]``. The figures are from the own checks of the runs in the
 sign-off records Sign-off of the current tree: base revision and ECO
-revision.
+revision. The own checks of the later ECO layout (sign-off record Sign-off
+of the current tree: ECO revision with repair rounds) passed the same check,
+and its figures were not kept.
 
 The memory timing in every view rests on the kit's typical-only memory
 models with a 10% derate, so the timing of paths through the memories is an

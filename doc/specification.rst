@@ -1358,7 +1358,8 @@ Sign-off of the current tree: ECO revision, section Own checks).
 
 The ECO stage (``make eco-layout``, ``eco/eco.tcl``, ``eco/eco_route.sh``,
 ``eco/eco_route.tcl``, ``eco/eco_splice.py``, ``eco/eco_merge.tcl``,
-``eco/eco_check.tcl`` and ``eco/eco_markers.py``)
+``eco/eco_check.tcl``, ``eco/eco_markers.py``, ``eco/eco_repair.tcl`` and
+``eco/eco_util.tcl``)
 starts from the base revision's final database and its SPEF. It finds the
 registers by their synthesized names and the end of the admission compare
 by structure, as the placement stage does, and connects the spares group by
@@ -1374,7 +1375,12 @@ new net on a wire load of 0.21 fF per micron of its bounding box, and
 unroutes only the nets whose pins changed. Those nets are routed in a
 session of their own read from the edited DEF, in which every other signal
 net is made a special net with its own wires as special wires, so that the
-router keeps them and routes around them. Should the router stop on a pin
+router keeps them and routes around them. Changed nets whose pins span
+more than 100 um (``ECO_UPPER_NET_UM``: the eight ``TIE_LIMIT`` nets and the
+within-limit buffer's net) take the clock nets' layers, M4 to M7 at 12 to
+20 ohm/um, in global routing, since on M2 and M3 (46 and 36 ohm/um) the
+far pins of a limit bit missed the slew limit by 0.2 ps at SS and a
+metal-only ECO can size no cell. Should the router stop on a pin
 without access point (DRT-1231), that pin's net is routed with the changed
 nets in the next attempt. The routed nets are spliced into the edited DEF,
 which is read into the stage's database. The router keeps only plain
@@ -1382,14 +1388,18 @@ spacing to special wires. Twice the default spacing for the routed nets on
 M3 to M7 (``ECO_SPACING_LAYERS``, a non-default rule of the routing session
 alone) is an option and off by default: on the current tree's final
 database it left 2,280 router violations after the first iteration and 151
-after two hours (run record Sign-off of the current tree). The
+after two hours (sign-off record Sign-off of the current tree: ECO
+revision). The
 router's checker then runs on the stage's database with every net regular,
 over one box around the routed nets, and reports the markers that touch a
-routed net. They stay in the database for sign-off's routing and DRC checks
-to judge. With ``ECO_CHECK_RETRIES`` above 0 the held nets of those markers
-are routed with the changed nets in a next attempt; that is off by default,
-since it did not clear the markers (below). The base revision's final
-stage and stream then run on the ECO's build folder.
+routed net. Repair rounds follow, up to six (``ECO_REPAIR_ROUNDS``): each
+marker at a routed net becomes a routing obstruction on its layer, which
+the router keeps its plain spacing from, the obstructions of earlier rounds
+stay, and the routed nets that the markers name are routed again, alone,
+around every other net held on its wires. A round is kept only if the
+checker then finds fewer markers at routed nets; the markers that remain
+stay for sign-off's routing and DRC checks to judge. The base revision's
+final stage and stream then run on the ECO's build folder.
 
 On the final database of the base of release 1.1 the stage connected 101
 spares, changed 263 nets and routed them around 69,388 held nets; the
@@ -1408,18 +1418,23 @@ more than it clears them, and DR-21 stays open (routing record ECO trial
 on the routing stage of the current tree).
 
 On the current tree's final database the stage connected 101 spares,
-changed 263 nets and routed them around 69,245 held nets at 0 router
-violations (1,167 s); the checker found 64 markers at routed nets. A second
-attempt with their held nets, on an earlier layout of the same base, had
-taken 63 to 83, so the stage now routes once. Sign-off found no cell added,
-resized or moved, no change on the base layers and 263 nets rerouted, and
-passed equivalence, the gate-level benches and timing (setup +15.0 ps at
-SS, hold +11.3 ps at FF), but failed routing on 51 corner-spacing markers
-(M2 6, M3 44, M5 1), DRC on 17 corner-to-corner markers on M3, and slew on
-two pins of ``eco_tie_limit_2_net`` at 320.2 ps against 320 ps (sign-off
-record Sign-off of the current tree: ECO revision). An earlier layout of
-that run had joined the tie term behind a repair buffer on the compare's
-end and failed equivalence, which the join's check above now stops.
+changed 263 nets and routed them, the nine long ones on M4 to M7, around
+69,245 held nets at 0 router violations; the checker found 69 markers at
+routed nets, and the six repair rounds took them to 35, 21, 12, 4, 2 and
+1, routing 41, 21, 18, 8, 4 and 3 nets again. Routing the held nets beside
+the 12 markers left after round 3 as well, in a trial, took them to 27.
+Sign-off found no cell added, resized or moved, no change on the base
+layers and 263 nets rerouted, and passed equivalence, the gate-level
+benches, timing (setup +16.0 ps at SS, hold +10.5 ps at FF) and slew
+(312.3 ps at SS, on a pin of the base); it failed routing on the one
+corner-spacing marker on M2 that the rounds left (sign-off record Sign-off
+of the current tree: ECO revision with repair rounds). The stage's
+routing once, without the rounds and on M2 and M3 for the long nets, had
+left 51 corner-spacing markers and 17 DRC markers on M3, and two pins of
+``eco_tie_limit_2_net`` at 320.2 ps (sign-off record Sign-off of the
+current tree: ECO revision). An earlier layout of that run had joined the
+tie term behind a repair buffer on the compare's end and failed
+equivalence, which the join's check above now stops.
 
 In release 1.0 the stage added its cells by the register file, the key
 registers and the compare's end, legalized them, repaired what the new nets

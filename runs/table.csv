@@ -55,3 +55,4 @@ signoff-10-first,final,0.0160,0.0,0.0115,,0,36580
 signoff-10,final,0.0160,0.0,0.0118,,0,36580
 signoff-eco-4-ndr,eco-route,,,,,151,
 signoff-eco-4,eco,0.0150,0.0,0.0113,,17,36580
+signoff-eco-5,eco,0.0160,0.0,0.0105,,0,36580

@@ -57,9 +57,11 @@ The RTL and flow have changed since release 1.1:
   routed layout's extraction (commit `8378340`; specification, section
   Final stage);
 - the ECO stage's routing runs the router's checker on its merged
-  database and reports the markers at routed nets; routing their held nets
-  again is an option (`ECO_CHECK_RETRIES`), off by default since it did
-  not clear them (commits `e8df856`, `0e08a34`);
+  database. After the checker's pass, up to `ECO_REPAIR_ROUNDS` (6) repair
+  rounds make each marker at a routed net an obstruction and route the
+  nets that it names again, and a round is kept only if the markers at
+  routed nets fall. ECO nets whose pins span more than `ECO_UPPER_NET_UM`
+  (100 um) are routed on M4 to M7 (commit `dd6ff3c`);
 - the ECO stage joins the tie term in front of any repair buffer on the
   compare's end and stops unless the join drives every load of the
   compare (commit `0e08a34`).
@@ -74,43 +76,50 @@ scripts of `a1be4c4`, and `make final gds base-views` at `8378340`; the run
 record lists how each stage's stamp was kept. Its first sign-off, before the
 clock trim, failed the port-register spread at 63.3 ps against 62.5 ps.
 
-The ECO revision of the current tree is not signed off. `make eco-layout`
-at commit `0e08a34` on the base's final database connected 101 spares,
-added, resized and moved no cell, kept every base layer and rerouted 263
-nets, and `signoff run --record` on it gave SIGNOFF FAIL, 26 checks passed;
-its own checks passed 13 of 13, the workload trace comparison among them
-(sign-off record Sign-off of the current tree: ECO revision,
-[runs/signoff-eco-4.rst](runs/signoff-eco-4.rst)). It fails routing on 51
-corner-spacing markers and DRC on 17 corner-to-corner markers on M3, where
-routed nets pass held wires (DR-21, as in release 1.1), and slew on two
-pins at 320.2 ps against 320 ps at the end of a 155 um `TIE_LIMIT` wire.
-All three are listed in `signoff/pending`. An earlier ECO layout of this
-tree joined the tie term behind a repair buffer and failed equivalence and
-the gate-level benches; the stage now joins in front of such buffers and
-stops on the fault.
+The ECO revision of the current tree is not signed off. Its layout was
+made by the ECO stage of commit `dd6ff3c` on the base's final database:
+101 spares connected, no cell added, resized or moved, every base layer
+kept, 263 nets rerouted, and six repair rounds that took the checker's
+markers at routed nets from 69 to 1. `signoff run --record` on it gave
+SIGNOFF FAIL, 26 checks passed, and its own checks passed 13 of 13, the
+workload trace comparison among them (sign-off record Sign-off of the
+current tree: ECO revision with repair rounds,
+[runs/signoff-eco-5.rst](runs/signoff-eco-5.rst)). Its one failing item
+is a corner-spacing marker on M2 between a routed net and a held wire
+(DR-21), listed in `signoff/pending`; the run also failed the earlier
+layout's pending rows for slew and DRC, under which nothing failed, and
+those rows were removed. The layout was not made by one uninterrupted
+`make eco-layout`: rounds 1 to 3 ran with the stage's scripts before they
+were committed and rounds 4 to 6 were resumed from a shell loop, and the
+stage's stamp was then written for `dd6ff3c` (the run record gives the
+steps). The ECO layout before it, of commit `0e08a34`, failed slew on two
+pins at 320.2 ps, routing on 51 markers and DRC on 17 (sign-off record
+Sign-off of the current tree: ECO revision,
+[runs/signoff-eco-4.rst](runs/signoff-eco-4.rst)).
 
 | Target | Required | Base, current tree | ECO, current tree |
 |---|---|---|---|
-| Setup at SS (TT, FF) | no violation at 1.25 ns | +16.0 ps (+204.4, +268.9) | +15.0 ps (+202.8, +267.9) |
-| Hold at SS (TT, FF) | no violation | +29.8 ps (+22.7, +11.8) | +29.7 ps (+21.2, +11.3) |
-| Port-register spread at SS (TT, FF) | within 62.5 ps | 44.4 ps (37.5, 32.7) | 44.2 ps (37.4, 32.6) |
+| Setup at SS (TT, FF) | no violation at 1.25 ns | +16.0 ps (+204.4, +268.9) | +16.0 ps (+203.3, +270.2) |
+| Hold at SS (TT, FF) | no violation | +29.8 ps (+22.7, +11.8) | +25.1 ps (+21.2, +10.5) |
+| Port-register spread at SS (TT, FF) | within 62.5 ps | 44.4 ps (37.5, 32.7) | 43.6 ps (36.9, 31.9) |
 | Clock slew at TT | at most 60 ps | 57.0 ps | 57.0 ps |
-| Data slew, capacitance at SS | Liberty's limits, 320 ps | 312.3 ps, 14.94 fF of 23.04 | 320.2 ps on 2 pins (fails), 14.94 fF |
+| Data slew, capacitance at SS | Liberty's limits, 320 ps | 312.3 ps, 14.94 fF of 23.04 | 312.3 ps, 14.94 fF of 23.04 |
 | Static IR drop, VDD and VSS | at most 3% | 0.78%, 0.79% | 0.78%, 0.79% |
 | Cells on the final layout, SLVT | at most 28% SLVT | 66,844, 251 (0.4%) | 66,844, 251 (0.4%) |
 | Utilization, final | | 54.5% | 54.5% |
 | Cells added, resized, moved | ECO: none | | 0, 0, 0 |
 | Nets rerouted | ECO: at most 400 | | 263 |
-| Base layers kept | ECO: all | | all (frozen `base_layers`: 0 changes; GDS differ on M1 to M7 and V1 to V6) |
-| Routing, DRC | no violation | 0, 0 | routing 51 corner-spacing markers, DRC 17 (fail) |
+| Base layers kept | ECO: all | | all (frozen `base_layers`: 0 changes) |
+| Routing, DRC | no violation | 0, 0 | routing 1 corner-spacing marker (fails), DRC 0 |
 | Power, workload at TT | | 221.5 mW | 221.5 mW |
 | Workload bench: hit, miss, hot key per 1,000 cycles | 1,000 hits | 1,000, 36, 602 | 1,000, 36, 602 |
-| Workload trace | equal to `tests/cases/workload_trace.txt` | 5,914 transfers equal | equal at `TIE_LIMIT` 0; at 255, 3,230 differences, each traced to a tie admission |
+| Workload trace | equal to `tests/cases/workload_trace.txt` | 5,914 transfers equal | equal at `TIE_LIMIT` 0; at 255, 3,230 differences, each traced to a tie admission (RTL benches, own checks of the `0e08a34` layout's run) |
 | Own checks | all pass | 10 of 10 | 13 of 13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed; routing, DRC, electrical failed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed; routing failed, and DRC and electrical on stale pending rows |
 
-Not run on the current tree: one `make signoff` from a clean clone, a
-release commit and `signoff run --release`.
+Not run on the current tree: one uninterrupted `make eco-layout` of the
+committed ECO stage with its sign-off, one `make signoff` from a clean
+clone, a release commit and `signoff run --release`.
 
 ## Release 1.1
 
