@@ -12,8 +12,10 @@
 # runs on the merged database (eco/eco_check.tcl), with every net regular. Each of its markers at a
 # routed net becomes a routing obstruction, and eco/eco_repair.tcl routes the routed nets that the
 # markers name again, alone (eco/eco_markers.py). A round is kept only if it leaves fewer markers at
-# routed nets than the database before it; the markers left after the last round stay for sign-off
-# to judge. Arguments: the build folder and the thread count.
+# routed nets than the database before it. A round can leave a short that a later round clears, so
+# the stage ends on the last database whose markers hold no short, since a short fails LVS where a
+# spacing marker fails only its rule. The markers left then stay for sign-off to judge. Arguments:
+# the build folder and the thread count.
 set -u
 build=$1
 threads=$2
@@ -108,6 +110,26 @@ fi
 markers=$(merge_and_check 0) || exit 1
 [ -n "$markers" ] || { echo "eco route: the markers of check 0 were not counted" >&2; exit 1; }
 echo "eco route: the checker finds $markers markers at routed nets after attempt $attempt"
+
+# the last database without a short at a routed net
+count_shorts() {
+  list=$build/reports/5_eco_markers_$1.txt
+  if [ ! -f "$list" ]; then
+    echo "eco route: check $1 wrote no marker list" >&2
+    exit 1
+  fi
+  shorts=$(grep -c '^eco markers: Short ' "$list")
+}
+keep_clean() {
+  cp "$build/5_eco.def" "$build/5_eco_clean.def"
+  cp "$check" "$build/reports/5_eco_check_clean.rpt"
+  clean=$1
+  clean_markers=$markers
+}
+clean=
+count_shorts 0
+[ "$shorts" -gt 0 ] || keep_clean 0
+
 round=1
 while [ "$markers" -gt 0 ] && [ $round -le $rounds ]; do
   cat "$build/5_eco_blocks_next.txt" >> "$blocks"
@@ -140,8 +162,17 @@ while [ "$markers" -gt 0 ] && [ $round -le $rounds ]; do
     break
   fi
   markers=$after
+  count_shorts "$round"
+  [ "$shorts" -gt 0 ] || keep_clean "$round"
   round=$((round + 1))
 done
+if [ "$shorts" -gt 0 ] && [ -n "$clean" ]; then
+  echo "eco route: $shorts of the $markers markers at routed nets are shorts; the database after round $clean is kept ($clean_markers markers, no short)"
+  cp "$build/5_eco_clean.def" "$build/5_eco.def"
+  cp "$build/reports/5_eco_check_clean.rpt" "$check"
+  run "5_eco_merge_clean" eco/eco_merge.tcl || exit 1
+  markers=$clean_markers
+fi
 if [ "$markers" -gt 0 ]; then
   echo "eco route: $markers markers at routed nets remain ($check); sign-off judges them" >&2
 fi
