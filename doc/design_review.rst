@@ -284,7 +284,8 @@ in runs/ and are named by their titles.
        database. After the checker's pass, up to ``ECO_REPAIR_ROUNDS`` (6)
        repair rounds make each marker at a routed net an obstruction and
        route the nets that it names again, and a round is kept only if the
-       markers at routed nets fall. The markers that remain stay for
+       markers at routed nets fall. The stage ends on the last database
+       whose markers hold no short. The markers that remain stay for
        sign-off to judge.
      - ``nets_rerouted`` in the ECO revision's sign-off (263, at most 400)
        and its routing and DRC checks. On the current tree the rounds took

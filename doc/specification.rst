@@ -1397,8 +1397,11 @@ marker at a routed net becomes a routing obstruction on its layer, which
 the router keeps its plain spacing from, the obstructions of earlier rounds
 stay, and the routed nets that the markers name are routed again, alone,
 around every other net held on its wires. A round is kept only if the
-checker then finds fewer markers at routed nets; the markers that remain
-stay for sign-off's routing and DRC checks to judge. The base revision's
+checker then finds fewer markers at routed nets. A round can leave a short
+that a later round clears, so the stage ends on the last database whose
+markers at routed nets hold no short, since a short fails LVS where a
+spacing marker fails only its rule. The markers that remain stay for
+sign-off's routing and DRC checks to judge. The base revision's
 final stage and stream then run on the ECO's build folder.
 
 On the final database of the base of release 1.1 the stage connected 101

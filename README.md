@@ -60,8 +60,9 @@ The RTL and flow have changed since release 1.1:
   database. After the checker's pass, up to `ECO_REPAIR_ROUNDS` (6) repair
   rounds make each marker at a routed net an obstruction and route the
   nets that it names again, and a round is kept only if the markers at
-  routed nets fall. ECO nets whose pins span more than `ECO_UPPER_NET_UM`
-  (100 um) are routed on M4 to M7 (commit `dd6ff3c`);
+  routed nets fall. The stage ends on the last database whose markers hold
+  no short (commit `676ca8c`). ECO nets whose pins span more than
+  `ECO_UPPER_NET_UM` (100 um) are routed on M4 to M7 (commit `dd6ff3c`);
 - the ECO stage joins the tie term in front of any repair buffer on the
   compare's end and stops unless the join drives every load of the
   compare (commit `0e08a34`).
@@ -97,6 +98,15 @@ pins at 320.2 ps, routing on 51 markers and DRC on 17 (sign-off record
 Sign-off of the current tree: ECO revision,
 [runs/signoff-eco-4.rst](runs/signoff-eco-4.rst)).
 
+The signed-off base does not rebuild exactly: the same steps from an empty
+`build/` on a second machine gave another layout from placement on (final
+flow setup +36.9 ps for +16.0), and the ECO stage on it, run in one go, ended
+its sixth round on a short at a routed net, which sign-off's routing and LVS
+failed. The stage now ends on the last database whose markers hold no short
+(run record Rebuild of the current tree, [runs/rebuild-1.rst](runs/rebuild-1.rst)).
+The rebuilt base itself signed off (SIGNOFF PASS, 28 passed, setup +36.9 ps
+at SS, hold +7.8 ps at FF).
+
 | Target | Required | Base, current tree | ECO, current tree |
 |---|---|---|---|
 | Setup at SS (TT, FF) | no violation at 1.25 ns | +16.0 ps (+204.4, +268.9) | +16.0 ps (+203.3, +270.2) |
@@ -117,9 +127,10 @@ Sign-off of the current tree: ECO revision,
 | Own checks | all pass | 10 of 10 | 13 of 13 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed; routing failed, and DRC and electrical on stale pending rows |
 
-Not run on the current tree: one uninterrupted `make eco-layout` of the
-committed ECO stage with its sign-off, one `make signoff` from a clean
-clone, a release commit and `signoff run --release`.
+Not run on the current tree: the committed ECO stage in one run on the
+signed-off base, whose final database does not rebuild exactly, with its
+sign-off; one `make signoff` from a clean clone; a release commit and
+`signoff run --release`.
 
 ## Release 1.1
 
