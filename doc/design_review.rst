@@ -292,7 +292,11 @@ in runs/ and are named by their titles.
        the checker's markers at routed nets from 69 to 1, and sign-off
        fails routing on that one corner-spacing marker on M2, with DRC
        clean (sign-off record Sign-off of the current tree: ECO revision
-       with repair rounds). Open: that marker. Routing the held nets beside
+       with repair rounds). Open: that marker. On the base rebuilt on a
+       second machine, where the layout differs, the last round left a
+       short, hence the rule on shorts; the database that the rule keeps
+       there fails routing on five spacing markers at one routed net (run
+       record Rebuild of the current tree). Routing the held nets beside
        the markers as well took them from 12 to 27 in the same run, and
        twice the spacing for the routed nets on M3 to M7 left 151 router
        violations after two hours (sign-off record Sign-off of the current

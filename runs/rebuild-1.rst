@@ -192,4 +192,19 @@ the state before round 6, was put back and merged with the stage's own script, a
 stamp written for ``676ca8c``; ``make eco-layout eco-views`` then ran the final stage, the stream
 and the views.
 
-The sign-off of that database had not ended when this record was written.
+``make signoff-run-eco SIGNOFF_ARGS="-j 6 --record"`` at ``676ca8c`` on it (excerpt in
+``runs/rebuild-1-eco-round5-report.txt``) and ``make own-checks-eco`` (13 of 13 passed):
+
+.. code-block:: text
+
+   SIGNOFF FAIL erc_slice_eco (not signed off): 27 passed; failed: routing; not applicable: lock,
+   antenna, rebuilt, levels, faults, record
+   fail rules/Lef58EolKeepOut/M2: 3   _01541_ and u_control.key3[24] at 212.664 59.814 um ...
+   fail rules/Metal_Spacing/M2: 1     _01541_ and u_control.key3[24] at 212.664 59.823 um
+   fail rules/Corner_Spacing/M2: 1    _01541_ and _33262_ at 212.603 59.805 um
+
+LVS and DRC passed, and so did timing (setup +36.9 ps at SS, hold +4.3 ps at SS and +6.0 ps at
+FF), slew (316.3 ps at SS), equivalence, the gate-level benches, the frozen check and the goals
+(263 nets rerouted). The five markers are the checker's after round 5, where ``_01541_`` passes
+the held wires of ``u_control.key3[24]`` and ``_33262_``; the short is gone. ``runs/signoff.csv``
+keeps the figures of the signed-off pair, not of this run.

@@ -59,3 +59,4 @@ signoff-eco-5,eco,0.0160,0.0,0.0105,,0,36580
 rebuild-1-route,route,0.0075,0.0,0.0100,,0,36477
 rebuild-1-base,final,0.0369,0.0,0.0078,,0,36577
 rebuild-1-eco,eco,0.0369,0.0,0.0043,,0,36577
+rebuild-1-eco-round5,eco,0.0369,0.0,0.0043,,0,36577

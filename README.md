@@ -93,7 +93,8 @@ those rows were removed. The layout was not made by one uninterrupted
 `make eco-layout`: rounds 1 to 3 ran with the stage's scripts before they
 were committed and rounds 4 to 6 were resumed from a shell loop, and the
 stage's stamp was then written for `dd6ff3c` (the run record gives the
-steps). The ECO layout before it, of commit `0e08a34`, failed slew on two
+steps). Its last round left no short, so the stage's later rule on shorts
+(below) keeps the same database there. The ECO layout before it, of commit `0e08a34`, failed slew on two
 pins at 320.2 ps, routing on 51 markers and DRC on 17 (sign-off record
 Sign-off of the current tree: ECO revision,
 [runs/signoff-eco-4.rst](runs/signoff-eco-4.rst)).
@@ -105,7 +106,9 @@ its sixth round on a short at a routed net, which sign-off's routing and LVS
 failed. The stage now ends on the last database whose markers hold no short
 (run record Rebuild of the current tree, [runs/rebuild-1.rst](runs/rebuild-1.rst)).
 The rebuilt base itself signed off (SIGNOFF PASS, 28 passed, setup +36.9 ps
-at SS, hold +7.8 ps at FF).
+at SS, hold +7.8 ps at FF). Its ECO database after round 5, the one that the
+rule keeps there, failed sign-off on routing alone, on five spacing markers
+at one routed net, with LVS and DRC clean (SIGNOFF FAIL, 27 passed).
 
 | Target | Required | Base, current tree | ECO, current tree |
 |---|---|---|---|
