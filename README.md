@@ -354,8 +354,8 @@ an illegal macro or an open supply), holds the placed design to the floorplan
 and scan targets, runs `signoff run --early` on the placed database, and
 checks that the ECO's patches apply and its bench passes. The steps run in
 two lanes on three cores, and each writes its log to `build/ci/logs/`. A
-clean clone of commit `433bf37` with an empty HOME passed `.ci/run`, 9 of 9
-steps, in 1,042 s; later commits change only documents and run records.
+clean clone of commit `af039eb` with an empty HOME passed `.ci/run`, 9 of 9
+steps, in 1,379 s; later commits change only documents and run records.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
 committed.
